@@ -540,8 +540,10 @@ Requests across a reset
 * A request that is pending (``reg_req`` high and not yet acknowledged, or
   acknowledged and not yet released) when a core reset occurs is carried out
   again after the core reset ends, before the first header is admitted, and
-  is then acknowledged. A repeated write stores the same value. A read returns
-  the value read after the reset.
+  is then acknowledged. A repeated write stores the same value. A read whose
+  acknowledge the cfg side had not yet raised returns the value read after
+  the reset. Once ``reg_ack`` is high the handshake completes with the data
+  already given.
 
 Conflicts
 ---------
@@ -577,7 +579,9 @@ Conflicts
 Throughput
 ----------
 
-With ``LANES`` = 2, both ports always ready and every 8x8 node split to 4x4,
-a superblock leaves every 341 cycles at most, against the specification's
-384. The figure is measured by the testbench as the mean number of core
-cycles between the last items of consecutive superblocks.
+With ``LANES`` = 2 and both ports always ready, the interval between
+superblocks is set by the traceback, which emits one item a cycle: about 341
+cycles when every 8x8 node splits to 4x4, and no fewer than the 214 cycles of
+the input stream. The specification's limit is 384 cycles. The testbench
+measures the mean number of core cycles between the last items of
+consecutive superblocks.
