@@ -1,0 +1,206 @@
+Design review
+=============
+
+Each row is a fault shown by working a concrete case through the plan. Rows
+DR-01 to DR-14 were found in the first plan and rows R2-1 to R2-6 in the plan
+as revised after them. Every fix is part of the specification, and a row that
+changes nothing gives the reason. Runs named ``+test=NAME`` are testbench runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 38 9 30 16
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - DR-01
+     - Two superblocks in flight shared one header register. After a coarse
+       superblock with few decision items the next header is admitted at
+       cycle 214, and the first superblock's nodes 83 and 84 then read the
+       symbol table with the next superblock's contexts and lambda.
+     - serious
+     - Lambda and the 170 context bits are kept for each slot and freed with
+       the slot's other resources. Lambda travels with each beat through cost
+       formation.
+     - ``+test=directed``, a coarse superblock followed by two full ones with
+       other contexts and lambdas
+   * - DR-02
+     - A/B partitions summed the children's best costs, which can pick a tree
+       that AV1 cannot code. At a 16x16 node with zero symbol costs, child 0
+       has NONE 1000 and SPLIT 400. HORZ_A = 400 + 500 + 900 = 1800 wins,
+       but the codable HORZ_A costs 2400 and SPLIT at 2100 is the true best.
+     - serious
+     - An A/B partition is eligible only when every child square it uses
+       chose NONE, and traceback emits those children as leaf blocks. When
+       such a child chose another partition the node takes the next best,
+       which the specification states.
+     - ``+test=directed`` with this case, model and bench agreeing on
+       eligibility
+   * - DR-03
+     - Bank conflicts stretched the latency. Three nodes whose best costs
+       share bank 5 start at edges 0, 1 and 2 while the input writes bank 5
+       every other cycle. The third writes at edge 12 and its parent reads at
+       13, beyond 11, and a lane that takes a node every four cycles
+       overwrites its result at edge 10.
+     - serious at three lanes, minor at two
+     - Dispatches are spaced so that one node reads the banks in any cycle
+       and no two write-backs fall on one edge. A write-back waits at most one
+       cycle for the input, which alternates bank groups, so the best cost is
+       readable after 9 or 10 cycles at one to three lanes.
+     - ``+test=review`` with same-bank write-backs against the input, latency
+       check on the routed netlist
+   * - DR-04
+     - Symbol costs were not scaled by each superblock's lambda. A 2-bit
+       symbol at lambda 4,000 costs 8,000, beyond any 12-bit table entry,
+       and the table can only change between superblocks.
+     - serious for the encoder
+     - The table holds partition rates in 1/512-bit units, and each lane
+       forms (rate x lambda + 256) >> 9 with the superblock's lambda while
+       the operands are read.
+     - ``+test=workload`` with lambda varied per superblock
+   * - DR-05
+     - There was no usable bank model, and a read of the word being written
+       occurs in normal traffic (8x8 node 1 reads bank 1 word 1 while beat 6
+       writes its other half). The kit's Verilog for ``fakeregfile_128x64``
+       has one address, one clock and no mask.
+     - minor
+     - The project's model has the Liberty's pins. A read of the word being
+       written returns the old word, and the half left out of the write mask
+       keeps its value.
+     - every run that streams a superblock, netlist simulation at sign-off
+   * - DR-06
+     - A synchronous reset cannot reach registers behind a closed clock gate.
+       With ``dec_valid`` high, ``dec_ready`` low and a core reset of 20
+       cycles, the output register keeps an item of a dropped superblock, a
+       beat count survives from mid-superblock, and ``cand_ready`` is still
+       high at the first edge of the reset.
+     - serious
+     - The gates of registers with a reset value open during their domain's
+       reset. Valid bits, counters and state machines run on the free-running
+       clock. ``cand_ready``, ``dec_valid`` and ``reg_ack`` are gated by the
+       synchronised reset (see also R2-1 and R2-5).
+     - ``+test=core_reset`` with ``dec_ready`` low and with the upstream idle
+       mid-superblock, four-state reset simulation
+   * - DR-07
+     - Nothing re-framed the candidate stream after a reset of one side, and
+       decision items marked no superblock boundary. When the upstream sends
+       record beat 101 after a core reset, that beat is taken as a header and
+       every later superblock straddles two.
+     - serious
+     - ``cand_header`` frames the stream. Stray record beats are dropped and
+       counted, an early header aborts the partial superblock with a sticky
+       bit and no decisions, and ``dec_data`` carries first-item and
+       last-item flags.
+     - ``+test=core_reset`` with the upstream carrying on,
+       ``+test=framing`` with a superblock one beat short
+   * - DR-08
+     - A held table write locked the register port while the decision port
+       was back-pressured. With ``dec_ready`` low for 100 us not even STATUS
+       could be read.
+     - serious
+     - A RATE or MASK write waits only for merging, never for the decision
+       port, and headers wait for the write (see also R2-2). Reads are served
+       at once.
+     - ``+test=registers``, a mask write under long decision back-pressure
+   * - DR-09
+     - A write pending across a core reset raced a header offered in the
+       first cycle after the reset, and the outcome depended on whether the
+       request synchroniser is reset.
+     - minor
+     - The pending request is carried out before the first header is
+       admitted.
+     - ``+test=first_access`` with a write pending across a core reset
+   * - DR-10
+     - Both buffers and all eight banks stood in one row of a 180 x 150 um
+       outline. With 2 um halos the row takes 173.4 um and leaves 3.3 um at
+       each edge, against about 10.7 um for the input stage. The macro area
+       with halos was also given as 7,830 um2, which is the bare area.
+     - serious
+     - The banks stand in two rows of four at the centre, and the outline is
+       derived from the macro area with halos (10,274 um2).
+     - first floorplan and placement with the layout picture, floorplan check
+   * - DR-11
+     - Buses cross the die over the macros, where only M6 runs east to west.
+       That gives 525 tracks over a bank row against about 531 crossing nets.
+     - minor
+     - The record select sits next to buffer 0, so only 64 bits of read data
+       cross, and buffer 1's write data is registered once on the way. The
+       crossing is counted in the congestion budget.
+     - congestion map of the first global route
+   * - DR-12
+     - The ten-way compare in two stages takes about 970 ps in LVT at SS,
+       against the 941 ps period.
+     - minor
+     - The compare takes up to three stages within the latency budget, and
+       SLVT on the sum and compare cone stays within the 28% limit.
+     - placed timing at SS, Vt mix check
+   * - DR-13
+     - The specification's ceiling of 100,000 cells is twice the estimate of
+       50,000, so the size check passes designs of up to 150,000 cells.
+     - minor
+     - Not changed. Synthesis settings alone move the count by half, and the
+       area is held by the 48% utilisation rule and the outline frozen at RTL
+       freeze.
+     - cell count recorded at every synthesis
+   * - DR-14
+     - The throughput goal of 384 cycles applies at every lane count, while
+       one lane is accepted at 640 cycles.
+     - minor
+     - Not changed now. The goal is set again for the lane count chosen
+       after the trial synthesis.
+     - ``+test=workload``, figure ``superblock_cycles``
+   * - R2-1
+     - A core reset opened the symbol table's row clock gates with all other
+       gates, so the reset could write the RATE table, which has no reset
+       value and must keep its contents.
+     - serious
+     - The table's gates stay closed in reset and open only for a table
+       write.
+     - ``+test=core_reset`` reading the table back, four-state reset
+       simulation
+   * - R2-2
+     - A RATE or MASK write could take effect inside a superblock. When the
+       input stalled mid-superblock and the lanes drained, no node was in
+       flight, so the write went ahead and the rest of the superblock was
+       merged with the new values.
+     - serious
+     - The write is held while any superblock lies between the admission of
+       its header and the write-back of its node 84, or its abort. No header
+       is admitted while a write is held.
+     - ``+test=registers`` with a write during an input stall
+   * - R2-3
+     - The A/B sums used the children's full best costs, which include the
+       NONE partition symbol that AV1 never codes for those quarters. With
+       lambda 512 at a 16x16 node, both top children NONE at 1000 + 300,
+       bottom half 2000, HORZ_A rate 500 and a NONE sum of 4800, HORZ_A
+       came to 5100 and lost to NONE.
+     - serious
+     - The A/B sums use bk - Nk, the child's NONE record cost. HORZ_A is now
+       1000 + 1000 + 2000 + 500 = 4500 and is taken.
+     - ``+test=directed`` with this case
+   * - R2-4
+     - A cfg reset could corrupt the address and data of a held write, which
+       the core side read from the cfg side's registers.
+     - serious
+     - The core side copies address and data when it sees the request, the
+       payload registers have no reset, and the cfg side starts no request
+       until the core side is idle.
+     - ``+test=cfg_reset`` during a held write, ``+test=first_access`` after
+       a cfg reset
+   * - R2-5
+     - The reset synchroniser's output, which asserts asynchronously, drove
+       the port handshakes and clock gates directly, so a reset could change
+       ``cand_ready`` inside the upstream's setup window.
+     - serious
+     - Two plain flops follow the synchroniser and only their output is
+       used, so ``cand_ready``, ``dec_valid`` and ``reg_ack`` change only at
+       a clock edge.
+     - port output timing at sign-off, ``+test=core_reset``
+   * - R2-6
+     - No outcome was defined for a mask that enables only partitions that
+       are not eligible at the node.
+     - minor
+     - The node takes NONE with the sum c0 + S0.
+     - ``+test=masks``

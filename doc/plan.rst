@@ -1,0 +1,548 @@
+Plan
+====
+
+The partition search engine chooses the AV1 coding-tree partition of each
+64x64 superblock. It forms the rate-distortion cost of every candidate that
+mode decision sends, merges the quad tree bottom-up in its merge lanes and
+streams the winning partitions, with the mode records of their leaf blocks, to
+the entropy coder. One instance serves each encoder core. The block is
+hardened flat in ASAP7 as the level and top module ``pse``. It runs at
+1.0625 GHz (941 ps) on ``core_clk`` and holds about 50,000 cells and ten SRAM
+macros.
+
+The ports, formats, registers and reset behaviour are specified in
+Interface (``interface.rst``). The units, the cost bank layout, the merge
+pipeline and the scheduling rules are described in Microarchitecture
+(``microarchitecture.rst``).
+
+Size parameter
+--------------
+
+``LANES`` in ``pse_pkg`` sets the number of merge lanes. It accepts 1 to 3 and
+is set to 2. The value is confirmed by a trial synthesis at each lane count,
+read together with the throughput derived below. Figures are entered here once
+the runs exist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - LANES
+     - Cells
+     - Cell area (um2)
+     - Worst setup slack at SS (ps)
+   * - 1
+     - not run
+     - not run
+     - not run
+   * - 2
+     - not run
+     - not run
+     - not run
+   * - 3
+     - not run
+     - not run
+     - not run
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Functional period
+     - Shift period
+     - Domain
+   * - ``core_clk``
+     - 941 ps
+     - 10 ns
+     - everything except the cfg side of the register port
+   * - ``cfg_clk``
+     - 4 ns
+     - 10 ns
+     - cfg side of the register port, asynchronous to ``core_clk``
+
+There are two modes. In the functional mode (``func``) ``scan_mode`` and
+``scan_en`` are held low. In the shift mode (``shift``) both clocks run at
+100 MHz and the chains shift. Setup uncertainty is 28 ps and hold uncertainty
+8 ps on both clocks in both modes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Corner
+     - Derate
+   * - setup
+     - SS, 0.63 V, 100 C
+     - 5% early and late on cells and nets
+   * - hold
+     - SS, and FF at 0.77 V, 0 C
+     - 5% early and late on cells and nets
+   * - SRAM macros
+     - typical view only (0.7 V, 25 C) at every corner
+     - 10% early and late
+
+The register handshake is the only crossing between the clocks. Request and
+acknowledge pass through two-flop synchronisers, and address, data and read
+data are stable while qualified. Each direction is therefore bounded by a
+``set_max_delay`` of one ``core_clk`` period without clock latency, and hold
+is not checked between the two clocks. The reset inputs are asynchronous and
+enter through their reset synchronisers.
+
+``pse`` is the only level. Its sign-off timing is therefore already the flat
+timing of the block, and no separate flat timing run is needed.
+
+Port budgets
+------------
+
+The port budgets are the specification's. They count from the mean clock
+arrival at the block's registers. Every input is driven by
+``BUFx4_ASAP7_75t_R`` and every output drives 4 fF. The terms below are taken
+from the kit's SS Liberty for the LVT scan flop (``SDFHx1_ASAP7_75t_L``) and
+the RVT buffer, at a 20 ps clock slew and a few femtofarads of load.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Term
+     - Value
+   * - setup uncertainty
+     - 28 ps
+   * - port driver delay at SS
+     - about 40 ps
+   * - scan flop setup at SS
+     - about 30 ps
+   * - scan flop clock to output at SS
+     - about 75 ps
+   * - 5% derate on the port register's clock insertion
+     - about 10 ps, for an assumed insertion delay of 200 ps
+
+For an input, the time left for wire and logic up to the first register is
+the period less the external delay, the uncertainty, the driver, the setup
+time and the clock derate. For an output it is the period less the external
+delay, the uncertainty, the clock to output delay and the clock derate. For
+example, the candidate inputs leave 941 - 375 - 28 - 40 - 30 - 10 = 458 ps.
+The data path inside is timed against these figures with its 5% late derate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - External delay (max, min)
+     - Left inside
+   * - ``cand_valid``, ``cand_header``, ``cand_data``
+     - ``core_clk``
+     - 375 ps, 0
+     - 458 ps
+   * - ``cand_ready``
+     - ``core_clk``
+     - 375 ps, 0
+     - 453 ps
+   * - ``dec_ready``
+     - ``core_clk``
+     - 470 ps, 0
+     - 363 ps
+   * - ``dec_valid``, ``dec_data``
+     - ``core_clk``
+     - 470 ps, 0
+     - 358 ps
+   * - ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``
+     - ``cfg_clk``
+     - 1.8 ns, 0
+     - 2.09 ns
+   * - ``reg_ack``, ``reg_rdata``
+     - ``cfg_clk``
+     - 1.8 ns, 0
+     - 2.09 ns
+   * - ``scan_mode``, ``scan_en``, ``scan_in``, ``scan_out``, and every
+       port in shift
+     - both
+     - 30% of the period
+     - not derived
+
+The candidate and decision ports are registered in flops placed at their
+pins, and ``cand_ready`` and ``dec_valid`` come straight from flops, so these
+budgets are spent almost entirely on wire. The decision budget is the
+tighter of the two because the entropy coder sits across the core. The
+register port has ample margin.
+
+With a minimum external delay of 0, hold at the port registers at FF rests on
+the driver and wire delay, which must cover the 8 ps uncertainty, the flop's
+hold time and the late derate on its clock. Hold repair adds delay cells
+where they fall short.
+
+Macros
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Use
+     - Count
+     - Size (um)
+     - Area (um2)
+     - Area with 2 um halos (um2)
+     - Power (mW)
+   * - ``fakeregfile_128x64``
+     - cost banks B0 to B7
+     - 8
+     - 8.36 x 33.6
+     - 2,247
+     - 3,718
+     - 3 each
+   * - ``fakeram7_256x256``
+     - mode-record buffers 0 and 1
+     - 2
+     - 33.25 x 84.0
+     - 5,586
+     - 6,556
+     - 9 each
+   * - total
+     - 
+     - 10
+     - 
+     - 7,833
+     - 10,274
+     - 42
+
+The sizes are those of the kit's LEF views. Both macros have their pins on
+M4 along one long edge and obstructions on M1 to M4, so M5 to M9 pass over
+them. Their supply pins are M4 stripes across the full width.
+
+Both macros have a typical Liberty view only (0.7 V, 25 C). They are timed at
+every corner with that view and a 10% derate, so every path that starts or
+ends at a macro pin is an estimate. The views give a clock to output delay of
+218 ps and a setup time of 50 ps, which become 240 ps and 55 ps with the
+derate. A bank read therefore leaves 941 - 240 - 28 - 30 - 10 = 633 ps for
+the rotation in ``pse_cost_xbar`` and the wire to the lanes' operand
+registers, and a bank write leaves 941 - 75 - 28 - 55 - 10 = 773 ps from the
+write register to the bank pins.
+
+Outline
+-------
+
+The outline is a rectangle at 1.2:1 (width to height). The cells take 48% of
+the area left by the macros and their 2 um halos.
+
+::
+
+   A_halo  = 8 x (8.36 + 4) x (33.6 + 4) + 2 x (33.25 + 4) x (84.0 + 4)
+           = 3,718 + 6,556 = 10,274 um2
+   A_core  = A_cells / 0.48 + A_halo
+   H       = sqrt(A_core / 1.2),  W = 1.2 x H
+
+No synthesis has been run yet, so the cell area is the estimate of about
+8,000 um2 of cells after scan insertion. This gives
+A_core = 16,667 + 10,274 = 26,941 um2, H = 149.8 um and W = 179.8 um, so the
+first outline is about 180 x 150 um. The die adds the core margin of the
+floorplan settings on each side, and both sides are snapped to the site and
+row grid. The figure is replaced by the cell area of the frozen RTL's
+synthesis, and the outline is then frozen and never grows.
+
+Floorplan
+---------
+
+::
+
+                                    north
+         +--------+-------------+-----------------------------+-------------+--------+
+         |        |<            |   lane 0, symbol table      |            >|        |
+    cand | input  |<  mode      |  [B0 >|< B1]  [B2 >|< B3]   |   mode     >| trace- | dec
+    pins | stage, |<  buffer 0  |   crossbar in the channels  |   buffer 1 >| back,  | pins
+         | cost   |<  (N)       |  [B4 >|< B5]  [B6 >|< B7]   |   (FN)     >| output |
+         | form   |<            |   lane 1, decision store    |            >|        |
+         +--------+-------------+-----------------------------+-------------+--------+
+               south: register port, scan, core_clk at the centre, cfg_clk, resets
+
+``>`` and ``<`` mark the pin edge of a macro. In orientation N the pins of
+both macros face west, and in FN they face east. Only N and FN are used.
+
+The data flow runs west to east. The input stage, cost formation and the
+candidate pins form a column at the west edge. Mode-record buffer 0 stands
+behind it with its pins facing west. Mode-record buffer 1 stands in front of
+the traceback and output column at the east edge, with its pins facing east.
+The eight cost banks sit at the centre in two rows of four. Each row is two
+facing pairs (FN on the left, N on the right) whose pins share a channel, and
+the crossbar runs in these channels and between the rows. Lane 0 and the
+symbol table are placed above the banks, and lane 1 and the decision store
+below.
+
+The widths fit as follows. The two buffers with halos take 74.5 um and a bank
+row 49.4 um, which leaves about 56 um of the 180 um for the two edge columns
+and the bank channels. A single row of all ten macros would take 173.4 um and
+leave too little for the input stage. Vertically the two bank rows take
+75.2 um of the 150 um, which leaves about 75 um for the lanes.
+
+Write data for buffer 1 (256 bits with its address and enable) and the 64 bits
+of selected read data from buffer 0 cross the die from west to east. The
+record select sits next to buffer 0 so that only one record crosses, and
+buffer 1's write data is registered once on the way. Over a macro only M6
+runs east to west, which gives 525 tracks over a bank row of 33.6 um, so the
+crossing is counted in the congestion budget of the first placement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Pins
+     - Layers
+   * - west, middle of the edge
+     - ``cand_valid``, ``cand_ready``, ``cand_header``, ``cand_data``
+     - 483
+     - M4, M6
+   * - east, middle of the edge
+     - ``dec_valid``, ``dec_ready``, ``dec_data``
+     - 162
+     - M4, M6
+   * - south
+     - ``reg_*``, ``scan_*``, ``core_clk``, ``cfg_clk``, ``core_rst_n``,
+       ``cfg_rst_n``
+     - 117
+     - M5, M7
+   * - top
+     - ``VDD``, ``VSS``
+     - 
+     - M9
+
+Signals are routed on M1 to M7. M8 and M9 carry power only.
+
+Latency
+-------
+
+The specification allows at most 11 cycles from a node's first operand read
+to the first read that returns its best cost to the parent. The merge
+pipeline gives 9 or 10.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Step
+   * - 0
+     - first operand read sampled by the banks
+   * - 1 to 3
+     - bank reads rotated into the operand registers, symbol rates read and
+       scaled by lambda
+   * - 4
+     - ten sums at full width, clamped
+   * - 5 to 7
+     - ten-way compare in three stages with mask, eligibility and tie rule
+   * - 8
+     - best cost sampled by its bank, or 9 when cost formation writes that
+       bank's group at 8
+   * - 9
+     - first read that can return the best cost, 10 at most
+
+The bound holds for one to three lanes because the scheduler spaces
+dispatches so that two write-backs are never due at one edge, and the only
+remaining conflict is the input's write, which alternates bank groups. The
+sums and the compare may take no more stages than the table gives, so long
+paths in them are fixed in the RTL. The latency check on the routed netlist
+measures this at the bank pins.
+
+Throughput
+----------
+
+A superblock takes 214 input beats (one header and 213 record beats) and the
+admission of its header. The scheduler dispatches 8x8 nodes at least two
+cycles apart and larger nodes at least three apart, and each lane accepts one
+node every four cycles. The traceback emits one item a cycle, at most 341 for
+a superblock. Two superblocks can be in flight, and a header is admitted only
+when the superblock two before it has sent its last item. The sustained
+interval is therefore the largest of these terms:
+
+* the traceback length T, at most 341 cycles,
+* half the sum of the merge span M and T, where M runs from admission to the
+  write-back of node 84,
+* the lane time of one superblock, 85 x 4 / ``LANES`` cycles,
+* the input length, 214 cycles plus admission.
+
+At two lanes the merge keeps pace with the input, because the 8x8 nodes
+arrive one every 2.25 cycles and can be dispatched every 2 cycles. Node 84
+cannot start before 32x32 node 83 has been written back, and node 83 not
+before the beat that holds its last record, so at least two node latencies
+(about 20 cycles) follow the last record beat. The specification allows about
+40 for this, which gives M = 214 + 40 = 254 cycles. A third lane adds nothing
+to this span, because the dispatch spacing and the input set the pace.
+
+At one lane the lane time binds the merge. The first 8x8 node is dispatched
+about 7 cycles after admission, the 82 nodes outside the last chain take
+4 cycles each, and 16x16 node 79, 32x32 node 83 and node 84 then each wait a
+full node latency of about 10 cycles. This gives M = 7 + 328 + 30, about
+365 cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - LANES
+     - Lane time (cycles)
+     - Merge span M (cycles)
+     - Interval at T = 341 (cycles)
+     - Interval at T = 2 (cycles)
+     - Limit (cycles)
+   * - 1
+     - 340
+     - about 365
+     - about 355
+     - 340
+     - 640
+   * - 2
+     - 170
+     - about 254
+     - 341
+     - 214 plus admission
+     - 384
+   * - 3
+     - about 113
+     - about 254
+     - 341
+     - 214 plus admission
+     - 384
+
+At two lanes the worst case (every 8x8 node split to 4x4) is set by the
+traceback at 341 cycles against the specification's 384, and half of
+M + T is about 298. A superblock whose root takes NONE (two items) is set by
+the input. The workload run measures the interval as the figure
+``superblock_cycles``.
+
+Power and IR drop
+-----------------
+
+The static IR drop inside the block may be at most 3% per rail, which is
+21 mV on each of ``VDD`` and ``VSS`` at the nominal 0.7 V. The macros are
+counted at 9 mW per ``fakeram7_256x256`` and 3 mW per
+``fakeregfile_128x64``, 42 mW in all, or 60 mA at 0.7 V. The power of the
+standard cells comes from the activity of the workload run on the final
+netlist at sign-off. No figure exists yet.
+
+Power grid
+----------
+
+* Rails on M1 and M2 follow the standard-cell rows.
+* Straps run on M5 to M9, in each layer's preferred direction.
+* The block's ``VDD`` and ``VSS`` pins are the M9 straps.
+* Each macro joins the grid through M5 straps that cross its M4 supply
+  stripes. Over the cost banks, which are 8.36 um wide, the M5 pitch must
+  land at least one ``VDD`` and one ``VSS`` strap on every bank.
+
+Signal routing shares M5 to M7 with the straps. M8 and M9 hold only the grid.
+
+Clock plan
+----------
+
+``core_clk`` enters at the south centre and feeds a single tree. The macros'
+clock pins (both clocks of each bank, and the clock of each buffer) join the
+register tree rather than a tree of their own, so banks and flops see the
+same insertion delay and the bank budgets above hold. The port registers are
+kept at the mean insertion delay, because the port budgets count from the
+mean clock arrival.
+
+Every register group with an enable has its clock gate, instantiated through
+``pse_clock_gate``, which wraps the kit's integrated clock gate. The groups
+are the operand and pipeline registers of each lane, the symbol table rows,
+cost formation, the input stage, the traceback and the output. ``scan_en``
+drives the test enable of every gate, so all gates are open while shifting.
+Valid bits, counters and state machines run on the free-running clock. In
+reset the gates of registers with a reset value open, so the synchronous
+reset reaches them. The table row gates stay closed in reset and open only
+for a table write, because the table has no reset and must keep its
+contents.
+
+``cfg_clk`` enters on the south edge and clocks only the cfg side of the
+register port, which is placed next to the register pins.
+
+Scan
+----
+
+The block has full scan with sixteen chains. Chains 0 to 14 hold the
+``core_clk`` flops, and chain 15 holds the ``cfg_clk`` domain alone, so no
+chain crosses between clocks. The flops are swapped for scan flops after the
+floorplan and stitched by location after the first global placement. Until
+then ``scan_out`` is tied low in the RTL.
+
+Shift runs at 100 MHz on both clocks. ``scan_en`` selects shift and opens
+every clock gate, and it gets a buffer tree of its own. ``scan_mode`` bypasses
+the reset synchronisers, so the reset inputs act directly during test.
+
+No functional flop has an asynchronous reset, because the kit's scan flop has
+none. Logic uses the synchronised resets synchronously. The two synchroniser
+flops of each ``pse_reset_sync`` are the only flops with an asynchronous
+clear. They are not scan flops, stay off the chains, and are bypassed by
+``scan_mode``.
+
+Verification
+------------
+
+The specification and a reference model (``model/``) come before the RTL. The
+self-checking testbench in ``tb/`` is written from the specification
+independently of the RTL and checks every item against the model. Its runs
+are selected by ``+test=NAME``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Content
+   * - ``workload``
+     - sustained traffic with lambda varied per superblock, measures
+       ``superblock_cycles`` and gives the activity for power
+   * - ``directed``
+     - hand-built trees, the A/B eligibility and cost cases
+   * - ``saturation``
+     - sums at the clamp and ties among saturated sums
+   * - ``masks``
+     - enable masks, including masks that leave no eligible partition
+   * - ``stalls``
+     - gaps and back-pressure on both ports
+   * - ``registers``
+     - table, mask and status access, held writes
+   * - ``core_reset``
+     - core reset alone in mid-traffic
+   * - ``cfg_reset``
+     - cfg reset alone in mid-traffic
+   * - ``first_access``
+     - an access on each port in the first cycle after each reset ends
+   * - ``framing``
+     - stray record beats, early headers and shape errors
+   * - ``review``
+     - the failing cases of the design review
+
+The sign-off command runs the testbench on the RTL and the netlists, with
+coverage and mutants, and checks equivalence, clock-domain crossings, timing
+in both modes at SS and FF with extracted parasitics, the port budgets, slew,
+capacitance and fanout, placement, routing, the power grid, IR drop, DRC and
+LVS. The project's own checks cover the rest.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Passes when
+   * - scan shift simulation
+     - a pattern shifted through each of the sixteen chains of the final
+       netlist arrives unchanged at ``scan_out``
+   * - four-state reset simulation
+     - no control output (``cand_ready``, ``dec_valid``, ``reg_ack``) is
+       unknown after each reset
+   * - latency
+     - on the routed netlist, no node takes more than 11 cycles from its
+       first read to the first read of its best cost, seen at the bank pins
+   * - Vt mix
+     - SLVT cells are at most 28% of all cells
+   * - floorplan
+     - utilisation, halos, pin sides, macro orientations, scan chains and
+       routing layers match this plan
+
+Each of these checks fails when it cannot run, and each is seen to fail once
+on a wrong input before its result is used.
+
+Status
+------
+
+The RTL is not frozen yet. No synthesis, layout or sign-off run has been
+made, and the figures marked 'not run' have no result. The outline above
+rests on the cell area estimate and will be frozen at RTL freeze.
