@@ -32,7 +32,8 @@ Units
    * - ``pse_merge_lane`` (``LANES``)
      - operand registers, symbol costs, ten sums, compare, write-back
    * - ``pse_sym_table``
-     - RATE table, one row read port per lane and the register read port
+     - RATE table; for each lane a row read port and four child NONE read
+       ports; the register read port
    * - ``pse_decision_store``
      - partition of each node, both slots
    * - ``pse_traceback``
@@ -194,4 +195,6 @@ gates of registers that have a reset value, and resets the logic
 synchronously. With ``scan_mode`` high the synchronisers are bypassed. Valid
 bits, counters and state machines run on the free-running clock. The RATE
 table's clock gates stay closed in reset and open only for a table write, so
-a reset never writes the table. No functional flop has an asynchronous reset.
+a reset never writes the table. No functional flop has an asynchronous
+reset. The two synchroniser flops of each reset synchroniser are the only
+asynchronously cleared flops, and they stay off the scan chains.
