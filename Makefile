@@ -1,0 +1,80 @@
+DESIGN ?= design.json
+FLOW ?= build/flow
+SDC_FUNC = constraints/pse_func.sdc
+SDC_SHIFT = constraints/pse_shift.sdc
+SDC_ALL = $(SDC_FUNC) $(SDC_SHIFT) constraints/pse_common.sdc
+
+PLATFORM_LEF = $(FLOW_HOME)/platforms/asap7/lef
+CELL_LEFS = $(foreach vt,L SL R,$(PLATFORM_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+MACRO_LEFS = $(PLATFORM_LEF)/fakeregfile_128x64.lef $(PLATFORM_LEF)/fakeram7_256x256.lef
+
+RTL_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN))
+
+include tools/tools.mk
+
+export FLOW_DIR = $(FLOW)
+export SDC_FILE = $(SDC_FUNC)
+export NETLIST = $(FLOW)/synth/pse.v
+
+.PHONY: all synth floorplan place ci-flow check-floorplan clean-flow FORCE
+
+all: place
+
+# a stamp is rewritten only when the checksums of its inputs change, so a
+# stage is redone for new content and never for a new date alone
+define stamp
+@mkdir -p $(@D)
+@sha256sum $(filter-out FORCE,$^) > $@.new
+@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+endef
+
+# synthesis
+$(FLOW)/synth.sum: $(DESIGN) $(RTL_FILES) $(SDC_ALL) tools/synth.tcl tools/tools.mk FORCE
+	$(stamp)
+
+$(FLOW)/synth/pse.v: $(FLOW)/synth.sum
+	@mkdir -p $(FLOW)/synth
+	$(call synthesize,$(FLOW)/synth,$(SDC_FUNC),$(RTL_FILES))
+	@grep -E '^cells:' $(FLOW)/synth/synth.log
+
+synth: $(FLOW)/synth/pse.v
+
+# outline
+$(FLOW)/outline.sum: $(FLOW)/synth/pse.v flow/outline.py flow/settings.py flow/settings.tcl FORCE
+	$(stamp)
+
+$(FLOW)/outline.tcl: $(FLOW)/outline.sum
+	python3 flow/outline.py --settings flow/settings.tcl --netlist $(NETLIST) \
+		--lef $(CELL_LEFS) $(MACRO_LEFS) --tcl $@ --json $(FLOW)/outline.json
+
+# layout stages: NAME, previous database, script
+STAGE_INPUTS = flow/common.tcl flow/scan.tcl flow/report.tcl flow/settings.tcl $(SDC_ALL) tools/tools.mk
+
+define stage
+$(FLOW)/$(1).sum: $(FLOW)/$(2) flow/$(3).tcl $(STAGE_INPUTS) FORCE
+	$$(stamp)
+
+$(FLOW)/$(1).odb: $(FLOW)/$(1).sum
+	@mkdir -p $(FLOW)/logs $(FLOW)/reports
+	$$(call layout,flow/$(3).tcl,$(FLOW)/logs/$(1).log)
+endef
+
+$(eval $(call stage,2_1_floorplan,outline.tcl,floorplan))
+$(FLOW)/2_1_floorplan.sum: $(NETLIST)
+$(eval $(call stage,2_2_macros,2_1_floorplan.odb,macros))
+$(eval $(call stage,2_3_pins,2_2_macros.odb,pins))
+$(eval $(call stage,2_4_taps,2_3_pins.odb,taps))
+$(eval $(call stage,2_5_pdn,2_4_taps.odb,pdn))
+$(eval $(call stage,2_6_scan_swap,2_5_pdn.odb,scan_swap))
+$(eval $(call stage,3_1_place_global,2_6_scan_swap.odb,place_global))
+$(eval $(call stage,3_2_scan_stitch,3_1_place_global.odb,scan_stitch))
+$(eval $(call stage,3_3_place_detail,3_2_scan_stitch.odb,place_detail))
+
+floorplan: $(FLOW)/2_6_scan_swap.odb
+
+place: $(FLOW)/3_3_place_detail.odb
+
+clean-flow:
+	rm -rf $(FLOW)
+
+FORCE:
