@@ -1,0 +1,51 @@
+lassign $argv out_dir sdc_file
+set rtl_files [lrange $argv 2 end]
+set platform $::env(FLOW_HOME)/platforms/asap7
+
+set_thread_count $::env(SYNTH_THREADS)
+
+# libraries at SS, LVT first so that flops and clock buffers are LVT
+foreach vt {L SL R} {
+    foreach group {SEQ INVBUF SIMPLE AO OA} {
+        set name [lindex [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_SS_nldm_*.lib*] 0]
+        read_liberty $name
+    }
+}
+
+# the macros' Liberty is in ns, so it comes after the cells that set the unit
+read_liberty $platform/lib/NLDM/fakeregfile_128x64.lib
+read_liberty $platform/lib/NLDM/fakeram7_256x256.lib
+
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {L SL R} { read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef }
+read_lef $platform/lef/fakeregfile_128x64.lef
+read_lef $platform/lef/fakeram7_256x256.lef
+source $platform/setRC.tcl
+
+# cells
+# x1p and xp cells crowd the M1 pins, and flops that have no scan twin would
+# block the swap to SDFH after the floorplan
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4* DHL* DLL*}
+set_dont_use {DFF*_ASAP7_75t_R DFF*_ASAP7_75t_SL}
+
+# registers stay as the RTL writes them, for the equivalence and rtl checks
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity
+
+read_rtl -top pse {*}$rtl_files
+read_sdc -read_dir /opt/signoff $sdc_file
+
+# instantiated clock gates stay, also those that are always enabled
+set_dont_touch [get_cells -hierarchical -filter {ref_name =~ ICG*}]
+
+synthesize -effort $::env(SYNTH_EFFORT) -stages $out_dir/stages
+write_netlist $out_dir/pse.v
+
+report_results > $out_dir/results.txt
+report_cell_usage -flat > $out_dir/cell_usage.txt
+report_checks -path_count 20 > $out_dir/checks.txt
+report_estimate > $out_dir/estimate.txt
+report_design_area > $out_dir/area.txt
+
+puts "cells: [llength [get_cells *]]"

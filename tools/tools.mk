@@ -1,0 +1,12 @@
+CPUS ?= 0-7
+THREADS ?= 8
+SYNTH_EFFORT ?= medium
+
+# $(call synthesize,OUT_DIR,SDC,RTL_FILES)
+synthesize = SYNTH_THREADS=$(THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) \
+	taskset -c $(CPUS) gatesyn tools/synth.tcl $(1) $(2) $(3) > $(1)/synth.log 2>&1 \
+	|| { tail -20 $(1)/synth.log; exit 1; }
+
+# $(call layout,SCRIPT,LOG)
+layout = taskset -c $(CPUS) laypnr -threads $(THREADS) -no_splash -exit -log $(2) $(1) > /dev/null \
+	|| { tail -30 $(2); exit 1; }
