@@ -72,7 +72,26 @@ $(eval $(call stage,3_3_place_detail,3_2_scan_stitch.odb,place_detail))
 
 floorplan: $(FLOW)/2_6_scan_swap.odb
 
+ci-flow: $(FLOW)/3_2_scan_stitch.odb
+	$(call layout_check,tools/ci_checks.tcl,$(FLOW)/logs/checks.log)
+	@grep -E '^(endpoints|checks):' $(FLOW)/logs/checks.log
+
 place: $(FLOW)/3_3_place_detail.odb
+
+# floorplan and scan targets, held to the placed design, and a bad case
+# that must fail every group
+CHECK_FLOORPLAN = python3 scripts/check_floorplan.py --settings flow/settings.tcl --lef $(CELL_LEFS) $(MACRO_LEFS)
+BAD_FLOORPLAN = tests/cases/floorplan
+
+check-floorplan: $(FLOW)/3_3_place_detail.odb
+	$(CHECK_FLOORPLAN) --floorplan $(FLOW)/2_1_floorplan.def --placed $(FLOW)/pse_placed.def
+	@$(CHECK_FLOORPLAN) --floorplan $(BAD_FLOORPLAN)/bad.def --placed $(BAD_FLOORPLAN)/bad.def \
+		> $(FLOW)/reports/check_floorplan_bad.txt; \
+	test $$? -eq 1 || { echo "the bad floorplan case did not fail"; exit 1; }; \
+	while read -r group; do \
+		grep -q "^$$group" $(FLOW)/reports/check_floorplan_bad.txt || { echo "bad case: no '$$group'"; exit 1; }; \
+	done < $(BAD_FLOORPLAN)/expected.txt
+	@echo "bad case: every group failed as expected"
 
 clean-flow:
 	rm -rf $(FLOW)

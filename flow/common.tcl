@@ -23,6 +23,13 @@ proc read_stage {name} {
     source $platform/setRC.tcl
 }
 
+# every cell, those added by later steps too, joins the supplies by name
+proc connect_supplies {} {
+    add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+    add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+    global_connect
+}
+
 proc find_macros {master_name} {
     set found {}
     foreach inst [[ord::get_db_block] getInsts] {

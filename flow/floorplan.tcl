@@ -16,3 +16,4 @@ initialize_floorplan -die_area $die_area -core_area $core_area -site asap7sc7p5t
 source $platform/openRoad/make_tracks.tcl
 
 write_db $flow_dir/2_1_floorplan.odb
+write_def $flow_dir/2_1_floorplan.def

@@ -2,9 +2,7 @@ source [file join [file dirname [info script]] common.tcl]
 read_stage 2_4_taps
 
 # supplies
-add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
-add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
-global_connect
+connect_supplies
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # core grid

@@ -35,6 +35,8 @@ foreach inst [$block getInsts] {
     incr swapped
 }
 
+connect_supplies
+
 set report [open $flow_dir/reports/scan_swap.txt w]
 puts $report "swapped $swapped"
 puts $report "synchroniser flops kept plain [llength $kept]"

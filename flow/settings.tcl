@@ -33,6 +33,8 @@ set supply_pin_layer M9
 # scan
 set scan_chains 16
 set cfg_chain 15
+set core_clock core_clk
+set cfg_clock cfg_clk
 
 # placement
 set place_density 0.62
