@@ -10,3 +10,9 @@ synthesize = SYNTH_THREADS=$(THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) \
 # $(call layout,SCRIPT,LOG)
 layout = taskset -c $(CPUS) laypnr -threads $(THREADS) -no_splash -exit -log $(2) $(1) > /dev/null \
 	|| { tail -30 $(2); exit 1; }
+
+# $(call layout_check,SCRIPT,LOG): the run also fails on a constraint that
+# matches nothing, or on any other object that the tool would drop or guess
+layout_check = taskset -c $(CPUS) laypnr -threads $(THREADS) -no_splash -exit --no-guess \
+	--run-record $(2).json -log $(2) $(1) > /dev/null \
+	|| { grep -E '^(FAULT|\[ERROR)' $(2) | head -40; exit 1; }
