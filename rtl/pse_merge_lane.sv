@@ -74,16 +74,16 @@ module pse_merge_lane
   logic [6:0]                 stage_valid;
   logic                       wb_pending;
 
-  logic                       desc_clk;
-  logic [NODE_W-1:0]          desc_node;
-  logic                       desc_slot;
-  logic [1:0]                 desc_size;
-  logic [3:0]                 desc_offset;
-  logic [CTX_W-1:0]           desc_context;
-  logic [3:0][CTX_W-1:0]      desc_child_context;
-  logic [LAMBDA_W-1:0]        desc_lambda;
-  logic [MASK_W-1:0]          desc_mask;
-  logic [3:0]                 desc_child_none;
+  logic                       descriptor_clk;
+  logic [NODE_W-1:0]          descriptor_node;
+  logic                       descriptor_slot;
+  logic [1:0]                 descriptor_size;
+  logic [3:0]                 descriptor_offset;
+  logic [CTX_W-1:0]           descriptor_context;
+  logic [3:0][CTX_W-1:0]      descriptor_child_context;
+  logic [LAMBDA_W-1:0]        descriptor_lambda;
+  logic [MASK_W-1:0]          descriptor_mask;
+  logic [3:0]                 descriptor_child_none;
   logic                       large_node;
   logic [12:8]                late;
 
@@ -150,41 +150,41 @@ module pse_merge_lane
     end
   end
 
-  // edge 0: descriptor
-  pse_clock_gate u_desc_gate (
+  // edge 0, descriptor
+  pse_clock_gate u_descriptor_gate (
     .clk         (clk),
     .enable      (node_valid),
     .test_enable (test_en),
-    .gated_clk   (desc_clk)
+    .gated_clk   (descriptor_clk)
   );
 
-  always_ff @(posedge desc_clk) begin
-    desc_node <= node_number;
-    desc_slot <= node_slot;
-    desc_size <= node_size;
-    desc_offset <= node_offset;
-    desc_context <= node_context;
-    desc_child_context <= node_child_context;
-    desc_lambda <= node_lambda;
-    desc_mask <= node_mask;
-    desc_child_none <= node_child_none;
+  always_ff @(posedge descriptor_clk) begin
+    descriptor_node <= node_number;
+    descriptor_slot <= node_slot;
+    descriptor_size <= node_size;
+    descriptor_offset <= node_offset;
+    descriptor_context <= node_context;
+    descriptor_child_context <= node_child_context;
+    descriptor_lambda <= node_lambda;
+    descriptor_mask <= node_mask;
+    descriptor_child_none <= node_child_none;
   end
 
-  assign large_node = desc_size != SIZE_8X8;
+  assign large_node = descriptor_size != SIZE_8X8;
 
   // shape t comes from read 2 when its word follows the word of shape t-8
   for (genvar shape = 8; shape <= 12; shape++) begin : g_late
     logic [1:0] octet;
 
-    assign octet = 2'((5'(desc_offset) + 5'(shape)) >> 3);
+    assign octet = 2'((5'(descriptor_offset) + 5'(shape)) >> 3);
     assign late[shape] = octet == 2'b10;
   end
 
-  // edge 1: rates of the node's row and of the children's NONE
-  assign row_index = {desc_size, desc_context};
+  // edge 1, rates of the node's row and of the children's NONE
+  assign row_index = {descriptor_size, descriptor_context};
 
   for (genvar child = 0; child < 4; child++) begin : g_none_index
-    assign none_index[child] = {desc_size + 2'd1, desc_child_context[child]};
+    assign none_index[child] = {descriptor_size + 2'd1, descriptor_child_context[child]};
   end
 
   pse_clock_gate u_rate_gate (
@@ -199,7 +199,7 @@ module pse_merge_lane
     child_rate <= none_rate;
   end
 
-  // edge 2: symbol costs
+  // edge 2, symbol costs
   pse_clock_gate u_symbol_gate (
     .clk         (clk),
     .enable      (stage_valid[1]),
@@ -209,14 +209,14 @@ module pse_merge_lane
 
   always_ff @(posedge symbol_clk) begin
     for (int part = 0; part < 10; part++) begin
-      symbol[part] <= symbol_cost(rate[part], desc_lambda);
+      symbol[part] <= symbol_cost(rate[part], descriptor_lambda);
     end
     for (int child = 0; child < 4; child++) begin
-      child_none_cost[child] <= symbol_cost(child_rate[child], desc_lambda);
+      child_none_cost[child] <= symbol_cost(child_rate[child], descriptor_lambda);
     end
   end
 
-  // edge 3: symbol terms of the A and B partitions
+  // edge 3, symbol terms of the A and B partitions
   pse_clock_gate u_term_gate (
     .clk         (clk),
     .enable      (stage_valid[2]),
@@ -231,7 +231,7 @@ module pse_merge_lane
     term[PART_VERT_B] <= ab_term(symbol[PART_VERT_B], child_none_cost[1], child_none_cost[3]);
   end
 
-  // edges 1 to 3: operands
+  // edges 1 to 3, operands
   pse_clock_gate u_front_gate (
     .clk         (clk),
     .enable      (stage_valid[0]),
@@ -300,7 +300,7 @@ module pse_merge_lane
 
   assign square = {square_last, square_front};
 
-  // edge 4: ten sums with eligibility
+  // edge 4, ten sums with eligibility
   pse_clock_gate u_sum_gate (
     .clk         (clk),
     .enable      (stage_valid[3]),
@@ -316,30 +316,38 @@ module pse_merge_lane
                              + SUM_W'(symbol[PART_SPLIT]));
 
     // an eligible A/B partition has children that chose NONE, so each child
-    // term is a NONE record cost and the sum can neither overflow nor go
-    // negative; an ineligible one may wrap because it never wins
-    sum[PART_HORZ_A] <= square[0] + square[1] + COST_W'(record[2]) + widen_term(term[PART_HORZ_A]);
-    sum[PART_HORZ_B] <= COST_W'(record[1]) + square[2] + square[3] + widen_term(term[PART_HORZ_B]);
-    sum[PART_VERT_A] <= square[0] + square[2] + COST_W'(record[4]) + widen_term(term[PART_VERT_A]);
-    sum[PART_VERT_B] <= COST_W'(record[3]) + square[1] + square[3] + widen_term(term[PART_VERT_B]);
+    // term is a NONE record cost and the sum stays within 32 bits. An
+    // ineligible sum may wrap, because it never wins.
+    sum[PART_HORZ_A] <= square[0] + square[1] + COST_W'(record[2])
+                        + widen_term(term[PART_HORZ_A]);
+    sum[PART_HORZ_B] <= COST_W'(record[1]) + square[2] + square[3]
+                        + widen_term(term[PART_HORZ_B]);
+    sum[PART_VERT_A] <= square[0] + square[2] + COST_W'(record[4])
+                        + widen_term(term[PART_VERT_A]);
+    sum[PART_VERT_B] <= COST_W'(record[3]) + square[1] + square[3]
+                        + widen_term(term[PART_VERT_B]);
 
     sum[PART_HORZ_4] <= COST_W'(record[5]) + COST_W'(record[6]) + COST_W'(record[7]) + COST_W'(record[8])
                         + COST_W'(symbol[PART_HORZ_4]);
     sum[PART_VERT_4] <= COST_W'(record[9]) + COST_W'(record[10]) + COST_W'(record[11]) + COST_W'(record[12])
                         + COST_W'(symbol[PART_VERT_4]);
 
-    eligible[3:0] <= desc_mask[3:0];
-    eligible[PART_HORZ_A] <= desc_mask[PART_HORZ_A] & large_node & desc_child_none[0] & desc_child_none[1];
-    eligible[PART_HORZ_B] <= desc_mask[PART_HORZ_B] & large_node & desc_child_none[2] & desc_child_none[3];
-    eligible[PART_VERT_A] <= desc_mask[PART_VERT_A] & large_node & desc_child_none[0] & desc_child_none[2];
-    eligible[PART_VERT_B] <= desc_mask[PART_VERT_B] & large_node & desc_child_none[1] & desc_child_none[3];
-    eligible[9:8] <= desc_mask[9:8] & {2{large_node}};
+    eligible[3:0] <= descriptor_mask[3:0];
+    eligible[PART_HORZ_A] <= descriptor_mask[PART_HORZ_A] & large_node
+                             & descriptor_child_none[0] & descriptor_child_none[1];
+    eligible[PART_HORZ_B] <= descriptor_mask[PART_HORZ_B] & large_node
+                             & descriptor_child_none[2] & descriptor_child_none[3];
+    eligible[PART_VERT_A] <= descriptor_mask[PART_VERT_A] & large_node
+                             & descriptor_child_none[0] & descriptor_child_none[2];
+    eligible[PART_VERT_B] <= descriptor_mask[PART_VERT_B] & large_node
+                             & descriptor_child_none[1] & descriptor_child_none[3];
+    eligible[9:8] <= descriptor_mask[9:8] & {2{large_node}};
 
-    sum_node <= desc_node;
-    sum_slot <= desc_slot;
+    sum_node <= descriptor_node;
+    sum_slot <= descriptor_slot;
   end
 
-  // edge 5: five pairs
+  // edge 5, five pairs
   pse_clock_gate u_pair_gate (
     .clk         (clk),
     .enable      (stage_valid[4]),
@@ -359,7 +367,7 @@ module pse_merge_lane
     end
   end
 
-  // edge 6: groups of partitions 0-3, 4-7 and 8-9
+  // edge 6, three groups
   pse_clock_gate u_group_gate (
     .clk         (clk),
     .enable      (stage_valid[5]),
@@ -386,7 +394,7 @@ module pse_merge_lane
     group_strip_part <= pair_upper[4];
   end
 
-  // edge 7: winner, NONE when nothing is eligible
+  // edge 7, winner or NONE when nothing is eligible
   pse_clock_gate u_best_gate (
     .clk         (clk),
     .enable      (stage_valid[6]),
@@ -414,7 +422,7 @@ module pse_merge_lane
     best_slot <= sum_slot;
   end
 
-  // edge 8: best cost to its bank, 9 when cost formation holds the bank
+  // edge 8, best cost to its bank, 9 when cost formation holds the bank
   assign wb_req = wb_pending ? BANKS'(1) << best_node[2:0] : '0;
   assign wb_addr = {best_slot, 6'(BEST_WORD_8) + 6'(best_node[6:4])};
   assign wb_half = best_node[3];

@@ -55,12 +55,12 @@ module pse_sched
 );
 
   localparam logic [1:0] SIZE_8X8 = 2'd3;
-  localparam int FIRST_W = 10;
+  localparam int RECORD_INDEX_W = 10;
   localparam int PARENTS = NODES - LEAF_NODES;
-  localparam logic [FIRST_W-1:0] ROOT_FIRST = FIRST_W'(FIRST_BIG_RECORD + 13 * (PARENTS - 1));
+  localparam logic [RECORD_INDEX_W-1:0] ROOT_RECORD = RECORD_INDEX_W'(FIRST_BIG_RECORD + 13 * (PARENTS - 1));
 
-  function automatic logic [FIRST_W-1:0] parent_first(input logic [4:0] parent);
-    return FIRST_W'(FIRST_BIG_RECORD) + FIRST_W'(parent) * FIRST_W'(13);
+  function automatic logic [RECORD_INDEX_W-1:0] parent_record(input logic [4:0] parent);
+    return RECORD_INDEX_W'(FIRST_BIG_RECORD) + RECORD_INDEX_W'(parent) * RECORD_INDEX_W'(13);
   endfunction
 
   logic [1:0][BEAT_W-1:0]        beats;
@@ -76,7 +76,7 @@ module pse_sched
 
   logic [1:0][3:0]               ready;
   logic [1:0][3:0][NODE_W-1:0]   candidate_node;
-  logic [1:0][3:0][FIRST_W-1:0]  candidate_first;
+  logic [1:0][3:0][RECORD_INDEX_W-1:0]  candidate_record;
   logic                          found;
   logic                          pick_slot;
   logic [1:0]                    pick_size;
@@ -90,7 +90,7 @@ module pse_sched
   logic                          issue_slot;
   logic [NODE_W-1:0]             issue_node;
   logic [1:0]                    issue_size;
-  logic [FIRST_W-1:0]            issue_first;
+  logic [RECORD_INDEX_W-1:0]            issue_record;
   logic [LANES-1:0]              issue_lane;
   logic                          large_node;
   logic [5:0]                    first_word;
@@ -102,29 +102,31 @@ module pse_sched
 
   // readiness, a node's last record must be in the banks
   for (genvar slot = 0; slot < 2; slot++) begin : g_ready
-    logic [FIRST_W-1:0] records;
-    logic               blocked;
+    logic [RECORD_INDEX_W-1:0] records;
+    logic                      blocked;
 
     assign records = {beats[slot], 2'b00};
     assign blocked = sb_abort && sb_slot == 1'(slot);
 
     assign candidate_node[slot][0] = NODE_W'(ROOT_NODE);
-    assign candidate_first[slot][0] = ROOT_FIRST;
-    assign ready[slot][0] = !blocked && !root_issued[slot] && done32[slot][2] && records > ROOT_FIRST + FIRST_W'(12);
+    assign candidate_record[slot][0] = ROOT_RECORD;
+    assign ready[slot][0] = !blocked && !root_issued[slot] && done32[slot][2]
+                            && records > ROOT_RECORD + RECORD_INDEX_W'(12);
 
     assign candidate_node[slot][1] = NODE_W'(LEAF_NODES + 16) + NODE_W'(next32[slot][1:0]);
-    assign candidate_first[slot][1] = parent_first({3'b100, next32[slot][1:0]});
+    assign candidate_record[slot][1] = parent_record({3'b100, next32[slot][1:0]});
     assign ready[slot][1] = !blocked && !next32[slot][2] && done16[slot][4:2] > next32[slot]
-                            && records > candidate_first[slot][1] + FIRST_W'(12);
+                            && records > candidate_record[slot][1] + RECORD_INDEX_W'(12);
 
     assign candidate_node[slot][2] = NODE_W'(LEAF_NODES) + NODE_W'(next16[slot][3:0]);
-    assign candidate_first[slot][2] = parent_first({1'b0, next16[slot][3:0]});
+    assign candidate_record[slot][2] = parent_record({1'b0, next16[slot][3:0]});
     assign ready[slot][2] = !blocked && !next16[slot][4] && done8[slot][6:2] > next16[slot]
-                            && records > candidate_first[slot][2] + FIRST_W'(12);
+                            && records > candidate_record[slot][2] + RECORD_INDEX_W'(12);
 
     assign candidate_node[slot][3] = next8[slot];
-    assign candidate_first[slot][3] = FIRST_W'(next8[slot][5:0]) * FIRST_W'(9);
-    assign ready[slot][3] = !blocked && !next8[slot][6] && records > candidate_first[slot][3] + FIRST_W'(8);
+    assign candidate_record[slot][3] = RECORD_INDEX_W'(next8[slot][5:0]) * RECORD_INDEX_W'(9);
+    assign ready[slot][3] = !blocked && !next8[slot][6]
+                            && records > candidate_record[slot][3] + RECORD_INDEX_W'(8);
   end
 
   // older slot first, larger node first
@@ -168,7 +170,7 @@ module pse_sched
     issue_slot <= pick_slot;
     issue_node <= candidate_node[pick_slot][pick_size];
     issue_size <= pick_size;
-    issue_first <= candidate_first[pick_slot][pick_size];
+    issue_record <= candidate_record[pick_slot][pick_size];
     issue_lane <= pick_lane;
   end
 
@@ -197,9 +199,9 @@ module pse_sched
     end
   end
 
-  // bank reads: records of the first word, records of the next word, children
+  // bank reads of records and children
   assign large_node = issue_size != SIZE_8X8;
-  assign first_word = issue_first[FIRST_W-1:4];
+  assign first_word = issue_record[RECORD_INDEX_W-1:4];
   assign parent_index = issue_node[4:0];
 
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
@@ -207,8 +209,8 @@ module pse_sched
     logic [1:0] octet;
 
     // lead is the shape of the node's first record in this bank
-    assign lead = 3'(bank) - issue_first[2:0];
-    assign octet = 2'((5'(issue_first[3:0]) + 5'(lead)) >> 3);
+    assign lead = 3'(bank) - issue_record[2:0];
+    assign octet = 2'((5'(issue_record[3:0]) + 5'(lead)) >> 3);
 
     always_comb begin
       if (read_phase[2]) begin
@@ -225,7 +227,7 @@ module pse_sched
   end
 
   assign read_child = read_phase[2];
-  assign read_offset = issue_first[3:0];
+  assign read_offset = issue_record[3:0];
   assign read_group = parent_index[0];
   assign read_half = parent_index[1];
 
@@ -254,7 +256,7 @@ module pse_sched
   assign node_number = issue_node;
   assign node_slot = issue_slot;
   assign node_size = issue_size;
-  assign node_offset = issue_first[3:0];
+  assign node_offset = issue_record[3:0];
   assign node_lambda = slot_lambda[issue_slot];
   assign node_mask = mask[issue_size];
   assign node_child_none = child_none;
@@ -274,7 +276,9 @@ module pse_sched
 
   assign event_valid = |done;
 
-  // per-slot progress, cleared at the start or abort of the slot's superblock
+  // per-slot progress, cleared at the start or abort of the slot's superblock.
+  // Nodes finish in the order they were dispatched, so a count per size does
+  // the work of a done bit per node.
   for (genvar slot = 0; slot < 2; slot++) begin : g_slot
     logic clear;
     logic issued;
