@@ -339,6 +339,6 @@ module pse_sched
     assign lane_busy_slot[slot] = in_flight[slot] != '0;
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n) (done & (done - 1'b1)) == '0);
+  assert property (@(posedge clk) disable iff (!rst_n) (|done) |-> (done & (done - 1'b1)) == '0);
 
 endmodule
