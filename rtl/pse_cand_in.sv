@@ -59,6 +59,7 @@ module pse_cand_in
   logic [1:0]                slot_admit;
   logic [1:0]                slot_abort;
   logic [1:0]                slot_free;
+  logic [1:0]                slot_started;
   logic                      header_clk;
   logic [1:0]                copy_clk;
   logic                      beat_clk;
@@ -76,6 +77,7 @@ module pse_cand_in
   assign slot_admit = {admit & next_slot, admit & ~next_slot};
   assign slot_abort = {abort & ~next_slot, abort & next_slot};
   assign slot_free = {slot_release & release_slot, slot_release & ~release_slot};
+  assign slot_started = {sb_start & ~next_slot, sb_start & next_slot};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -113,13 +115,15 @@ module pse_cand_in
     end
   end
 
+  // root_done still shows the slot's previous superblock until the scheduler
+  // sees the start, so it is ignored in that cycle
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       slot_busy <= '0;
       merging <= '0;
     end else begin
       slot_busy <= slot_admit | (slot_busy & ~slot_abort & ~slot_free);
-      merging <= slot_admit | (merging & ~slot_abort & ~root_done);
+      merging <= slot_admit | (merging & ~slot_abort & ~(root_done & ~slot_started));
     end
   end
 
