@@ -1,0 +1,66 @@
+{
+  "top": "pse",
+  "files": [
+    "rtl/pse_pkg.sv",
+    "rtl/pse_clock_gate.sv",
+    "rtl/pse_sync.sv",
+    "rtl/pse_reset_sync.sv",
+    "rtl/pse_cand_in.sv",
+    "rtl/pse_cost_form.sv",
+    "rtl/pse_cost_bank.sv",
+    "rtl/pse_sched.sv",
+    "rtl/pse_cost_xbar.sv",
+    "rtl/pse_sym_table.sv",
+    "rtl/pse_merge_lane.sv",
+    "rtl/pse_decision_store.sv",
+    "rtl/pse_mode_buffer.sv",
+    "rtl/pse_traceback.sv",
+    "rtl/pse_dec_out.sv",
+    "rtl/pse_reg_port.sv",
+    "rtl/pse.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "core_clk", "period_ns": 0.941, "target_ns": 0.941},
+    {"port": "cfg_clk", "period_ns": 4.0, "target_ns": 4.0}
+  ],
+  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "more_resets": [
+    {"port": "cfg_rst_n", "active": "low", "sync": false}
+  ],
+  "bench": {
+    "top": "pse_tb",
+    "files": [
+      "tb/pse_tb_stream_check.sv",
+      "tb/pse_tb_reg_check.sv",
+      "tb/pse_tb_reset_check.sv",
+      "tb/pse_tb.sv"
+    ],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=trees",
+      "+test=saturation",
+      "+test=masks",
+      "+test=review",
+      "+test=stalls",
+      "+test=registers",
+      "+test=core_reset",
+      "+test=cfg_reset",
+      "+test=reset_edges",
+      "+test=framing"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/pse_model.py",
+  "macros": [
+    {"name": "fakeregfile_128x64", "model": "rtl/models/fakeregfile_128x64.sv"},
+    {"name": "fakeram7_256x256", "model": "rtl/models/fakeram7_256x256.sv"}
+  ],
+  "platform": "asap7",
+  "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/pse_func.sdc"]},
+  "goal": {"figure": "bench_superblock_cycles", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}
