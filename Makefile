@@ -16,7 +16,7 @@ export FLOW_DIR = $(FLOW)
 export SDC_FILE = $(SDC_FUNC)
 export NETLIST = $(FLOW)/synth/pse.v
 
-.PHONY: all synth floorplan place ci-flow check-floorplan clean-flow FORCE
+.PHONY: all synth floorplan place image ci-flow check-floorplan clean-flow FORCE
 
 all: place
 
@@ -35,7 +35,7 @@ $(FLOW)/synth.sum: $(DESIGN) $(RTL_FILES) $(SDC_ALL) tools/synth.tcl tools/tools
 $(FLOW)/synth/pse.v: $(FLOW)/synth.sum
 	@mkdir -p $(FLOW)/synth
 	$(call synthesize,$(FLOW)/synth,$(SDC_FUNC),$(RTL_FILES))
-	@grep -E '^cells:' $(FLOW)/synth/synth.log
+	@grep -E '^(cells|vt):' $(FLOW)/synth/synth.log
 
 synth: $(FLOW)/synth/pse.v
 
@@ -77,6 +77,16 @@ ci-flow: $(FLOW)/3_2_scan_stitch.odb
 	@grep -E '^(endpoints|checks):' $(FLOW)/logs/checks.log
 
 place: $(FLOW)/3_3_place_detail.odb
+
+# picture of the placed layout
+OPENROAD ?= openroad
+
+doc/img/placed.png: $(FLOW)/3_3_place_detail.odb flow/image.tcl
+	@mkdir -p doc/img
+	QT_QPA_PLATFORM=offscreen PLACED_DEF=$(FLOW)/pse_placed.def IMAGE=$(abspath $@) \
+		$(OPENROAD) -exit flow/image.tcl > $(FLOW)/logs/image.log 2>&1 || { tail $(FLOW)/logs/image.log; exit 1; }
+
+image: doc/img/placed.png
 
 # floorplan and scan targets, held to the placed design, and a bad case
 # that must fail every group

@@ -10,6 +10,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # nets are buffered only on request; it reaches every scan flop
 estimate_parasitics -placement
 repair_design -case_ports
+repair_timing -setup
 connect_supplies
 
 detailed_placement

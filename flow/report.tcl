@@ -27,5 +27,5 @@ proc report_placed_timing {file count} {
             [get_full_name [get_property $path_end startpoint]] [get_full_name [get_property $path_end endpoint]]]
     }
     close $out
-    report_checks -path_delay max -group_path_count 5 -fields {fanout capacitance slew} -digits 1 >> $file
+    report_checks -path_delay max -path_group core_clk -group_path_count 5 -fields {fanout capacitance slew} -digits 1 >> $file
 }

@@ -60,23 +60,48 @@ proc flop_domains {block} {
     return $domains
 }
 
-# a synchroniser's first stage is fed straight by a flop of another domain,
-# and its second stage straight by the first; both stay plain flops
-proc synchroniser_flops {block domains} {
-    set first {}
-    foreach inst [$block getInsts] {
-        if {![is_flop $inst]} continue
-        set source [flop_behind [$inst findITerm D]]
-        if {$source eq "" || ![dict exists $domains [$source getName]]} continue
-        if {[dict get $domains [$source getName]] ne [dict get $domains [$inst getName]]} {
-            lappend first [$inst getName]
+# the pins that a flop's output reaches through buffers and inverters
+proc loads_behind {iterm} {
+    set found {}
+    set pending [list [$iterm getNet]]
+    while {[llength $pending]} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        if {$net eq "NULL"} continue
+        foreach load [$net getITerms] {
+            if {[$load isOutputSignal]} continue
+            set inst [$load getInst]
+            if {[is_single_input [$inst getMaster]]} {
+                lappend pending [[$inst findITerm Y] getNet]
+            } else {
+                lappend found $load
+            }
         }
     }
-    set found $first
+    return $found
+}
+
+# a synchroniser stage is fed straight by a flop of another domain or by a
+# reset synchroniser's asynchronous flop, and feeds one flop of its own
+# domain and nothing else; that flop is its second stage, and both stay
+# plain flops. Qualified copies on gated clocks feed logic, so they scan.
+proc synchroniser_flops {block domains} {
+    set found {}
     foreach inst [$block getInsts] {
         if {![is_flop $inst]} continue
+        set name [$inst getName]
         set source [flop_behind [$inst findITerm D]]
-        if {$source ne "" && [$source getName] in $first} { lappend found [$inst getName] }
+        if {$source eq ""} continue
+        set source_name [$source getName]
+        set foreign [expr {![dict exists $domains $source_name] ||
+                           [dict get $domains $source_name] ne [dict get $domains $name]}]
+        if {!$foreign} continue
+        set loads [loads_behind [$inst findITerm QN]]
+        if {[llength $loads] != 1} continue
+        set next [[lindex $loads 0] getInst]
+        if {![is_flop $next] || [[[lindex $loads 0] getMTerm] getName] ne "D"} continue
+        if {[dict get $domains [$next getName]] ne [dict get $domains $name]} continue
+        lappend found $name [$next getName]
     }
     return [lsort -unique $found]
 }

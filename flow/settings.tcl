@@ -38,4 +38,6 @@ set cfg_clock cfg_clk
 
 # placement
 set place_density 0.62
-set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DHL* DLL*}
+# cells
+# flops stay LVT as synthesis left them, and the x1p and xp cells crowd M1
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DHL* DLL* DFF*_75t_R DFF*_75t_SL SDF*_75t_R SDF*_75t_SL}

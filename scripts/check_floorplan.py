@@ -228,6 +228,34 @@ class Netlist:
             net = self.pins_of[driver[0]].get("A")
         return None
 
+    def loads_behind(self, net):
+        found = []
+        pending = [net]
+        while pending:
+            for inst, pin in self.loads(pending.pop()):
+                if inst != "PIN" and PASSING.match(self.master(inst)) and pin == "A":
+                    pending.append(self.pins_of[inst].get("Y"))
+                else:
+                    found.append((inst, pin))
+        return found
+
+    def synchroniser_stages(self, inst):
+        source = self.flop_behind(self.pins_of[inst].get("D"))
+        if source is None:
+            return []
+        asynchronous = self.master(source).startswith("DFFASR")
+        if not asynchronous and self.clock_root(source) == self.clock_root(inst):
+            return []
+        loads = self.loads_behind(self.pins_of[inst].get("QN"))
+        if len(loads) != 1 or loads[0][0] == "PIN" or loads[0][1] != "D":
+            return []
+        following = loads[0][0]
+        if not re.match(r"^(DFF|SDF)[HL]", self.master(following)):
+            return []
+        if self.clock_root(following) != self.clock_root(inst):
+            return []
+        return [inst, following]
+
     def scan_loads(self, net):
         found = []
         pending = [net]
@@ -412,24 +440,20 @@ def main():
             if domain != expected:
                 faults.append(f"chain {chain}: {inst} is clocked by {domain}, not {expected}")
             net = netlist.pins_of[inst].get("QN")
-        if ended:
-            last = [i for i, c in chained.items() if c == chain]
-            if last:
-                tail = last[-1]
-                source = netlist.flop_behind(netlist.pins_of[tail].get("D"))
-                if source and netlist.clock_root(source) != netlist.clock_root(tail):
-                    faults.append(f"chain {chain} ends on the synchroniser stage {tail}")
         lengths.append(length)
     scan_flops = [name for name, (master, _) in placed.components.items() if master.startswith("SDF")]
     unchained = [name for name in scan_flops if name not in chained]
     if unchained:
         faults.append(f"{len(unchained)} scan flops are in no chain, such as {unchained[0]}")
-    for name in chained:
-        source = netlist.flop_behind(netlist.pins_of[name].get("D"))
-        if source and netlist.clock_root(source) != netlist.clock_root(name):
-            faults.append(f"synchroniser stage {name} is in chain {chained[name]}")
+    stages = set()
+    for name, (master, _) in placed.components.items():
+        if re.match(r"^(DFF|SDF)[HL]", master):
+            stages.update(netlist.synchroniser_stages(name))
+    for name in sorted(stages & set(chained)):
+        faults.append(f"synchroniser stage {name} is in chain {chained[name]}")
     checker.result("chains", faults, f"{chains} chains of {min(lengths) if lengths else 0} to "
-                   f"{max(lengths) if lengths else 0} flops, chain {cfg_chain} on {cfg_clock} alone")
+                   f"{max(lengths) if lengths else 0} flops, chain {cfg_chain} on {cfg_clock} alone, "
+                   f"{len(stages)} synchroniser flops outside")
 
     # routing layers
     faults = []
