@@ -48,4 +48,13 @@ report_checks -path_count 20 > $out_dir/checks.txt
 report_estimate > $out_dir/estimate.txt
 report_design_area > $out_dir/area.txt
 
-puts "cells: [llength [get_cells *]]"
+# cell count and threshold mix
+set counts [dict create L 0 SL 0 R 0 other 0]
+set cells [get_cells *]
+foreach cell $cells {
+    if {![regexp {_ASAP7_75t_(L|SL|R)$} [get_property $cell ref_name] -> vt]} { set vt other }
+    dict incr counts $vt
+}
+puts "cells: [llength $cells]"
+puts [format "vt: LVT %d, SLVT %d (%.1f %%), RVT %d, other %d" [dict get $counts L] [dict get $counts SL] \
+    [expr {100.0 * [dict get $counts SL] / [llength $cells]}] [dict get $counts R] [dict get $counts other]]
