@@ -217,14 +217,11 @@ module pse_cand_in
   logic [3:0] shape_mismatch;
 
   for (genvar j = 0; j < 4; j++) begin : g_shape
+    logic [SHAPE_W-1:0] index;
     logic [SHAPE_W-1:0] expected;
 
-    if (j == 0) begin : g_first
-      assign expected = {beat_number, 2'd0};
-    end else begin : g_other
-      assign expected = (beat_number == BEAT_W'(BEATS - 1)) ? SHAPE_W'(UNUSED_SHAPE) : {beat_number, 2'(j)};
-    end
-
+    assign index = {beat_number, 2'(j)};
+    assign expected = (index < SHAPE_W'(RECORDS)) ? index : SHAPE_W'(UNUSED_SHAPE);
     assign shape_mismatch[j] = records[RECORD_W*j +: SHAPE_W] != expected;
   end
 
