@@ -20,17 +20,19 @@ export NETLIST = $(FLOW)/synth/pse.v
 
 all: place
 
-# a stamp is rewritten only when the checksums of its inputs change, so a
-# stage is redone for new content and never for a new date alone
+# a stamp is rewritten only when the checksums of its inputs, or the
+# settings given as its argument, change, so a stage is redone for new
+# content and never for a new date alone
 define stamp
 @mkdir -p $(@D)
 @sha256sum $(filter-out FORCE,$^) > $@.new
+@echo '$(1)' >> $@.new
 @cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 endef
 
 # synthesis
 $(FLOW)/synth.sum: $(DESIGN) $(RTL_FILES) $(SDC_ALL) tools/synth.tcl tools/tools.mk FORCE
-	$(stamp)
+	$(call stamp,$(SYNTH_SETTINGS))
 
 $(FLOW)/synth/pse.v: $(FLOW)/synth.sum
 	@mkdir -p $(FLOW)/synth
