@@ -1,6 +1,7 @@
 CPUS ?= 0-7
 THREADS ?= 8
-SYNTH_EFFORT ?= medium
+SYNTH_EFFORT ?= high
+SYNTH_SETTINGS = effort $(SYNTH_EFFORT)
 
 # $(call synthesize,OUT_DIR,SDC,RTL_FILES)
 synthesize = SYNTH_THREADS=$(THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) \
