@@ -4,6 +4,9 @@ SDC_FUNC = constraints/pse_func.sdc
 SDC_SHIFT = constraints/pse_shift.sdc
 SDC_ALL = $(SDC_FUNC) $(SDC_SHIFT) constraints/pse_common.sdc
 
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+
 PLATFORM_LEF = $(FLOW_HOME)/platforms/asap7/lef
 CELL_LEFS = $(foreach vt,L SL R,$(PLATFORM_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 MACRO_LEFS = $(PLATFORM_LEF)/fakeregfile_128x64.lef $(PLATFORM_LEF)/fakeram7_256x256.lef
@@ -11,6 +14,7 @@ MACRO_LEFS = $(PLATFORM_LEF)/fakeregfile_128x64.lef $(PLATFORM_LEF)/fakeram7_256
 RTL_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN))
 
 include tools/tools.mk
+include tb/tb.mk
 
 export FLOW_DIR = $(FLOW)
 export SDC_FILE = $(SDC_FUNC)
