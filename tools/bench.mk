@@ -1,0 +1,6 @@
+# the bench in the team's simulator, one four-state run per entry of design.json
+.PHONY: sim-poppy
+
+sim-poppy:
+	$(BENCH_RUN) --out $(TB_DIR)/poppy \
+		--run 'poppy sim -f {file_list} -v $(TB_CELLS) --top {top} --threads 1 --cache {out}/cache {plusargs}'
