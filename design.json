@@ -31,26 +31,27 @@
   "bench": {
     "top": "pse_tb",
     "files": [
+      "tb/pse_tb_reset_check.sv",
       "tb/pse_tb_stream_check.sv",
       "tb/pse_tb_reg_check.sv",
-      "tb/pse_tb_reset_check.sv",
       "tb/pse_tb.sv"
     ],
     "inc": [],
     "data": ["tests/cases"],
-    "seconds": 40,
+    "seconds": 10,
     "plusargs": [
       "+test=workload",
       "+test=trees",
       "+test=saturation",
       "+test=masks",
-      "+test=review",
-      "+test=stalls",
+      "+test=stalls +seed=1",
+      "+test=stalls +seed=2",
       "+test=registers",
       "+test=core_reset",
       "+test=cfg_reset",
       "+test=reset_edges",
-      "+test=framing"
+      "+test=framing",
+      "+test=review"
     ]
   },
   "spec": "doc/interface.rst",
