@@ -151,12 +151,18 @@ def random_contexts(rng):
     return [rng.randrange(4) for _ in range(m.NODES)]
 
 
+def fill_unused(rng, sb):
+    # unused slots of the last beat carry payload the engine must ignore
+    sb.unused_fill = [m.Record(rng.getrandbits(28), rng.getrandbits(18), rng.getrandbits(64)) for _ in range(3)]
+
+
 def random_superblock(rng, lam=None):
     sb = m.Superblock(lam=rng.getrandbits(16) if lam is None else lam,
                       contexts=random_contexts(rng))
     for i in range(m.RECORDS):
         sb.records[i] = m.Record(rng.getrandbits(28), rng.getrandbits(18), rng.getrandbits(64))
     sb.reserved = rng.getrandbits(294)
+    fill_unused(rng, sb)
     return sb
 
 
@@ -203,6 +209,7 @@ def target_superblock(rng, cfg, targets, lam=None, contexts=None):
                 d = EXPENSIVE + rng.getrandbits(20)
             sb.records[m.record_index(node, t)] = m.Record(d, rng.randrange(1024), rng.getrandbits(64))
     sb.reserved = rng.getrandbits(294)
+    fill_unused(rng, sb)
     decision = m.decide(sb, cfg)
     assert decision.partition == targets, "directed tree not reached"
     return sb
@@ -221,6 +228,7 @@ def workload_superblock(rng):
                 rec = m.Record(rng.randrange(3 << 26, 1 << 28), rng.getrandbits(18), rng.getrandbits(64))
             sb.records[m.record_index(node, t)] = rec
     sb.reserved = rng.getrandbits(294)
+    fill_unused(rng, sb)
     return sb
 
 
@@ -291,7 +299,7 @@ def differs(sb, cfg_a, cfg_b):
 
 
 def with_header(sb, other):
-    return m.Superblock(other.lam, list(other.contexts), sb.records, sb.unused_shapes, sb.reserved)
+    return m.Superblock(other.lam, list(other.contexts), sb.records, sb.unused_shapes, sb.unused_fill, sb.reserved)
 
 
 def stray_beats(sb, count, beat=1):
@@ -708,19 +716,25 @@ def flip_superblock(rng, cfg_eval, cfg_other, size, ctx, p):
 
 
 def sensitive_change(rng, cfg, kind):
-    new = cfg.copy()
-    size = rng.randrange(1, 4)
-    p = rng.randrange(4 if size == 3 else 10)
-    ctx = rng.randrange(4)
-    if kind == "mask":
-        new.masks[size] = (cfg.masks[size] & m.MASK_BITS) ^ (1 << p)
-        word = m.RATE_WORDS + size
-    else:
-        word = m.rate_address(size, ctx, p)
-        new.rates[word] = (cfg.rates[word] & m.RATE_BITS) ^ 0x800
-    old_sb = flip_superblock(rng, cfg, new, size, ctx, p)
-    new_sb = flip_superblock(rng, new, cfg, size, ctx, p)
-    return new, word, old_sb, new_sb
+    # one RATE or MASK word changed, with superblocks of the old and the new values that it alters
+    for _ in range(50):
+        new = cfg.copy()
+        size = rng.randrange(1, 4)
+        p = rng.choice([x for x in range(4 if size == 3 else 10) if x != m.SPLIT])
+        ctx = rng.randrange(4)
+        if kind == "mask":
+            new.masks[size] = (cfg.masks[size] & m.MASK_BITS) ^ (1 << p)
+            word = m.RATE_WORDS + size
+        else:
+            word = m.rate_address(size, ctx, p)
+            new.rates[word] = (cfg.rates[word] & m.RATE_BITS) ^ 0x800
+        try:
+            old_sb = flip_superblock(rng, cfg, new, size, ctx, p)
+            new_sb = flip_superblock(rng, new, cfg, size, ctx, p)
+        except AssertionError:
+            continue
+        return new, word, old_sb, new_sb
+    raise AssertionError("no change that the items can show")
 
 
 def case_registers():

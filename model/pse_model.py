@@ -122,6 +122,7 @@ class Superblock:
     contexts: list = field(default_factory=lambda: [0] * NODES)
     records: list = field(default_factory=lambda: [Record() for _ in range(RECORDS)])
     unused_shapes: list = field(default_factory=lambda: [UNUSED_SHAPE] * 3)
+    unused_fill: list = field(default_factory=lambda: [Record() for _ in range(3)])
     reserved: int = 0            # header bits 479:186
 
     def shape_of(self, index):
@@ -175,7 +176,8 @@ def pack_record_beat(sb, beat):
             rec = sb.records[index]
             word = pack_slot(sb.shape_of(index), rec.d, rec.r, rec.mode)
         else:
-            word = pack_slot(sb.unused_shapes[index - RECORDS], 0, 0, 0)
+            fill = sb.unused_fill[index - RECORDS]
+            word = pack_slot(sb.unused_shapes[index - RECORDS], fill.d, fill.r, fill.mode)
         data |= word << (120 * slot)
     return data
 
