@@ -14,13 +14,14 @@ MACRO_LEFS = $(PLATFORM_LEF)/fakeregfile_128x64.lef $(PLATFORM_LEF)/fakeram7_256
 RTL_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN))
 
 include tools/tools.mk
+include tools/equivalence.mk
 include tb/tb.mk
 
 export FLOW_DIR = $(FLOW)
 export SDC_FILE = $(SDC_FUNC)
 export NETLIST = $(FLOW)/synth/pse.v
 
-.PHONY: all synth floorplan place image ci-flow check-floorplan clean-flow FORCE
+.PHONY: all synth floorplan place image ci-flow check-floorplan stitched equivalence vt-mix lanes clean-flow FORCE
 
 all: place
 
@@ -108,6 +109,59 @@ check-floorplan: $(FLOW)/3_3_place_detail.odb
 		grep -q "^$$group" $(FLOW)/reports/check_floorplan_bad.txt || { echo "bad case: no '$$group'"; exit 1; }; \
 	done < $(BAD_FLOORPLAN)/expected.txt
 	@echo "bad case: every group failed as expected"
+
+# netlist and DEF of the stitched design, the last stage that ci-flow checks
+$(FLOW)/pse_stitched.v: $(FLOW)/3_2_scan_stitch.odb flow/write_stitched.tcl
+	$(call layout,flow/write_stitched.tcl,$(FLOW)/logs/write_stitched.log)
+
+$(FLOW)/pse_stitched.def: $(FLOW)/pse_stitched.v
+
+stitched: $(FLOW)/pse_stitched.v $(FLOW)/pse_stitched.def
+
+# the stitched netlist against the RTL, then a copy with one gate changed
+# that must be found unequal
+equivalence: $(FLOW)/pse_stitched.v
+	$(call prove_equivalence,$(FLOW),$(RTL_FILES))
+
+# threshold mix of the placed design, and bad cases that must fail with the
+# lines of their .expected files; missing.def is absent on purpose
+VT_MIX = python3 scripts/vt_mix.py
+VT_MIX_LEFS = --lef $(CELL_LEFS) $(MACRO_LEFS)
+BAD_VT_MIX = tests/cases/vt_mix
+BAD_VT_MIX_CASES = bad.v empty.v missing.def
+
+vt-mix: $(FLOW)/3_3_place_detail.odb
+	$(VT_MIX) $(FLOW)/pse_placed.def $(VT_MIX_LEFS)
+	@for design in $(BAD_VT_MIX_CASES); do \
+		report=$(FLOW)/reports/vt_mix_$${design%.*}.txt; \
+		$(VT_MIX) $(BAD_VT_MIX)/$$design $(VT_MIX_LEFS) > $$report; \
+		test $$? -eq 1 || { echo "$$design did not fail"; exit 1; }; \
+		while read -r line; do \
+			grep -qxF "$$line" $$report || { echo "$$design: no '$$line'"; exit 1; }; \
+		done < $(BAD_VT_MIX)/$${design%.*}.expected; \
+	done
+	@echo "bad cases: each failed as expected"
+
+# trial synthesis for each LANES value, from a copy of the package made
+# under the build folder, so rtl/ is left as it is
+LANES_VALUES = 1 2 3
+LANES_DIR = build/lanes
+
+$(LANES_DIR)/L%/pse.v: $(DESIGN) $(RTL_FILES) $(SDC_ALL) tools/synth.tcl tools/tools.mk
+	@mkdir -p $(@D)/rtl
+	sed -E 's/^(\s*localparam int LANES = )[0-9]+;/\1$*;/' rtl/pse_pkg.sv > $(@D)/rtl/pse_pkg.sv
+	@test "$$(grep -cE '^\s*localparam int LANES = $*;' $(@D)/rtl/pse_pkg.sv)" -eq 1 \
+		|| { echo "LANES is not set once in the package copy"; exit 1; }
+	$(call synthesize,$(@D),$(SDC_FUNC),$(@D)/rtl/pse_pkg.sv $(filter-out rtl/pse_pkg.sv,$(RTL_FILES)))
+
+lanes: $(foreach lanes,$(LANES_VALUES),$(LANES_DIR)/L$(lanes)/pse.v)
+	@printf '%-6s %8s %10s %10s %20s  %s\n' LANES cells registers area "slack before repair" "estimate after layout"
+	@for lanes in $(LANES_VALUES); do \
+		awk -v lanes=$$lanes '/^cells /{cells=$$2} /^registers /{registers=$$2} /^area /{area=$$2} \
+			/^worst slack /{slack=$$3} END{printf "%-6s %8s %10s %10.1f %20.1f  ", lanes, cells, registers, area, slack}' \
+			$(LANES_DIR)/L$$lanes/results.txt; \
+		grep -m1 -oE 'the clock of [0-9]+ ps is [a-z]+ (with|by) [-0-9.]+ ps[a-z ]*' $(LANES_DIR)/L$$lanes/synth.log || echo "no estimate"; \
+	done
 
 clean-flow:
 	rm -rf $(FLOW)

@@ -1,0 +1,6 @@
+module empty (a, y);
+  input a;
+  output y;
+
+  assign y = a;
+endmodule
