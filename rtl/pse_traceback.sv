@@ -23,39 +23,6 @@ module pse_traceback
 
   localparam logic [NODE_W-1:0] ROOT = NODE_W'(ROOT_NODE);
 
-  // first child of a node numbered 64 + offset
-  function automatic logic [NODE_W-1:0] first_child(input logic [4:0] offset);
-    if (!offset[4]) begin
-      return {1'b0, offset[3:0], 2'b00};
-    end else if (!offset[2]) begin
-      return {3'b100, offset[1:0], 2'b00};
-    end else begin
-      return NODE_W'(80);
-    end
-  endfunction
-
-  // next node in walk order once the subtree of this node is done
-  function automatic logic [NODE_W-1:0] next_node(input logic [NODE_W-1:0] node);
-    if (node[1:0] != 2'd3) begin
-      return node + 1'b1;
-    end else if (!node[6] && node[3:2] != 2'd3) begin
-      return {3'b100, node[5:2]} + 1'b1;
-    end else if (!node[6]) begin
-      return {5'b10100, node[5:4]} + 1'b1;
-    end else begin
-      return {5'b10100, node[3:2]} + 1'b1;
-    end
-  endfunction
-
-  // record index of shape 0
-  function automatic logic [SHAPE_W-1:0] record_base(input logic [NODE_W-1:0] node);
-    if (!node[6]) begin
-      return SHAPE_W'(node) * SHAPE_W'(9);
-    end else begin
-      return SHAPE_W'(FIRST_BIG_RECORD) + SHAPE_W'(node[4:0]) * SHAPE_W'(13);
-    end
-  endfunction
-
   logic                      walking;
   logic                      walk_slot;
   logic [1:0]                armed;
@@ -65,6 +32,11 @@ module pse_traceback
   logic                      load;
   logic                      finish;
   logic [NODE_W-1:0]         read_node;
+  logic [NODE_W-1:0]         read_child;
+  logic [NODE_W-1:0]         read_next;
+  logic [SHAPE_W-1:0]        read_base;
+  logic [SHAPE_W-1:0]        read_child_base;
+  logic [NODE_W-1:0]         child;
   logic [NODE_W-1:0]         node;
   logic [PART_W-1:0]         part;
   logic [SHAPE_W-1:0]        base_self;
@@ -112,6 +84,47 @@ module pse_traceback
   assign trace_slot = walk_slot;
   assign trace_node = walking ? read_node : ROOT;
 
+  // node being read
+  always_comb begin
+    if (!trace_node[4]) begin
+      read_child = {1'b0, trace_node[3:0], 2'b00};
+    end else if (!trace_node[2]) begin
+      read_child = {3'b100, trace_node[1:0], 2'b00};
+    end else begin
+      read_child = NODE_W'(80);
+    end
+  end
+
+  // next node in walk order once the subtree of the node is done
+  always_comb begin
+    if (trace_node[1:0] != 2'd3) begin
+      read_next = trace_node + 1'b1;
+    end else if (!trace_node[6] && trace_node[3:2] != 2'd3) begin
+      read_next = {3'b100, trace_node[5:2]} + 1'b1;
+    end else if (!trace_node[6]) begin
+      read_next = {5'b10100, trace_node[5:4]} + 1'b1;
+    end else begin
+      read_next = {5'b10100, trace_node[3:2]} + 1'b1;
+    end
+  end
+
+  // record indices of shape 0
+  always_comb begin
+    if (!trace_node[6]) begin
+      read_base = SHAPE_W'(trace_node) * SHAPE_W'(9);
+    end else begin
+      read_base = SHAPE_W'(FIRST_BIG_RECORD) + SHAPE_W'(trace_node[4:0]) * SHAPE_W'(13);
+    end
+  end
+
+  always_comb begin
+    if (!trace_node[4]) begin
+      read_child_base = SHAPE_W'(read_child) * SHAPE_W'(9);
+    end else begin
+      read_child_base = SHAPE_W'(FIRST_BIG_RECORD) + SHAPE_W'(read_child[4:0]) * SHAPE_W'(13);
+    end
+  end
+
   // visit registers
   pse_clock_gate u_visit_gate (
     .clk         (clk),
@@ -125,12 +138,13 @@ module pse_traceback
   always_ff @(posedge visit_clk) begin
     node <= trace_node;
     part <= trace_part;
-    base_self <= record_base(trace_node);
-    base_child <= record_base(first_child(trace_node[4:0]));
+    child <= read_child;
+    base_self <= read_base;
+    base_child <= read_child_base;
     if (trace_part == PART_SPLIT && trace_node[6]) begin
-      read_node <= first_child(trace_node[4:0]);
+      read_node <= read_child;
     end else begin
-      read_node <= next_node(trace_node);
+      read_node <= read_next;
     end
   end
 
@@ -228,7 +242,7 @@ module pse_traceback
     a_leaf <= leaf;
     a_first <= ~leaf & node == ROOT;
     a_last <= visit_last & ~split_large & end_node;
-    a_node <= (leaf & from_child) ? (first_child(node[4:0]) | NODE_W'(child_index)) : node;
+    a_node <= (leaf & from_child) ? (child | NODE_W'(child_index)) : node;
     a_part <= leaf ? '0 : part;
     a_index <= index;
     mode_read_en <= {issue & leaf & walk_slot, issue & leaf & ~walk_slot};
