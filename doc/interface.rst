@@ -479,7 +479,9 @@ Register map
      - 
      - read as 0, writes ignored
 
-Unused bits read as 0. STATUS holds:
+Unused bits read as 0. With a write, ``reg_rdata`` returns the addressed
+register's value from before the write. An error event in the same cycle as
+a CLEAR write is kept. STATUS holds:
 
 .. list-table::
    :header-rows: 1
