@@ -232,6 +232,46 @@ def workload_superblock(rng):
     return sb
 
 
+def near_tie_superblock(rng, cfg, scale, deep=False):
+    # every node weighs SPLIT against one rival a few units away, so one wrong bit of a
+    # child's best cost turns a decision
+    # symbol costs stay below a quarter of the smallest record cost
+    sb = m.Superblock(lam=rng.randrange(1 << (scale - 5)), contexts=random_contexts(rng))
+    for i in range(m.RECORDS):
+        sb.records[i] = m.Record((3 << 26) + rng.getrandbits(25), rng.getrandbits(10), rng.getrandbits(64))
+    sb.reserved = rng.getrandbits(294)
+    fill_unused(rng, sb)
+    best = [None] * m.NODES
+    partition = [None] * m.NODES
+    split_odds = {3: 0.5, 2: 0.5, 1: 0.7, 0: rng.choice((0.2, 0.8))}
+    if deep:
+        split_odds.update({2: 1.0, 1: 1.0, 0: 1.0})
+    for node in range(m.NODES):
+        if node < 64:
+            for t in range(5, 9):
+                set_cost(sb, node, t, rng.randrange(1 << (scale - 1), 1 << scale))
+            rivals = [m.NONE, m.HORZ, m.VERT]
+        else:
+            rivals = [m.NONE, m.HORZ_4, m.VERT_4]
+        _, sums, _ = m.decide_node(node, sb, cfg, best, partition)
+        sign = 1 if rng.random() < split_odds[m.size_code(node)] else -1
+        delta = sign * rng.randrange(1 << rng.randrange(min(11, scale - 2)))
+        rival = rng.choice(rivals)
+        ctx = sb.contexts[node]
+        own = sums[m.SPLIT] + delta - m.symbol_cost(cfg.rate(m.size_code(node), ctx, rival), sb.lam)
+        shapes = (m.SMALL_RECORDS if node < 64 else m.LARGE_RECORDS)[rival]
+        parts = [own // len(shapes)] * len(shapes)
+        parts[0] += own - sum(parts)
+        for t, cost in zip(shapes, parts):
+            set_cost(sb, node, t, cost)
+        choice, sums, _ = m.decide_node(node, sb, cfg, best, partition)
+        assert sums[rival] == sums[m.SPLIT] + delta and choice in (rival, m.SPLIT)
+        partition[node] = choice
+        best[node] = sums[choice]
+    assert m.decide(sb, cfg).partition == partition
+    return sb
+
+
 def split_targets(levels=(0, 1, 2, 3)):
     targets = []
     for node in range(m.NODES):
@@ -359,6 +399,11 @@ def case_trees():
     case.superblock(target_superblock(rng, cfg, targets_with(fixed)))
     for _ in range(4):
         case.superblock(target_superblock(rng, cfg, random_targets(rng, 0.5)))
+    for scale in (10, 14, 19, 12, 17, 19, 8, 15):
+        case.superblock(near_tie_superblock(rng, cfg, scale))
+    # every 8x8 decision shows, and consecutive superblocks in the two slots differ
+    for scale in (11, 16, 13, 18):
+        case.superblock(near_tie_superblock(rng, cfg, scale, deep=True))
     return case
 
 

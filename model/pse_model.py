@@ -241,21 +241,26 @@ def node_sums(node, sb, cfg, best, partition):
     return [clamp(v) for v in sums], structural
 
 
+def decide_node(node, sb, cfg, best, partition):
+    sums, structural = node_sums(node, sb, cfg, best, partition)
+    mask = cfg.mask(size_code(node))
+    eligible = [bool(mask >> p & 1) and structural[p] for p in range(len(sums))]
+    choice = None
+    for p in range(len(sums)):
+        if eligible[p] and (choice is None or sums[p] < sums[choice]):
+            choice = p
+    if choice is None:
+        choice = NONE
+    return choice, sums, eligible
+
+
 def decide(sb, cfg):
     partition = [None] * NODES
     best = [None] * NODES
     all_sums = [None] * NODES
     all_eligible = [None] * NODES
     for node in range(NODES):
-        sums, structural = node_sums(node, sb, cfg, best, partition)
-        mask = cfg.mask(size_code(node))
-        eligible = [bool(mask >> p & 1) and structural[p] for p in range(len(sums))]
-        choice = None
-        for p in range(len(sums)):
-            if eligible[p] and (choice is None or sums[p] < sums[choice]):
-                choice = p
-        if choice is None:
-            choice = NONE
+        choice, sums, eligible = decide_node(node, sb, cfg, best, partition)
         partition[node] = choice
         best[node] = sums[choice]
         all_sums[node] = sums

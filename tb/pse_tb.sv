@@ -22,7 +22,7 @@ module pse_tb;
   localparam int REG_TIMEOUT = 20000;
   localparam int WATCHDOG_CYCLES = 1000000;
   localparam int MAX_ERRORS = 20;
-  // a held MASK or RATE write ends about 40 cycles after the last record beat; the rest is the crossing
+  // a held MASK or RATE write ends about 40 cycles after the last record beat, and the rest covers the crossing
   localparam int HELD_WRITE_LIMIT = 100;
 
   typedef enum int {READY_ALWAYS, READY_LOW, READY_RANDOM} ready_mode_t;
