@@ -242,7 +242,7 @@ Framing
 The engine expects a header, then 213 record beats, then a header again.
 
 * A record beat that arrives where a header is expected is accepted, dropped
-  and counted in the status register.
+  and counted in the status register. Its shape codes are not checked.
 * A header beat is always accepted into a holding register when ``cand_ready``
   is high. It is admitted, and its superblock starts, when the admission rule
   below holds. ``cand_ready`` stays low while a header is held and not yet
@@ -472,7 +472,8 @@ Register map
      - CLEAR
      - write
      - 
-     - any write clears the sticky bits and the dropped-beat count
+     - any write clears the sticky bits and the dropped-beat count; reads
+       as 0
    * - others
      - 
      - 
