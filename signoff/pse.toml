@@ -1,10 +1,14 @@
 include = "signoff/pse.limits.toml"
 design = "design.json"
 
+# the layout under judgement; -D flow=FOLDER judges a saved copy
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/synth/pse.v"
-def = "build/flow/final.def"
-gds = "build/flow/final.gds"
+synth = "$flow/synth/pse.v"
+def = "$flow/final.def"
+gds = "$flow/final.gds"
 
 [[mode]]
 name = "func"
