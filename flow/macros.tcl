@@ -37,11 +37,19 @@ if {$column - $macro_halo < 14} {
     error "input and traceback columns of [format %.1f $column] um leave rows under 14 um"
 }
 
+# the banks that face their pins west sit off the grid by the amount that
+# puts their pins between the same M3 and M5 tracks as the mirrored banks'
+# pins. On the grid a track runs through each pin, and the via that the
+# router drops there comes too close to the bank's own M4 supply rail.
+set pin_box [lindex [[lindex [[$bank_master_db findMTerm rclk] getMPins] 0] getGeometry] 0]
+set pin_width [expr {[$pin_box dx] / double($dbu)}]
+set pin_offset [expr {fmod($bank_width - $pin_width, $macro_grid_x)}]
+
 set buffer_0_x [to_grid [expr {$core_x0 + $column}] $macro_grid_x]
 set pair_0_x [up_to_grid [expr {$buffer_0_x + $buffer_width + 2 * $macro_halo}] $macro_grid_x]
-set pair_0_pins_x [up_to_grid [expr {$pair_0_x + $bank_width + 2 * $macro_halo}] $macro_grid_x]
+set pair_0_pins_x [expr {[up_to_grid [expr {$pair_0_x + $bank_width + 2 * $macro_halo}] $macro_grid_x] + $pin_offset}]
 set pair_1_x [up_to_grid [expr {$pair_0_pins_x + $bank_width + $pair_gap}] $macro_grid_x]
-set pair_1_pins_x [up_to_grid [expr {$pair_1_x + $bank_width + 2 * $macro_halo}] $macro_grid_x]
+set pair_1_pins_x [expr {[up_to_grid [expr {$pair_1_x + $bank_width + 2 * $macro_halo}] $macro_grid_x] + $pin_offset}]
 set buffer_1_x [up_to_grid [expr {$pair_1_pins_x + $bank_width + 2 * $macro_halo}] $macro_grid_x]
 set east_column [expr {$core_x1 - $buffer_1_x - $buffer_width}]
 if {$east_column - $macro_halo < 14} {
