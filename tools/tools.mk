@@ -8,6 +8,9 @@ synthesize = SYNTH_THREADS=$(THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) \
 	taskset -c $(CPUS) gatesyn tools/synth.tcl $(1) $(2) $(3) > $(1)/synth.log 2>&1 \
 	|| { tail -20 $(1)/synth.log; exit 1; }
 
+# settings that only this router reads, sourced by the stages behind the tree
+export LAYOUT_HOOKS = tools/layout_hooks.tcl
+
 # $(call layout,SCRIPT,LOG)
 layout = taskset -c $(CPUS) laypnr -threads $(THREADS) -no_splash -exit -log $(2) $(1) > /dev/null \
 	|| { tail -30 $(2); exit 1; }
