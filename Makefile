@@ -21,7 +21,7 @@ export FLOW_DIR = $(FLOW)
 export SDC_FILE = $(SDC_FUNC)
 export NETLIST = $(FLOW)/synth/pse.v
 
-.PHONY: all synth floorplan place image ci-flow check-floorplan stitched equivalence vt-mix lanes clean-flow FORCE
+.PHONY: all synth floorplan place cts route final gds views image routed-image ci-flow check-floorplan stitched equivalence vt-mix lanes clean-flow FORCE
 
 all: place
 
@@ -77,6 +77,17 @@ $(eval $(call stage,3_1_place_global,2_6_scan_swap.odb,place_global))
 $(eval $(call stage,3_2_scan_stitch,3_1_place_global.odb,scan_stitch))
 $(eval $(call stage,3_3_place_detail,3_2_scan_stitch.odb,place_detail))
 
+# clock tree, routing and fill, timed at SS and FF
+$(eval $(call stage,4_1_cts,3_3_place_detail.odb,cts))
+$(eval $(call stage,4_2_cts_repair,4_1_cts.odb,cts_repair))
+$(eval $(call stage,5_1_groute,4_2_cts_repair.odb,groute))
+$(eval $(call stage,5_2_droute,5_1_groute.odb,droute))
+$(eval $(call stage,5_3_eco,5_2_droute.odb,eco))
+$(eval $(call stage,6_1_fill,5_3_eco.odb,fill))
+$(eval $(call stage,6_2_final,6_1_fill.odb,final))
+LATE_STAGES = 4_1_cts 4_2_cts_repair 5_1_groute 5_2_droute 5_3_eco 6_1_fill 6_2_final
+$(patsubst %,$(FLOW)/%.sum,$(LATE_STAGES)): flow/corners.tcl
+
 floorplan: $(FLOW)/2_6_scan_swap.odb
 
 ci-flow: $(FLOW)/3_2_scan_stitch.odb
@@ -84,6 +95,53 @@ ci-flow: $(FLOW)/3_2_scan_stitch.odb
 	@grep -E '^(endpoints|checks):' $(FLOW)/logs/checks.log
 
 place: $(FLOW)/3_3_place_detail.odb
+cts: $(FLOW)/4_2_cts_repair.odb
+route: $(FLOW)/5_3_eco.odb
+final: $(FLOW)/6_2_final.odb
+
+# GDS from the final DEF and the cells' own layouts; the SRAM models have no
+# layout and stay empty
+PYTHON_EXE ?= python3
+CELL_GDS = $(foreach vt,L SL R,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+TECH_LEF = $(PLATFORM_LEF)/asap7_tech_1x_201209.lef
+
+$(FLOW)/final.gds: $(FLOW)/6_2_final.odb flow/gds.py
+	$(PYTHON_EXE) flow/gds.py --def $(FLOW)/final.def --tech $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
+		--lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --gds $(CELL_GDS) --allow-empty 'fake.*' \
+		--out $@ > $(FLOW)/logs/gds.log 2>&1 || { tail $(FLOW)/logs/gds.log; exit 1; }
+	@cat $(FLOW)/logs/gds.log
+
+gds: $(FLOW)/final.gds
+
+# hand-off views
+VIEWS ?= build/views
+VIEW_INPUTS = $(FLOW)/6_2_final.odb flow/views.tcl flow/corners.tcl $(SDC_ALL)
+
+$(VIEWS)/pse_ss.lib: $(VIEW_INPUTS)
+	@mkdir -p $(VIEWS)
+	VIEW_CORNER=slow VIEW_DIR=$(VIEWS) $(call layout,flow/views.tcl,$(FLOW)/logs/views_ss.log)
+
+$(VIEWS)/pse_ff.lib: $(VIEW_INPUTS)
+	@mkdir -p $(VIEWS)
+	VIEW_CORNER=fast VIEW_DIR=$(VIEWS) $(call layout,flow/views.tcl,$(FLOW)/logs/views_ff.log)
+
+$(VIEWS)/pse_ss.spef $(VIEWS)/pse.lef: $(VIEWS)/pse_ss.lib
+$(VIEWS)/pse_ff.spef: $(VIEWS)/pse_ff.lib
+
+$(VIEWS)/pse.v: $(FLOW)/6_2_final.odb
+	@mkdir -p $(VIEWS)
+	cp $(FLOW)/final.v $@
+
+$(VIEWS)/pse.gds: $(FLOW)/final.gds
+	@mkdir -p $(VIEWS)
+	cp $< $@
+
+$(VIEWS)/%.sdc: constraints/%.sdc
+	@mkdir -p $(VIEWS)
+	cp $< $@
+
+views: $(addprefix $(VIEWS)/,pse_ss.lib pse_ff.lib pse_ss.spef pse_ff.spef pse.lef pse.v pse.gds) \
+	$(patsubst constraints/%,$(VIEWS)/%,$(SDC_ALL))
 
 # picture of the placed layout
 OPENROAD ?= openroad
@@ -94,6 +152,13 @@ doc/img/placed.png: $(FLOW)/3_3_place_detail.odb flow/image.tcl
 		$(OPENROAD) -exit flow/image.tcl > $(FLOW)/logs/image.log 2>&1 || { tail $(FLOW)/logs/image.log; exit 1; }
 
 image: doc/img/placed.png
+
+doc/img/routed.png: $(FLOW)/6_2_final.odb flow/image_routed.tcl
+	@mkdir -p doc/img
+	QT_QPA_PLATFORM=offscreen ROUTED_DEF=$(FLOW)/final.def IMAGE=$(abspath $@) \
+		$(OPENROAD) -exit flow/image_routed.tcl > $(FLOW)/logs/image_routed.log 2>&1 || { tail $(FLOW)/logs/image_routed.log; exit 1; }
+
+routed-image: doc/img/routed.png
 
 # floorplan and scan targets, held to the placed design, and a bad case
 # that must fail every group

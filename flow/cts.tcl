@@ -1,0 +1,149 @@
+source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] corners.tcl]
+read_corners
+read_db $flow_dir/3_3_place_detail.odb
+set_estimate_rc
+read_sdc $sdc_file
+
+set_dont_use $dont_use
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+set block [ord::get_db_block]
+set clock_net [$block findNet $core_clock]
+
+# port buffers
+# a port that switches must meet a buffer or an inverter before any logic,
+# as the top's drivers and loads are set for that; the clocks, and scan_en
+# and scan_mode, which are held by case analysis in both modes, are left out
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    set net [$bterm getNet]
+    if {[$net getSigType] in {POWER GROUND} || $name in [list $core_clock $cfg_clock scan_en scan_mode]} continue
+    set logic [lmap iterm [$net getITerms] {
+        expr {[regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]] ? [continue] : $iterm}
+    }]
+    if {![llength $logic]} continue
+    if {[$bterm getIoType] eq "INPUT"} {
+        insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets $name] -buffer_name port_buffer -net_name port_net
+    } else {
+        insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_ports $name] -buffer_name port_buffer -net_name port_net
+    }
+    incr port_buffers
+}
+puts "ports buffered: $port_buffers"
+
+# macro clock pins
+# the builder would give the banks and buffers a tree of their own, clocked
+# apart from the flops, so their clock pins leave the net while the register
+# tree is built and are hung on it afterwards
+set macro_clock_pins {}
+foreach inst [macro_insts] {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] eq $clock_net} {
+            lappend macro_clock_pins $iterm
+            $iterm disconnect
+        }
+    }
+}
+puts "macro clock pins off the tree: [llength $macro_clock_pins]"
+
+# tree
+# strong buffers and wires estimated on M5 keep the insertion delay short
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+estimate_parasitics -placement
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers {*}$clock_tree_options
+report_cts -out_file $flow_dir/reports/cts.txt
+
+# each macro gets a clock buffer of its own beside its clock pins, driven
+# from the net above the nearest leaf buffer of flops, so that it sits at
+# the same depth of the tree as the flops; on the leaf net itself the
+# macros' pin loads would slow the edges of the flops there. Clock gates
+# hang higher in the tree and serve as no leaf.
+proc is_flop_pin {iterm} {
+    regexp {^(DFF|SDF)} [[[$iterm getInst] getMaster] getName]
+}
+
+proc leaf_nets {clock_net} {
+    set leaves {}
+    set pending [list $clock_net]
+    while {[llength $pending]} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        set flops 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set master [[$iterm getInst] getMaster]
+            if {[regexp {^(BUF|INV|CKINV)} [$master getName]]} {
+                lappend pending [[[$iterm getInst] findITerm Y] getNet]
+            } elseif {[is_flop_pin $iterm]} {
+                incr flops
+            }
+        }
+        if {$flops} { lappend leaves $net }
+    }
+    return $leaves
+}
+
+proc pin_location {iterm} {
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+        set box [[$iterm getInst] getBBox]
+        return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+    list $x $y
+}
+
+set leaves [leaf_nets $clock_net]
+set dbu [$block getDbUnitsPerMicron]
+set macro_pins [dict create]
+foreach iterm $macro_clock_pins { dict lappend macro_pins [$iterm getInst] $iterm }
+set index 0
+dict for {macro pins} $macro_pins {
+    lassign [pin_location [lindex $pins 0]] macro_x macro_y
+    set best ""
+    set best_distance Inf
+    foreach net $leaves {
+        foreach load [$net getITerms] {
+            if {[$load isOutputSignal] || ![is_flop_pin $load]} continue
+            lassign [pin_location $load] x y
+            set distance [expr {abs($x - $macro_x) + abs($y - $macro_y)}]
+            if {$distance < $best_distance} {
+                set best $net
+                set best_distance $distance
+            }
+        }
+    }
+    set leaf_buffer [[lindex [lmap iterm [$best getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }] 0] getInst]
+    set parent [[$leaf_buffer findITerm A] getNet]
+    set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] clkbuf_macro_$index]
+    set net [odb::dbNet_create $block clknet_macro_$index]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $parent
+    [$buffer findITerm Y] connect $net
+    foreach iterm $pins { $iterm connect $net }
+    $buffer setLocation [expr {int($macro_x)}] [expr {int($macro_y)}]
+    $buffer setPlacementStatus PLACED
+    puts [format "%s: %d clock pins on %s, beside %s under %s" [$macro getName] [llength $pins] \
+        [$buffer getName] [$leaf_buffer getName] [$parent getName]]
+    incr index
+}
+
+# constraints again, with the port budgets on the tree's mean arrival
+set ::clock_tree_built 1
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+time_reset_removal
+
+connect_supplies
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_clock_skew -digits 1 > $flow_dir/reports/cts_skew.txt
+report_clock_latency -digits 1 >> $flow_dir/reports/cts_skew.txt
+report_corners $flow_dir/reports/cts_timing.txt
+report_macro_clocks $flow_dir/reports/cts_macro_clocks.txt
+
+write_db $flow_dir/4_1_cts.odb
