@@ -128,8 +128,17 @@ proc route_violations {file} {
     return $count
 }
 
-# clock arrival at each macro clock pin against the mean of the flops, at
-# the slow corner, midway between early and late
+# rising core_clk arrival at a pin at the slow corner, midway between early
+# and late, as the port budgets count it
+proc clock_arrival {pin} {
+    with_output_to_variable text { report_arrival -scene slow -digits 3 $pin }
+    if {![regexp {\(core_clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+        error "no rising core_clk arrival at [get_full_name $pin]"
+    }
+    expr {($early + $late) / 2}
+}
+
+# clock arrival at each macro clock pin against the mean of the flops
 proc report_macro_clocks {file} {
     set out [open $file w]
     set mean [mean_clock_arrival core_clk slow]
@@ -137,11 +146,7 @@ proc report_macro_clocks {file} {
     foreach inst [macro_insts] {
         foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == input"] {
             if {![get_property $pin is_clock]} continue
-            with_output_to_variable text { report_arrival -scene slow -digits 3 $pin }
-            if {![regexp {\(core_clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
-                error "no rising core_clk arrival at [get_full_name $pin]"
-            }
-            set arrival [expr {($early + $late) / 2}]
+            set arrival [clock_arrival $pin]
             puts $out [format "%-36s %-5s %6.1f ps, %+6.1f ps" [$inst getName] [get_property $pin lib_pin_name] \
                 $arrival [expr {$arrival - $mean}]]
         }

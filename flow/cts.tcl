@@ -56,11 +56,12 @@ estimate_parasitics -placement
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers {*}$clock_tree_options
 report_cts -out_file $flow_dir/reports/cts.txt
 
-# each macro gets a clock buffer of its own beside its clock pins, driven
-# from the net above the nearest leaf buffer of flops, so that it sits at
-# the same depth of the tree as the flops; on the leaf net itself the
-# macros' pin loads would slow the edges of the flops there. Clock gates
-# hang higher in the tree and serve as no leaf.
+# each macro gets a clock buffer of its own beside its clock pins, so that
+# the macros' pin loads do not slow the edges of the flops on a leaf net.
+# The buffer's input (the nearest leaf net of flops, the net above it or the
+# one above that) and its size are those that bring the macro's clock
+# nearest the flops' mean arrival. Clock gates hang higher in the tree and
+# serve as no leaf.
 proc is_flop_pin {iterm} {
     regexp {^(DFF|SDF)} [[[$iterm getInst] getMaster] getName]
 }
@@ -95,14 +96,27 @@ proc pin_location {iterm} {
     list $x $y
 }
 
+# the net that feeds the buffer which drives a clock net, if a buffer does
+proc net_above {net} {
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set input [[$iterm getInst] findITerm A]
+        if {$input ne "NULL"} { return [$input getNet] }
+    }
+    return ""
+}
+
+set db [ord::get_db]
+set ::clock_tree_built 1
+estimate_parasitics -placement
+set flop_mean [mean_clock_arrival core_clk slow]
 set leaves [leaf_nets $clock_net]
-set dbu [$block getDbUnitsPerMicron]
 set macro_pins [dict create]
 foreach iterm $macro_clock_pins { dict lappend macro_pins [$iterm getInst] $iterm }
 set index 0
 dict for {macro pins} $macro_pins {
     lassign [pin_location [lindex $pins 0]] macro_x macro_y
-    set best ""
+    set leaf ""
     set best_distance Inf
     foreach net $leaves {
         foreach load [$net getITerms] {
@@ -110,28 +124,54 @@ dict for {macro pins} $macro_pins {
             lassign [pin_location $load] x y
             set distance [expr {abs($x - $macro_x) + abs($y - $macro_y)}]
             if {$distance < $best_distance} {
-                set best $net
+                set leaf $net
                 set best_distance $distance
             }
         }
     }
-    set leaf_buffer [[lindex [lmap iterm [$best getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }] 0] getInst]
-    set parent [[$leaf_buffer findITerm A] getNet]
+    set candidates [list $leaf]
+    set above [net_above $leaf]
+    if {$above ne ""} {
+        lappend candidates $above
+        set higher [net_above $above]
+        if {$higher ne ""} { lappend candidates $higher }
+    }
+
+    set leaf_buffer [[lindex [lmap iterm [$leaf getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }] 0] getInst]
     set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] clkbuf_macro_$index]
     set net [odb::dbNet_create $block clknet_macro_$index]
     $net setSigType CLOCK
-    [$buffer findITerm A] connect $parent
-    [$buffer findITerm Y] connect $net
-    foreach iterm $pins { $iterm connect $net }
     $buffer setLocation [expr {int($macro_x)}] [expr {int($macro_y)}]
     $buffer setPlacementStatus PLACED
-    puts [format "%s: %d clock pins on %s, beside %s under %s" [$macro getName] [llength $pins] \
-        [$buffer getName] [$leaf_buffer getName] [$parent getName]]
+    [$buffer findITerm Y] connect $net
+    foreach iterm $pins { $iterm connect $net }
+    set probe [get_pins [$macro getName]/[[[lindex $pins 0] getMTerm] getName]]
+
+    set best {}
+    set best_gap Inf
+    foreach input $candidates {
+        [$buffer findITerm A] disconnect
+        [$buffer findITerm A] connect $input
+        foreach master [concat $clock_buffers $clock_root_buffer] {
+            $buffer swapMaster [$db findMaster $master]
+            estimate_parasitics -placement
+            set gap [expr {[clock_arrival $probe] - $flop_mean}]
+            if {abs($gap) < abs($best_gap)} {
+                set best [list $input $master]
+                set best_gap $gap
+            }
+        }
+    }
+    lassign $best input master
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $input
+    $buffer swapMaster [$db findMaster $master]
+    puts [format "%s: %d clock pins on %s (%s) under %s, %+.1f ps from the flops' mean" [$macro getName] \
+        [llength $pins] [$buffer getName] $master [$input getName] $best_gap]
     incr index
 }
 
 # constraints again, with the port budgets on the tree's mean arrival
-set ::clock_tree_built 1
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 time_reset_removal
