@@ -21,6 +21,22 @@ module pse_reset_sync (
     stage <= {stage[0], sync[1]};
   end
 
-  assign rst_n = scan_mode ? rst_n_in : stage[1];
+  // the bypass is a kit cell, so that synthesis cannot fold the raw reset
+  // into a consensus term of the synchronised one, where it would still
+  // reach the logic with scan_mode low
+  logic scan_mode_n;
+
+  INVx1_ASAP7_75t_R u_mode_inv (
+    .A (scan_mode),
+    .Y (scan_mode_n)
+  );
+
+  AO22x1_ASAP7_75t_R u_bypass (
+    .A1 (scan_mode),
+    .A2 (rst_n_in),
+    .B1 (scan_mode_n),
+    .B2 (stage[1]),
+    .Y  (rst_n)
+  );
 
 endmodule

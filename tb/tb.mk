@@ -5,7 +5,10 @@ TB_DIR ?= build/tb
 TB_CPUS ?= 11-14
 TB_THREADS ?= 4
 PYTHON ?= python3
-TB_CELLS ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+TB_CELL_DIR ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+TB_CELLS ?= $(addprefix $(TB_CELL_DIR)/,asap7sc7p5t_SEQ_RVT_TT_220101.v asap7sc7p5t_AO_RVT_TT_201020.v \
+	asap7sc7p5t_INVBUF_RVT_TT_201020.v)
+TB_CELL_OPTIONS = $(addprefix -v ,$(TB_CELLS))
 BENCH_RUN = taskset -c $(TB_CPUS) $(PYTHON) tb/run_bench.py --design design.json
 
 include tools/bench.mk
@@ -26,7 +29,7 @@ model-test:
 
 sim:
 	$(BENCH_RUN) --out $(TB_DIR)/verilator --max-seconds 40 --trailer '^- ' \
-		--build 'verilator --binary --timing -Wno-fatal -j $(TB_THREADS) --top-module {top} --Mdir {out}/obj -o {top} -v $(TB_CELLS) {files}' \
+		--build 'verilator --binary --timing -Wno-fatal -j $(TB_THREADS) --top-module {top} --Mdir {out}/obj -o {top} $(TB_CELL_OPTIONS) {files}' \
 		--run '{out}/obj/{top} {plusargs}'
 
 .DEFAULT_GOAL := $(TB_GOAL)
