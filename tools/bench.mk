@@ -3,4 +3,4 @@
 
 sim-poppy:
 	$(BENCH_RUN) --out $(TB_DIR)/poppy \
-		--run 'poppy sim -f {file_list} -v $(TB_CELLS) --top {top} --threads 1 --cache {out}/cache {plusargs}'
+		--run 'poppy sim -f {file_list} $(TB_CELL_OPTIONS) --top {top} --threads 1 --cache {out}/cache {plusargs}'

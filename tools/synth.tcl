@@ -39,6 +39,10 @@ read_sdc -read_dir /opt/signoff $sdc_file
 # instantiated clock gates stay, also those that are always enabled
 set_dont_touch [get_cells -hierarchical -filter {ref_name =~ ICG*}]
 
+# the reset bypass is instantiated as kit cells and must stay as written
+set_dont_touch [get_cells -hierarchical -filter {ref_name =~ AO22x1_ASAP7_75t_R}]
+set_dont_touch [get_cells -hierarchical -filter {ref_name =~ INVx1_ASAP7_75t_R}]
+
 synthesize -effort $::env(SYNTH_EFFORT) -stages $out_dir/stages
 write_netlist $out_dir/pse.v
 
