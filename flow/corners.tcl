@@ -54,6 +54,25 @@ proc time_reset_removal {} {
     }
 }
 
+# scan_en and scan_mode are constant in every mode, so the timer gives their
+# nets ideal edges while sign-off judges their real slew; their buffer trees
+# are repaired and checked with the case analysis lifted
+proc with_scan_controls_free {script} {
+    set controls [get_ports {scan_en scan_mode}]
+    unset_case_analysis $controls
+    set result [uplevel 1 $script]
+    set_case_analysis 0 $controls
+    return $result
+}
+
+proc repair_limits {} {
+    with_scan_controls_free { repair_design -case_ports }
+}
+
+proc limit_misses {} {
+    with_scan_controls_free { expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]} }
+}
+
 proc macro_insts {} {
     lmap inst [[ord::get_db_block] getInsts] { expr {[[$inst getMaster] isBlock] ? $inst : [continue]} }
 }
@@ -73,6 +92,9 @@ proc report_corners {file} {
             puts $line
         }
     }
+    set line "slew and load limits missed: [limit_misses]"
+    puts $out $line
+    puts $line
     close $out
 }
 

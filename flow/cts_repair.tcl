@@ -7,11 +7,9 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # repair
 # setup and hold are repaired against the propagated tree at both corners;
-# the hold margin covers the spread between estimated and extracted wires.
-# scan_en is held by case analysis in both modes, so its buffer tree is
-# repaired only on request.
+# the hold margin covers the spread between estimated and extracted wires
 estimate_parasitics -placement
-repair_design -case_ports
+repair_limits
 repair_timing -setup -setup_margin 10
 repair_timing -hold -hold_margin 10
 connect_supplies

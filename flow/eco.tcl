@@ -16,7 +16,7 @@ report_corners $flow_dir/reports/eco_before.txt
 # the saved guides. The hold margin stays just under 0, because a margin at
 # or above 0 also pads ends that meet hold against crosstalk, which no limit
 # asks for.
-set misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+set misses [limit_misses]
 foreach corner {slow fast} {
     foreach side {max min} {
         incr misses [llength [find_timing_paths -path_delay $side -corner $corner -slack_max 0 \
@@ -33,7 +33,7 @@ if {$misses} {
     }
 
     global_route -start_incremental
-    repair_design -case_ports
+    repair_limits
     repair_timing -setup -setup_margin 0
     repair_timing -hold -hold_margin -0.1
     connect_supplies

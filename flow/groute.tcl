@@ -37,11 +37,11 @@ global_route -congestion_iterations 100 -congestion_report_iter_step 1 \
     -congestion_report_file $flow_dir/reports/congestion.rpt
 report_congestion $flow_dir/reports/congestion*.rpt $flow_dir/reports/groute_congestion.txt
 
-# repair on routed wires, the scan_en tree included
+# repair on routed wires
 estimate_parasitics -global_routing
 report_corners $flow_dir/reports/groute_before_repair.txt
 global_route -start_incremental
-repair_design -case_ports
+repair_limits
 repair_timing -setup -setup_margin 5
 repair_timing -hold -hold_margin 10
 connect_supplies
