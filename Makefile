@@ -16,6 +16,7 @@ RTL_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(
 include tools/tools.mk
 include tools/equivalence.mk
 include tb/tb.mk
+include scripts/checks.mk
 
 export FLOW_DIR = $(FLOW)
 export SDC_FILE = $(SDC_FUNC)

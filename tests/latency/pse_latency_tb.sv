@@ -1,0 +1,72 @@
+`timescale 1ns/1ps
+
+module pse_latency_tb;
+
+  int trace = 0;
+
+  pse_tb bench ();
+
+  // the core reset input, sampled at the edges that the monitors count
+  int unsigned cycle = 0;
+  logic        reset_level;
+
+  always @(posedge bench.core_clk) begin
+    cycle++;
+    if (cycle == 1 || bench.core_rst_n !== reset_level) begin
+      reset_level = bench.core_rst_n;
+      $fdisplay(trace, "reset %0d %b", cycle, reset_level);
+    end
+  end
+
+  initial begin
+    string path;
+    if (!$value$plusargs("trace=%s", path)) begin
+      $display("BENCH FAIL no +trace= file");
+      $finish;
+    end
+    trace = $fopen(path, "w");
+    if (trace == 0) begin
+      $display("BENCH FAIL cannot write %s", path);
+      $finish;
+    end
+  end
+
+  final begin
+    if (trace != 0) $fclose(trace);
+  end
+
+endmodule
+
+// one line for every cycle in which the bank reads or writes
+module pse_bank_monitor (
+  input logic        rclk,
+  input logic        ren_in,
+  input logic [6:0]  raddr_in,
+  input logic        wen_in,
+  input logic [6:0]  waddr_in,
+  input logic [63:0] wmask_in
+);
+
+  int          bank = -1;
+  int unsigned cycle = 0;
+
+  // the bank number comes from the instance path (g_bank[N])
+  initial begin
+    string path;
+    path = $sformatf("%m");
+    for (int i = 0; i + 8 < path.len(); i++)
+      if (path.substr(i, i + 6) == "g_bank[") bank = path.getc(i + 7) - 8'h30;
+    wait (pse_latency_tb.trace != 0);
+    $fdisplay(pse_latency_tb.trace, "bank %0d %s", bank, path);
+  end
+
+  always @(posedge rclk) begin
+    cycle++;
+    if (ren_in !== 1'b0 || wen_in !== 1'b0)
+      $fdisplay(pse_latency_tb.trace, "%0d %0d %b %h %b %h %h", cycle, bank, ren_in, raddr_in, wen_in, waddr_in,
+                wmask_in);
+  end
+
+endmodule
+
+bind fakeregfile_128x64 pse_bank_monitor monitor (.*);
