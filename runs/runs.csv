@@ -1,0 +1,8 @@
+run,netlist_cells,stage_reached,setup_wns_ss_ps,setup_tns_ss_ps,hold_wns_ff_ps,overflow,router_violations,cell_area_um2,change
+002a,44037,detailed route,15.6,0,10.1,0,1494,8169,first pass through the tree and routing; banks on the macro grid
+002b,44037,detailed route,,,,0,1474,,macro grid M5 straps moved off the bank edge
+002c,44037,final,14.8,0,10.6,0,0,8110.6,west-facing banks placed off the grid by 0.128 um
+003a,44640,final,17.4,0,2.0,0,0,8214.4,port buffers; scan_en tree repaired; reset removal padded; macro pins on leaf nets
+003b,44640,final,15.4,0,8.3,0,0,8031.6,each macro on a clock buffer of its own
+004a,44262,final,13.4,0,6.4,0,0,8044.4,macro clock buffer input and size chosen for the flops' mean arrival
+004b,44262,final,13.7,0,6.4,0,0,8045.7,slew and load limits repaired with the scan controls' case analysis lifted
