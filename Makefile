@@ -233,3 +233,26 @@ clean-flow:
 	rm -rf $(FLOW)
 
 FORCE:
+
+# small picture of the routed layout for the README
+doc/img/pse.png: $(FLOW)/6_2_final.odb flow/image_routed.tcl
+	@mkdir -p doc/img
+	QT_QPA_PLATFORM=offscreen ROUTED_DEF=$(FLOW)/final.def IMAGE=$(abspath $@) IMAGE_RESOLUTION=0.55 \
+		$(OPENROAD) -exit flow/image_routed.tcl > $(FLOW)/logs/image_small.log 2>&1 || { tail $(FLOW)/logs/image_small.log; exit 1; }
+
+readme-image: doc/img/pse.png
+
+# the project's test, as CI runs it
+test:
+	bash scripts/test.sh
+
+# the whole level from a clean checkout to GDS and views, the sign-off run
+# and the project's own checks on the routed netlist
+SIGNOFF_OUT ?= build/signoff/pse
+
+signoff: gds views
+	signoff run signoff/pse.toml -j $(THREADS) --out $(SIGNOFF_OUT); status=$$?; \
+	$(MAKE) reset-x reset-x-bad scan-sim scan-sim-bad latency-check vt-mix check-floorplan || status=1; \
+	exit $$status
+
+.PHONY: readme-image test signoff

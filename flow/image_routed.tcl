@@ -11,4 +11,6 @@ set hidden {Nets/Power false Nets/Ground false Instances/StdCells/* false Instan
 foreach layer {M1 M2 M3 V1 V2 V3 V4 V5 V6 M8 M9 V7 V8} { lappend hidden Layers/$layer false }
 set options {}
 foreach {option value} $hidden { lappend options -display_option [list $option $value] }
-save_image -resolution 0.3 {*}$options $::env(IMAGE)
+set resolution 0.3
+if {[info exists ::env(IMAGE_RESOLUTION)]} { set resolution $::env(IMAGE_RESOLUTION) }
+save_image -resolution $resolution {*}$options $::env(IMAGE)
