@@ -48,12 +48,12 @@ $(FLOW)/synth/pse.v: $(FLOW)/synth.sum
 synth: $(FLOW)/synth/pse.v
 
 # outline
-$(FLOW)/outline.sum: $(FLOW)/synth/pse.v flow/outline.py flow/settings.py flow/settings.tcl FORCE
+$(FLOW)/outline.sum: $(FLOW)/synth/pse.v flow/outline.py flow/settings.py flow/settings.tcl flow/outline_frozen.tcl FORCE
 	$(stamp)
 
 $(FLOW)/outline.tcl: $(FLOW)/outline.sum
 	python3 flow/outline.py --settings flow/settings.tcl --netlist $(NETLIST) \
-		--lef $(CELL_LEFS) $(MACRO_LEFS) --tcl $@ --json $(FLOW)/outline.json
+		--lef $(CELL_LEFS) $(MACRO_LEFS) --frozen flow/outline_frozen.tcl --tcl $@ --json $(FLOW)/outline.json
 
 # layout stages: NAME, previous database, script
 STAGE_INPUTS = flow/common.tcl flow/scan.tcl flow/report.tcl flow/settings.tcl $(SDC_ALL) tools/tools.mk
@@ -163,7 +163,7 @@ routed-image: doc/img/routed.png
 
 # floorplan and scan targets, held to the placed design, and a bad case
 # that must fail every group
-CHECK_FLOORPLAN = python3 scripts/check_floorplan.py --settings flow/settings.tcl --lef $(CELL_LEFS) $(MACRO_LEFS)
+CHECK_FLOORPLAN = python3 scripts/check_floorplan.py --settings flow/settings.tcl --frozen flow/outline_frozen.tcl --lef $(CELL_LEFS) $(MACRO_LEFS)
 BAD_FLOORPLAN = tests/cases/floorplan
 
 check-floorplan: $(FLOW)/3_3_place_detail.odb

@@ -48,6 +48,7 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--tcl", required=True)
     parser.add_argument("--json", required=True)
+    parser.add_argument("--frozen", help="settings file with the frozen die, which the outline keeps")
     args = parser.parse_args()
 
     settings = read_settings(args.settings)
@@ -84,6 +85,18 @@ def main():
     core_height = snap(die_height - 2 * margin, row)
     die_width = core_width + 2 * margin
     die_height = core_height + 2 * margin
+    if args.frozen:
+        frozen = read_settings(args.frozen)["frozen_die"]
+        if not isinstance(frozen, list) or len(frozen) != 2:
+            sys.exit(f"outline: {args.frozen}: frozen_die needs a width and a height")
+        print(f"derived die              {die_width:.3f} x {die_height:.3f} um")
+        die_width, die_height = (float(value) for value in frozen)
+        core_width = die_width - 2 * margin
+        core_height = die_height - 2 * margin
+        for name, value, step in (("core width", core_width, site), ("core height", core_height, row)):
+            if abs(value - snap(value, step)) > 1e-6:
+                sys.exit(f"outline: the frozen {name} {value:.3f} um is off the {step} um grid")
+        print(f"frozen die               {die_width:.3f} x {die_height:.3f} um ({args.frozen})")
     result_free = core_width * core_height - halo_area
     result_utilisation = scan_area / result_free
 

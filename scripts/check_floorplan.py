@@ -278,14 +278,16 @@ def main():
     parser.add_argument("--floorplan", required=True, help="DEF written at the floorplan")
     parser.add_argument("--placed", required=True, help="DEF of the placed design")
     parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--frozen", required=True, help="settings file with the frozen die")
     args = parser.parse_args()
 
     try:
         settings = read_settings(args.settings)
+        frozen = [float(value) for value in read_settings(args.frozen)["frozen_die"]]
         lef = Lef(args.lef)
         floorplan = Def(args.floorplan)
         placed = Def(args.placed)
-    except (OSError, ValueError, IndexError) as error:
+    except (OSError, ValueError, IndexError, KeyError, TypeError) as error:
         print(f"FAIL  inputs: {error}")
         return 1
     checker = Checker()
@@ -301,6 +303,8 @@ def main():
         faults.append(f"width to height {width / height:.3f}, not {aspect}")
     if floorplan.die != placed.die:
         faults.append("the placed die differs from the floorplan's")
+    if len(frozen) != 2 or abs(width - frozen[0]) > 1e-3 or abs(height - frozen[1]) > 1e-3:
+        faults.append(f"the die is not the frozen outline {' x '.join(f'{v:.3f}' for v in frozen)} um")
     checker.result("outline", faults, f"die {width:.3f} x {height:.3f} um, ratio {width / height:.3f}")
 
     # utilisation
