@@ -24,7 +24,7 @@ changes nothing gives the reason. Runs named ``+test=NAME`` are testbench runs.
      - Lambda and the 170 context bits are kept for each slot and freed with
        the slot's other resources. Lambda travels with each beat through cost
        formation.
-     - ``+test=directed``, a coarse superblock followed by two full ones with
+     - ``+test=review``, a coarse superblock followed by two full ones with
        other contexts and lambdas
    * - DR-02
      - A/B partitions summed the children's best costs, which can pick a tree
@@ -36,8 +36,8 @@ changes nothing gives the reason. Runs named ``+test=NAME`` are testbench runs.
        chose NONE, and traceback emits those children as leaf blocks. When
        such a child chose another partition the node takes the next best,
        which the specification states.
-     - ``+test=directed`` with this case, model and bench agreeing on
-       eligibility
+     - ``+test=review`` with this case (node 64), model and bench agreeing
+       on eligibility
    * - DR-03
      - Bank conflicts stretched the latency. Three nodes whose best costs
        share bank 5 start at edges 0, 1 and 2 while the input writes bank 5
@@ -49,8 +49,9 @@ changes nothing gives the reason. Runs named ``+test=NAME`` are testbench runs.
        and no two write-backs fall on one edge. A write-back waits at most one
        cycle for the input, which alternates bank groups, so the best cost is
        readable after 9 or 10 cycles at one to three lanes.
-     - ``+test=review`` with same-bank write-backs against the input, latency
-       check on the routed netlist
+     - ``+test=workload`` and ``+test=stalls``, where every node's write-back
+       meets the input's bank writes at full rate; latency check on the routed
+       netlist over both runs
    * - DR-04
      - Symbol costs were not scaled by each superblock's lambda. A 2-bit
        symbol at lambda 4,000 costs 8,000, beyond any 12-bit table entry,
@@ -111,7 +112,8 @@ changes nothing gives the reason. Runs named ``+test=NAME`` are testbench runs.
      - minor
      - The pending request is carried out before the first header is
        admitted.
-     - ``+test=first_access`` with a write pending across a core reset
+     - ``+test=reset_edges`` with a write pending across a core reset and a
+       header offered as the reset ends
    * - DR-10
      - Both buffers and all eight banks stood in one row of a 180 x 150 um
        outline. With 2 um halos the row takes 173.4 um and leaves 3.3 um at
@@ -179,7 +181,7 @@ changes nothing gives the reason. Runs named ``+test=NAME`` are testbench runs.
      - serious
      - The A/B sums use bk - Nk, the child's NONE record cost. HORZ_A is now
        1000 + 1000 + 2000 + 500 = 4500 and is taken.
-     - ``+test=directed`` with this case
+     - ``+test=review`` with this case at nodes 64, 81 and 84
    * - R2-4
      - A cfg reset could corrupt the address and data of a held write, which
        the core side read from the cfg side's registers.
@@ -187,8 +189,8 @@ changes nothing gives the reason. Runs named ``+test=NAME`` are testbench runs.
      - The core side copies address and data when it sees the request, the
        payload registers have no reset, and the cfg side starts no request
        until the core side is idle.
-     - ``+test=cfg_reset`` during a held write, ``+test=first_access`` after
-       a cfg reset
+     - ``+test=cfg_reset`` with a held write carried out across a cfg reset
+       and accesses after it
    * - R2-5
      - The reset synchroniser's output, which asserts asynchronously, drove
        the port handshakes and clock gates directly, so a reset could change
@@ -197,7 +199,8 @@ changes nothing gives the reason. Runs named ``+test=NAME`` are testbench runs.
      - Two plain flops follow the synchroniser and only their output is
        used, so ``cand_ready``, ``dec_valid`` and ``reg_ack`` change only at
        a clock edge.
-     - port output timing at sign-off, ``+test=core_reset``
+     - port output timing at sign-off, ``+test=core_reset``, four-state
+       reset simulation
    * - R2-6
      - No outcome was defined for a mask that enables only partitions that
        are not eligible at the node.

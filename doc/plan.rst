@@ -19,29 +19,34 @@ Size parameter
 --------------
 
 ``LANES`` in ``pse_pkg`` sets the number of merge lanes. It accepts 1 to 3 and
-is set to 2. The value is confirmed by a trial synthesis at each lane count,
-read together with the throughput derived below. Figures are entered here once
-the runs exist.
+is set to 2. The value was chosen by a trial synthesis at each lane count at
+941 ps on the SS libraries (run 001, RTL at commit 87a886c), read together
+with the throughput derived below.
 
 .. list-table::
    :header-rows: 1
 
    * - LANES
      - Cells
-     - Cell area (um2)
-     - Worst setup slack at SS (ps)
+     - Area with macros (um2)
+     - Worst setup slack at SS, synthesis estimate (ps)
    * - 1
-     - not run
-     - not run
-     - not run
+     - 30,351
+     - 12,387.5
+     - +3
    * - 2
-     - not run
-     - not run
-     - not run
+     - 44,047
+     - 14,289.5
+     - +2
    * - 3
-     - not run
-     - not run
-     - not run
+     - 58,191
+     - 16,253.4
+     - 0
+
+Two lanes come nearest the estimate of 50,000 cells, and a third lane adds
+no throughput (see Throughput). The frozen RTL synthesises to 44,252 cells
+at two lanes, and scan, the clock trees and repair take the placed design to
+about 48,000.
 
 Clocks and modes
 ----------------
@@ -234,13 +239,35 @@ the area left by the macros and their 2 um halos.
    A_core  = A_cells / 0.48 + A_halo
    H       = sqrt(A_core / 1.2),  W = 1.2 x H
 
-No synthesis has been run yet, so the cell area is the estimate of about
-8,000 um2 of cells after scan insertion. This gives
-A_core = 16,667 + 10,274 = 26,941 um2, H = 149.8 um and W = 179.8 um, so the
-first outline is about 180 x 150 um. The die adds the core margin of the
-floorplan settings on each side, and both sides are snapped to the site and
-row grid. The figure is replaced by the cell area of the frozen RTL's
-synthesis, and the outline is then frozen and never grows.
+The first outline rested on an estimate of about 8,000 um2 of cells after
+scan insertion, which gave about 180 x 150 um. ``flow/outline.py`` now
+derives it from the synthesised netlist: 6,594.8 um2 of standard cells, with
+12% allowed for scan, over 0.48 gives 15,387.9 um2, and with the halos
+A_core = 25,661.8 um2. The die adds a core margin of 1.08 um on each side,
+and both sides are snapped to the site and row grid.
+
+The outline was frozen at RTL freeze and never grows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outline
+     - Width (um)
+     - Height (um)
+     - Area (um2)
+   * - die
+     - 177.876
+     - 148.230
+     - 26,366.6
+   * - core
+     - 175.716
+     - 146.070
+     - 25,666.8
+
+The die is 1.200:1 and the cells take 47.98% of the core area left by the
+macros and halos. ``flow/outline_frozen.tcl`` holds the frozen die; the
+derivation keeps it and prints the outline the netlist would give, and the
+floorplan check fails on any other die.
 
 Floorplan
 ---------
@@ -490,26 +517,29 @@ are selected by ``+test=NAME``.
    * - ``workload``
      - sustained traffic with lambda varied per superblock, measures
        ``superblock_cycles`` and gives the activity for power
-   * - ``directed``
-     - hand-built trees, the A/B eligibility and cost cases
+   * - ``trees``
+     - hand-built trees: all NONE, all split to 4x4, each partition winning
+       at each size
    * - ``saturation``
      - sums at the clamp and ties among saturated sums
    * - ``masks``
      - enable masks, including masks that leave no eligible partition
    * - ``stalls``
-     - gaps and back-pressure on both ports
+     - gaps and back-pressure on both ports, two seeds
    * - ``registers``
      - table, mask and status access, held writes
    * - ``core_reset``
      - core reset alone in mid-traffic
    * - ``cfg_reset``
      - cfg reset alone in mid-traffic
-   * - ``first_access``
-     - an access on each port in the first cycle after each reset ends
+   * - ``reset_edges``
+     - an access on each port in the first cycle after each reset ends, and
+       writes pending across a core reset
    * - ``framing``
      - stray record beats, early headers and shape errors
    * - ``review``
-     - the failing cases of the design review
+     - the failing cases of the design review: superblocks in flight with
+       their own lambda and contexts, A/B eligibility and the A/B sums
 
 The sign-off command runs the testbench on the RTL and the netlists, with
 coverage and mutants, and checks equivalence, clock-domain crossings, timing
