@@ -176,6 +176,29 @@ check-floorplan: $(FLOW)/3_3_place_detail.odb
 	done < $(BAD_FLOORPLAN)/expected.txt
 	@echo "bad case: every group failed as expected"
 
+# clock insertion and skew at the flops, the port registers and the macros,
+# one corner a session on the routed database with the views' parasitics; the
+# placed database, which has no tree yet, must fail
+CLOCK_REPORTS = $(FLOW)/reports/clock_skew
+
+clock-skew: $(FLOW)/6_2_final.odb $(VIEWS)/pse_ss.spef $(VIEWS)/pse_ff.spef scripts/clock_skew.tcl
+	@mkdir -p $(CLOCK_REPORTS)
+	CLOCK_DB=$(FLOW)/6_2_final.odb CLOCK_CORNER=slow CLOCK_SPEF=$(VIEWS)/pse_ss.spef CLOCK_REPORT=$(CLOCK_REPORTS)/ss.txt \
+		$(call layout,scripts/clock_skew.tcl,$(CLOCK_REPORTS)/ss.log)
+	CLOCK_DB=$(FLOW)/6_2_final.odb CLOCK_CORNER=fast CLOCK_SPEF=$(VIEWS)/pse_ff.spef CLOCK_REPORT=$(CLOCK_REPORTS)/ff.txt \
+		$(call layout,scripts/clock_skew.tcl,$(CLOCK_REPORTS)/ff.log)
+	@cat $(CLOCK_REPORTS)/ss.txt $(CLOCK_REPORTS)/ff.txt
+
+clock-skew-bad: $(FLOW)/3_3_place_detail.odb scripts/clock_skew.tcl
+	@mkdir -p $(CLOCK_REPORTS)
+	@CLOCK_DB=$(FLOW)/3_3_place_detail.odb CLOCK_CORNER=slow CLOCK_SPEF= CLOCK_REPORT=$(CLOCK_REPORTS)/bad.txt \
+		taskset -c $(CPUS) laypnr -threads $(THREADS) -no_splash -exit -log $(CLOCK_REPORTS)/bad.log \
+		scripts/clock_skew.tcl > /dev/null; test $$? -ne 0 || { echo "the placed database passed the clock check"; exit 1; }
+	@grep -q 'there is no tree' $(CLOCK_REPORTS)/bad.txt || { echo "bad case: no 'there is no tree'"; exit 1; }
+	@echo "bad case: the placed database without a tree failed as expected"
+
+.PHONY: clock-skew clock-skew-bad
+
 # netlist and DEF of the stitched design, the last stage that ci-flow checks
 $(FLOW)/pse_stitched.v: $(FLOW)/3_2_scan_stitch.odb flow/write_stitched.tcl
 	$(call layout,flow/write_stitched.tcl,$(FLOW)/logs/write_stitched.log)
