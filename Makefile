@@ -231,6 +231,12 @@ vt-mix: $(FLOW)/3_3_place_detail.odb
 	done
 	@echo "bad cases: each failed as expected"
 
+# the same limit on the routed design, with the tree and repair buffers
+vt-mix-final: $(FLOW)/6_2_final.odb
+	$(VT_MIX) $(FLOW)/final.def $(VT_MIX_LEFS)
+
+.PHONY: vt-mix-final
+
 # trial synthesis for each LANES value, from a copy of the package made
 # under the build folder, so rtl/ is left as it is
 LANES_VALUES = 1 2 3
@@ -275,7 +281,8 @@ SIGNOFF_OUT ?= build/signoff/pse
 
 signoff: gds views
 	signoff run signoff/pse.toml -j $(THREADS) --out $(SIGNOFF_OUT); status=$$?; \
-	$(MAKE) reset-x reset-x-bad scan-sim scan-sim-bad latency-check vt-mix check-floorplan || status=1; \
+	$(MAKE) reset-x reset-x-bad scan-sim scan-sim-bad latency-check vt-mix vt-mix-final check-floorplan \
+		clock-skew clock-skew-bad || status=1; \
 	exit $$status
 
 .PHONY: readme-image test signoff
