@@ -10,36 +10,37 @@ are derived in Plan (``plan.rst``).
 Hand-off views
 --------------
 
-``make views`` writes the hand-off views into ``build/views/``. None of them
-has been produced yet.
+``make views`` writes the hand-off views into ``build/views/`` from the
+routed database. They are built from the checkout and are not kept in the
+repository.
 
 .. list-table::
    :header-rows: 1
 
    * - View
+     - File
      - Content
-     - Status
    * - GDS
-     - full layout with the macros merged
-     - not yet produced
+     - ``pse.gds``
+     - full layout; the SRAM macros are empty cells of the kit's abstracts
    * - LEF
+     - ``pse.lef``
      - abstract with outline, pins and obstructions
-     - not yet produced
    * - Liberty, SS
+     - ``pse_ss.lib``
      - 0.63 V, 100 C
-     - not yet produced
    * - Liberty, FF
+     - ``pse_ff.lib``
      - 0.77 V, 0 C
-     - not yet produced
    * - netlist
+     - ``pse.v``
      - final routed netlist
-     - not yet produced
    * - SPEF
-     - extracted parasitics of the routed block
-     - not yet produced
+     - ``pse_ss.spef``, ``pse_ff.spef``
+     - extracted parasitics of the routed block at each corner
    * - SDC
-     - one file for each mode (``func`` and ``shift``)
-     - not yet produced
+     - ``pse_func.sdc``, ``pse_shift.sdc``, ``pse_common.sdc``
+     - one file for each mode (``func`` and ``shift``) and their shared part
 
 Each Liberty view is written in a session with its own corner, from the
 functional constraints without the port driver, so that the top's own drivers
@@ -137,8 +138,10 @@ to 14 are clocked by ``core_clk`` and chain 15 holds the ``cfg_clk`` domain
 alone. Shift runs at 100 MHz on both clocks. ``scan_en`` selects shift and
 also opens every clock gate in the block. ``scan_mode`` is held high in test
 and makes the reset inputs act directly, without their synchronisers. In
-functional mode both are held low. The chain lengths will be given once the
-chains are stitched.
+functional mode both are held low. Chains 0 to 13 hold 552 flops each,
+chain 14 holds 545 and chain 15 holds 44. The scan flop has only an inverted
+output, so each chain inverts once per flop and chain 14, with an odd count,
+delivers the inverse of what was shifted in.
 
 Estimates and open items
 ------------------------
@@ -148,4 +151,4 @@ typical Liberty view only (0.7 V, 25 C). They are timed at every corner with
 that view and a 10% derate, so every path through a macro pin is an estimate,
 and the block's SS and FF views inherit this. The macro power is the
 specification's figure for each macro, not a characterised one. The outline
-rests on an estimate of the cell area and is frozen at RTL freeze.
+is frozen with the RTL at 177.876 x 148.230 um and does not grow.
