@@ -12,7 +12,25 @@ with ``--record``:
 
    signoff run signoff/pse.toml -D flow=build/snap3 -j 8 --record --out build/signoff/full3
 
-Every group passed, and the run ended with the verdict below. The figures
+The global router's congestion reports were read for each of its rounds.
+The first round left 8 horizontal edges at or over capacity and the second
+3, all on the edges of banks 1, 2 and 6, where the banks' obstructions end
+the horizontal tracks of the lower layers. The third round cleared them, so
+the global route had no overflow.
+
+::
+
+   congestion-1.rpt: 8 edges at or over capacity
+     x  70-80  y 100-110 um     3
+     x 100-110 y  30-40  um     2
+     x  90-100 y 110-120 um     2
+     x 100-110 y  40-50  um     1
+   congestion-2.rpt: 3 edges at or over capacity
+     x 100-110 y  40-50  um     2
+     x  90-100 y 110-120 um     1
+
+Every group of the sign-off passed, and the run ended with the verdict
+below. The figures
 went into ``runs/signoff.csv``.
 
 ::
