@@ -1,4 +1,7 @@
 run,netlist_cells,stage_reached,setup_wns_ss_ps,setup_tns_ss_ps,hold_wns_ff_ps,overflow,router_violations,cell_area_um2,change
+001-L1,30351,synthesis,3,0,,,,,trial synthesis at LANES 1 (slack by synthesis estimate; area with macros 12387.5 um2)
+001-L2,44047,synthesis,2,0,,,,,trial synthesis at LANES 2 (area with macros 14289.5 um2); chosen
+001-L3,58191,synthesis,0,0,,,,,trial synthesis at LANES 3 (area with macros 16253.4 um2)
 002a,44037,detailed route,15.6,0,10.1,0,1494,8169,first pass through the tree and routing; banks on the macro grid
 002b,44037,detailed route,,,,0,1474,,macro grid M5 straps moved off the bank edge
 002c,44037,final,14.8,0,10.6,0,0,8110.6,west-facing banks placed off the grid by 0.128 um
@@ -6,4 +9,5 @@ run,netlist_cells,stage_reached,setup_wns_ss_ps,setup_tns_ss_ps,hold_wns_ff_ps,o
 003b,44640,final,15.4,0,8.3,0,0,8031.6,each macro on a clock buffer of its own
 004a,44262,final,13.4,0,6.4,0,0,8044.4,macro clock buffer input and size chosen for the flops' mean arrival
 004b,44262,final,13.7,0,6.4,0,0,8045.7,slew and load limits repaired with the scan controls' case analysis lifted
+006-placed,44252,detailed placement,8.0,0,,,,7538.1,frozen RTL placed on the frozen outline (SS func with scan flops and clock gates)
 006,44252,final,13.7,0,6.4,0,0,8045.7,rebuilt from a clean checkout with the outline frozen; whole sign-off passed (sign-off setup +20.9 ps and hold +3.6 ps)
