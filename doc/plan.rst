@@ -335,7 +335,9 @@ crossing is counted in the congestion budget of the first placement.
      - 
      - M9
 
-Signals are routed on M1 to M7. M8 and M9 carry power only.
+Signals are routed on M1 to M7. M8 and M9 carry power only. The kit's
+technology and cell LEFs hold no antenna rules, so the flow runs no antenna
+repair, and sign-off has no antenna check to apply.
 
 Latency
 -------

@@ -136,7 +136,8 @@ failed as intended.
      - flops' mean 232.9 ps and 135.5 ps, skew 28.5 ps and 22.8 ps, port
        registers within 9.8 ps of the mean
 
-Not judged in this run: the SRAM macros have typical timing views only, so
+Not judged in this run: antennas, because the kit's LEFs have no antenna
+rules, so the flow ran no antenna repair either. The SRAM macros have typical timing views only, so
 every path through a macro pin and their power are estimates. The DRC deck
 ran on 54 of the die's 270 windows, the kit has no LVS deck (sign-off traces
 metal and vias to the cell pins), the RTL to netlist comparison left 1,128
