@@ -56,6 +56,8 @@ Open, and listed here because no check fails on them:
   random simulation, the DRC deck samples 54 of 270 windows, and the kit has
   no LVS deck (sign-off traces metal and vias to the cell pins).
 
+- No antenna repair or check runs, because the kit's LEFs hold no antenna
+  rules.
 - The same-cycle assertion in `pse_mode_buffer` is gated only by the
   synchronised reset. In a simulation whose registers start at random or
   all-ones values, it can fire at the first clock edge, before any reset
