@@ -76,3 +76,8 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_superblock_cycles"
 max = 384
+
+# outline frozen with the RTL: 177.876 x 148.230 um at 1.2:1, never grows
+[[goal]]
+figure = "die_area_um2"
+max = 26366.6
