@@ -192,8 +192,8 @@ clock-skew: $(FLOW)/6_2_final.odb $(VIEWS)/pse_ss.spef $(VIEWS)/pse_ff.spef scri
 clock-skew-bad: $(FLOW)/3_3_place_detail.odb scripts/clock_skew.tcl
 	@mkdir -p $(CLOCK_REPORTS)
 	@CLOCK_DB=$(FLOW)/3_3_place_detail.odb CLOCK_CORNER=slow CLOCK_SPEF= CLOCK_REPORT=$(CLOCK_REPORTS)/bad.txt \
-		taskset -c $(CPUS) laypnr -threads $(THREADS) -no_splash -exit -log $(CLOCK_REPORTS)/bad.log \
-		scripts/clock_skew.tcl > /dev/null; test $$? -ne 0 || { echo "the placed database passed the clock check"; exit 1; }
+		$(call layout_status,scripts/clock_skew.tcl,$(CLOCK_REPORTS)/bad.log); \
+		test $$? -ne 0 || { echo "the placed database passed the clock check"; exit 1; }
 	@grep -q 'there is no tree' $(CLOCK_REPORTS)/bad.txt || { echo "bad case: no 'there is no tree'"; exit 1; }
 	@echo "bad case: the placed database without a tree failed as expected"
 

@@ -15,6 +15,10 @@ export LAYOUT_HOOKS = tools/layout_hooks.tcl
 layout = taskset -c $(CPUS) laypnr -threads $(THREADS) -no_splash -exit -log $(2) $(1) > /dev/null \
 	|| { tail -30 $(2); exit 1; }
 
+# $(call layout_status,SCRIPT,LOG): the tool's own exit status, for a bad
+# case that must fail
+layout_status = taskset -c $(CPUS) laypnr -threads $(THREADS) -no_splash -exit -log $(2) $(1) > /dev/null
+
 # $(call layout_check,SCRIPT,LOG): the run also fails on a constraint that
 # matches nothing, or on any other object that the tool would drop or guess
 layout_check = taskset -c $(CPUS) laypnr -threads $(THREADS) -no_splash -exit --no-guess \
