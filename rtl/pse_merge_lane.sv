@@ -433,7 +433,19 @@ module pse_merge_lane
   assign done_slot = best_slot;
   assign done_part = best_part;
 
+`ifndef SYNTHESIS
+  // a simulation may start from random or all-ones state, so the check acts
+  // only once this domain's reset has been applied and released
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // a lane takes a node every four cycles, so the write-back is over before the next
-  assert property (@(posedge clk) disable iff (!rst_n) stage_valid[6] |-> !wb_pending || done);
+  assert property (@(posedge clk) disable iff (!(rst_n && reset_seen)) stage_valid[6] |-> !wb_pending || done);
+`endif
 
 endmodule

@@ -24,12 +24,24 @@ module pse_mode_buffer
     .rd_out  (read_data)
   );
 
+`ifndef SYNTHESIS
+  // a simulation may start from random or all-ones state, so the check acts
+  // only once this domain's reset has been applied and released
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // the input side writes only the slot being received and the traceback
   // reads only a slot whose node 84 is done, so the two never meet
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
+  always @(posedge clk) begin
+    if (rst_n && reset_seen) begin
       assert (!(write_en && read_en));
     end
   end
+`endif
 
 endmodule

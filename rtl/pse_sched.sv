@@ -339,6 +339,18 @@ module pse_sched
     assign lane_busy_slot[slot] = in_flight[slot] != '0;
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n) (|done) |-> (done & (done - 1'b1)) == '0);
+`ifndef SYNTHESIS
+  // a simulation may start from random or all-ones state, so the check acts
+  // only once this domain's reset has been applied and released
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!(rst_n && reset_seen)) (|done) |-> (done & (done - 1'b1)) == '0);
+`endif
 
 endmodule
