@@ -16,6 +16,7 @@ RTL_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(
 include tools/tools.mk
 include tools/equivalence.mk
 include tb/tb.mk
+include tools/bench_start.mk
 include scripts/checks.mk
 
 export FLOW_DIR = $(FLOW)
@@ -116,15 +117,16 @@ gds: $(FLOW)/final.gds
 
 # hand-off views
 VIEWS ?= build/views
+VIEW_LOGS ?= $(FLOW)/logs
 VIEW_INPUTS = $(FLOW)/6_2_final.odb flow/views.tcl flow/corners.tcl $(SDC_ALL)
 
 $(VIEWS)/pse_ss.lib: $(VIEW_INPUTS)
-	@mkdir -p $(VIEWS)
-	VIEW_CORNER=slow VIEW_DIR=$(VIEWS) $(call layout,flow/views.tcl,$(FLOW)/logs/views_ss.log)
+	@mkdir -p $(VIEWS) $(VIEW_LOGS)
+	VIEW_CORNER=slow VIEW_DIR=$(VIEWS) $(call layout,flow/views.tcl,$(VIEW_LOGS)/views_ss.log)
 
 $(VIEWS)/pse_ff.lib: $(VIEW_INPUTS)
-	@mkdir -p $(VIEWS)
-	VIEW_CORNER=fast VIEW_DIR=$(VIEWS) $(call layout,flow/views.tcl,$(FLOW)/logs/views_ff.log)
+	@mkdir -p $(VIEWS) $(VIEW_LOGS)
+	VIEW_CORNER=fast VIEW_DIR=$(VIEWS) $(call layout,flow/views.tcl,$(VIEW_LOGS)/views_ff.log)
 
 $(VIEWS)/pse_ss.spef $(VIEWS)/pse.lef: $(VIEWS)/pse_ss.lib
 $(VIEWS)/pse_ff.spef: $(VIEWS)/pse_ff.lib
@@ -137,12 +139,14 @@ $(VIEWS)/pse.gds: $(FLOW)/final.gds
 	@mkdir -p $(VIEWS)
 	cp $< $@
 
-$(VIEWS)/%.sdc: constraints/%.sdc
-	@mkdir -p $(VIEWS)
-	cp $< $@
+# each mode's constraints as plain commands, with the budgets placed on the
+# routed tree at both corners
+$(VIEWS)/pse_%.sdc: $(FLOW)/6_2_final.odb $(VIEWS)/pse_ss.spef $(VIEWS)/pse_ff.spef \
+		scripts/write_view_sdc.tcl flow/common.tcl flow/corners.tcl $(SDC_ALL)
+	@mkdir -p $(VIEW_LOGS)
+	VIEW_MODE=$* VIEW_DIR=$(VIEWS) VIEW_SDC=$@ $(call layout,scripts/write_view_sdc.tcl,$(VIEW_LOGS)/views_sdc_$*.log)
 
-views: $(addprefix $(VIEWS)/,pse_ss.lib pse_ff.lib pse_ss.spef pse_ff.spef pse.lef pse.v pse.gds) \
-	$(patsubst constraints/%,$(VIEWS)/%,$(SDC_ALL))
+views: $(addprefix $(VIEWS)/,pse_ss.lib pse_ff.lib pse_ss.spef pse_ff.spef pse.lef pse.v pse.gds pse_func.sdc pse_shift.sdc)
 
 # picture of the placed layout
 OPENROAD ?= openroad
