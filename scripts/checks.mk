@@ -60,38 +60,26 @@ reset-x-bad:
 	done < tests/cases/reset_x_bad/expected.txt
 	@echo "bad case: the reset from X failed as expected"
 
-# cell models for gate-level simulation, from the kit's Liberty, with the
-# clock gates and the cells without signal pins added; the Liberty functions
-# are flat sums of products, so each cell's logic is folded first, which
-# takes about a third off the build of the whole netlist
-GATE_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
-gate_lib = $(firstword $(wildcard $(GATE_LIB_DIR)/asap7sc7p5t_$(1)_$(2)_TT_nldm_*.lib*))
-GATE_SEQ_LIBS = $(foreach vt,LVT SLVT RVT,$(call gate_lib,SEQ,$(vt)))
-GATE_LIBS = $(GATE_SEQ_LIBS) $(foreach vt,LVT SLVT RVT,$(foreach group,INVBUF SIMPLE AO OA,$(call gate_lib,$(group),$(vt))))
-GATE_CELLS = $(CHECKS)/cells/cells.v
+# cell models of the kit, which ships them for RVT only; the LVT and SLVT
+# cells differ from RVT in timing alone, so copies whose module names carry
+# their suffix stand in for them
+GATE_MODEL_DIR = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+GATE_RVT_MODELS = $(wildcard $(GATE_MODEL_DIR)/asap7sc7p5t_*_RVT_TT_*.v)
+GATE_VT_MODELS = $(foreach vt,L SL,$(addprefix $(CHECKS)/cells/$(vt)/,$(notdir $(GATE_RVT_MODELS))))
+GATE_MODELS = $(GATE_RVT_MODELS) $(GATE_VT_MODELS)
+GATE_TIMEOUT = 600
 
-$(GATE_CELLS): scripts/cell_models.py scripts/checks.mk
+$(GATE_VT_MODELS): $(GATE_RVT_MODELS)
+	@test $(words $(GATE_RVT_MODELS)) -eq 5 || { echo "found $(words $(GATE_RVT_MODELS)) of 5 cell model files"; exit 1; }
 	@mkdir -p $(@D)
-	@test $(words $(GATE_LIBS)) -eq 15 || { echo "found $(words $(GATE_LIBS)) of 15 cell libraries"; exit 1; }
-	TMPDIR=/tmp taskset -c $(CHECK_CPUS) yosys -q -p "$(foreach lib,$(GATE_LIBS),read_liberty -ignore_miss_func $(lib);) \
-		proc; opt; abc -g AND,NAND,OR,NOR,XOR,XNOR,ANDNOT,ORNOT,MUX; opt_clean; \
-		write_verilog -noattr $(@D)/liberty.v" > $(@D)/yosys.log 2>&1 || { tail $(@D)/yosys.log; exit 1; }
-	python3 scripts/cell_models.py --liberty $(GATE_SEQ_LIBS) \
-		--lef $(CELL_LEFS) --out $(@D)/added.v
-	cat $(@D)/liberty.v $(@D)/added.v > $@
-
-# $(call gate_build,OUT_DIR,TOP,FILES)
-gate_build = mkdir -p $(1) && taskset -c $(CHECK_CPUS) verilator --binary --timing -j $(CHECK_THREADS) -Wno-fatal -Wno-lint -Wno-style \
-	--timescale 1ns/1ps --x-initial unique --x-assign unique -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
-	--top-module $(2) --Mdir $(1)/obj -o $(2) -v $(GATE_CELLS) $(3) > $(1)/build.log 2>&1 \
-	|| { tail -20 $(1)/build.log; exit 1; }
-GATE_RUN = +verilator+rand+reset+2 +verilator+seed+1
+	sed -E 's/_ASAP7_75t_R\b/_ASAP7_75t_$(notdir $(@D))/g' $(GATE_MODEL_DIR)/$(@F) > $@
 
 # scan shift through every chain, lengths traced in the netlist
 SCAN_DIR = $(CHECKS)/scan-$(notdir $(basename $(SCAN_NETLIST)))
 SCAN_CUT_DIR = $(CHECKS)/scan-cut
 SCAN_CUT = 7:100
 SCAN_BENCH = tests/scan_sim/pse_scan_tb.sv
+SCAN_FILES = $(MACRO_MODELS) $(SCAN_NETLIST) $(SCAN_BENCH)
 
 $(SCAN_DIR)/chains.hex: $(SCAN_NETLIST) scripts/scan_chains.py
 	@mkdir -p $(@D)
@@ -99,24 +87,21 @@ $(SCAN_DIR)/chains.hex: $(SCAN_NETLIST) scripts/scan_chains.py
 		|| { rm -f $@; cat $(@D)/chains.txt; exit 1; }
 	@cat $(@D)/chains.txt
 
-$(SCAN_DIR)/obj/pse_scan_tb: $(SCAN_NETLIST) $(GATE_CELLS) $(MACRO_MODELS) $(SCAN_BENCH)
-	$(call gate_build,$(SCAN_DIR),pse_scan_tb,$(MACRO_MODELS) $(SCAN_NETLIST) $(SCAN_BENCH))
-
-scan-sim: $(SCAN_DIR)/chains.hex $(SCAN_DIR)/obj/pse_scan_tb
-	$(SCAN_DIR)/obj/pse_scan_tb +chains=$(SCAN_DIR)/chains.hex $(GATE_RUN) > $(SCAN_DIR)/run.log 2>&1; \
+scan-sim: $(SCAN_DIR)/chains.hex $(SCAN_FILES) $(GATE_MODELS)
+	$(call gate_run,$(SCAN_FILES),pse_scan_tb,$(SCAN_DIR),$(SCAN_DIR)/run.log,+chains=$(SCAN_DIR)/chains.hex); \
 	status=$$?; grep -E '^(chain|SCAN)' $(SCAN_DIR)/run.log || tail -20 $(SCAN_DIR)/run.log; \
 	test $$status -eq 0 && grep -q '^SCAN PASS' $(SCAN_DIR)/run.log || { echo "scan shift failed"; exit 1; }
 
 # a copy of the netlist in which one flop of chain 7 takes its scan input
 # from the flop two places before it: the trace of the copy must fail, and
 # its simulation against the intact chain lengths must fail too
-scan-sim-bad: $(SCAN_DIR)/chains.hex $(GATE_CELLS) $(MACRO_MODELS) $(SCAN_BENCH)
+scan-sim-bad: $(SCAN_DIR)/chains.hex $(GATE_MODELS) $(MACRO_MODELS) $(SCAN_BENCH)
 	@mkdir -p $(SCAN_CUT_DIR)
 	python3 scripts/scan_chains.py $(SCAN_NETLIST) --cut $(SCAN_CUT) --cut-out $(SCAN_CUT_DIR)/pse_cut.v | tail -1
 	-python3 scripts/scan_chains.py $(SCAN_CUT_DIR)/pse_cut.v > $(SCAN_CUT_DIR)/chains.txt; echo $$? > $(SCAN_CUT_DIR)/status
 	@test "$$(cat $(SCAN_CUT_DIR)/status)" -eq 1 || { echo "the trace of the cut netlist did not fail"; exit 1; }
-	$(call gate_build,$(SCAN_CUT_DIR),pse_scan_tb,$(MACRO_MODELS) $(SCAN_CUT_DIR)/pse_cut.v $(SCAN_BENCH))
-	-$(SCAN_CUT_DIR)/obj/pse_scan_tb +chains=$(SCAN_DIR)/chains.hex $(GATE_RUN) > $(SCAN_CUT_DIR)/run.log 2>&1
+	-$(call gate_run,$(MACRO_MODELS) $(SCAN_CUT_DIR)/pse_cut.v $(SCAN_BENCH),pse_scan_tb,$(SCAN_CUT_DIR),$(SCAN_CUT_DIR)/run.log,\
+		+chains=$(SCAN_DIR)/chains.hex)
 	@cat $(SCAN_CUT_DIR)/chains.txt $(SCAN_CUT_DIR)/run.log > $(SCAN_CUT_DIR)/report.txt
 	@while read -r line; do \
 		grep -qE "$$line" $(SCAN_CUT_DIR)/report.txt || { echo "bad case: no '$$line'"; exit 1; }; \
@@ -129,18 +114,16 @@ scan-sim-bad: $(SCAN_DIR)/chains.hex $(GATE_CELLS) $(MACRO_MODELS) $(SCAN_BENCH)
 # and stall runs
 LATENCY_DIR = $(CHECKS)/latency-$(notdir $(basename $(LATENCY_NETLIST)))
 LATENCY_BENCH = tests/latency/pse_latency_tb.sv
+LATENCY_FILES = $(MACRO_MODELS) $(LATENCY_NETLIST) $(BENCH_FILES) $(LATENCY_BENCH)
 LATENCY_RUNS = workload stalls
-
-$(LATENCY_DIR)/obj/pse_latency_tb: $(LATENCY_NETLIST) $(GATE_CELLS) $(MACRO_MODELS) $(BENCH_FILES) $(LATENCY_BENCH)
-	@mkdir -p $(LATENCY_DIR)
-	$(call gate_build,$(LATENCY_DIR),pse_latency_tb,$(MACRO_MODELS) $(LATENCY_NETLIST) $(BENCH_FILES) $(LATENCY_BENCH))
 
 # the bad case delays the first best-cost write (word 54 to 59 of either
 # slot) after the reset, on a line without a read, by the limit itself
-latency-check: $(LATENCY_DIR)/obj/pse_latency_tb scripts/check_latency.py
+latency-check: $(LATENCY_FILES) $(GATE_MODELS) scripts/check_latency.py
+	@mkdir -p $(LATENCY_DIR)
 	@for run in $(LATENCY_RUNS); do \
-		$(LATENCY_DIR)/obj/pse_latency_tb +test=$$run +seed=1 +period_ns=$(CORE_PERIOD_NS) \
-			+trace=$(LATENCY_DIR)/$$run.trace $(GATE_RUN) > $(LATENCY_DIR)/$$run.log 2>&1 \
+		$(call gate_run,$(LATENCY_FILES),pse_latency_tb,$(LATENCY_DIR),$(LATENCY_DIR)/$$run.log,\
+			+test=$$run +seed=1 +period_ns=$(CORE_PERIOD_NS) +trace=$(LATENCY_DIR)/$$run.trace) \
 		|| { tail $(LATENCY_DIR)/$$run.log; echo "$$run: the simulation ended with an error"; exit 1; }; \
 		echo "$$run: $$(grep -cv '^bank' $(LATENCY_DIR)/$$run.trace) trace lines"; \
 	done

@@ -10,10 +10,11 @@ TB_CELLS ?= $(addprefix $(TB_CELL_DIR)/,asap7sc7p5t_SEQ_RVT_TT_220101.v asap7sc7
 	asap7sc7p5t_INVBUF_RVT_TT_201020.v)
 TB_CELL_OPTIONS = $(addprefix -v ,$(TB_CELLS))
 BENCH_RUN = taskset -c $(TB_CPUS) $(PYTHON) tb/run_bench.py --design design.json
+BENCH_MAX_SECONDS = 40
 
 include tools/bench.mk
 
-.PHONY: cases cases-check model-test sim
+.PHONY: cases cases-check model-test sim sim-verilator
 
 cases:
 	$(PYTHON) model/gen_cases.py --out tests/cases
@@ -28,7 +29,11 @@ model-test:
 	$(PYTHON) model/test_pse_model.py
 
 sim:
-	$(BENCH_RUN) --out $(TB_DIR)/verilator --max-seconds 40 --trailer '^- ' \
+	$(bench_sim)
+
+# the bench in Verilator, as the sign-off runs it
+sim-verilator:
+	$(BENCH_RUN) --out $(TB_DIR)/verilator --max-seconds $(BENCH_MAX_SECONDS) --trailer '^- ' \
 		--build 'verilator --binary --timing -Wno-fatal -j $(TB_THREADS) --top-module {top} --Mdir {out}/obj -o {top} $(TB_CELL_OPTIONS) {files}' \
 		--run '{out}/obj/{top} {plusargs}'
 

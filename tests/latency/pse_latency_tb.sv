@@ -60,11 +60,15 @@ module pse_bank_monitor (
     $fdisplay(pse_latency_tb.trace, "bank %0d %s", bank, path);
   end
 
+  // from X, the pins are unknown until the reset has reached the banks, and
+  // a disabled port's address and mask stay unknown after it, so cycles with
+  // the core reset input low are left out and a disabled port prints zeros
   always @(posedge rclk) begin
     cycle++;
-    if (ren_in !== 1'b0 || wen_in !== 1'b0)
-      $fdisplay(pse_latency_tb.trace, "%0d %0d %b %h %b %h %h", cycle, bank, ren_in, raddr_in, wen_in, waddr_in,
-                wmask_in);
+    if (pse_latency_tb.bench.core_rst_n !== 1'b0 && (ren_in !== 1'b0 || wen_in !== 1'b0))
+      $fdisplay(pse_latency_tb.trace, "%0d %0d %b %h %b %h %h", cycle, bank, ren_in,
+                ren_in === 1'b0 ? 7'd0 : raddr_in, wen_in, wen_in === 1'b0 ? 7'd0 : waddr_in,
+                wen_in === 1'b0 ? 64'd0 : wmask_in);
   end
 
 endmodule
