@@ -203,6 +203,24 @@ clock-skew-bad: $(FLOW)/3_3_place_detail.odb scripts/clock_skew.tcl
 
 .PHONY: clock-skew clock-skew-bad
 
+# worst hold by class of path end, from a whole sign-off run's facts, and the
+# hold of the paths that the macros launch, which those facts give only where
+# a macro launches an end's worst path
+HOLD_RUN ?= $(SIGNOFF_OUT)
+HOLD_REPORTS = $(FLOW)/reports/hold_classes
+
+hold-classes: $(FLOW)/6_2_final.odb $(VIEWS)/pse_ss.spef $(VIEWS)/pse_ff.spef scripts/macro_hold.tcl scripts/hold_by_class.py
+	@mkdir -p $(HOLD_REPORTS)
+	python3 scripts/hold_by_class.py $(HOLD_RUN) --corners SS TT FF
+	@for corner in slow fast; do \
+		spef=$(VIEWS)/pse_$$( [ $$corner = slow ] && echo ss || echo ff ).spef; \
+		HOLD_CORNER=$$corner HOLD_DB=$(FLOW)/6_2_final.odb HOLD_SPEF=$$spef HOLD_SDC=$(SDC_FUNC) \
+			HOLD_REPORT=$(HOLD_REPORTS)/$$corner.txt $(call layout,scripts/macro_hold.tcl,$(HOLD_REPORTS)/$$corner.log) || exit 1; \
+		cat $(HOLD_REPORTS)/$$corner.txt; \
+	done
+
+.PHONY: hold-classes
+
 # netlist and DEF of the stitched design, the last stage that ci-flow checks
 $(FLOW)/pse_stitched.v: $(FLOW)/3_2_scan_stitch.odb flow/write_stitched.tcl
 	$(call layout,flow/write_stitched.tcl,$(FLOW)/logs/write_stitched.log)
@@ -267,11 +285,15 @@ clean-flow:
 
 FORCE:
 
-# small picture of the routed layout for the README
-doc/img/pse.png: $(FLOW)/6_2_final.odb flow/image_routed.tcl
-	@mkdir -p doc/img
-	QT_QPA_PLATFORM=offscreen ROUTED_DEF=$(FLOW)/final.def IMAGE=$(abspath $@) IMAGE_RESOLUTION=0.55 \
-		$(OPENROAD) -exit flow/image_routed.tcl > $(FLOW)/logs/image_small.log 2>&1 || { tail $(FLOW)/logs/image_small.log; exit 1; }
+# floorplan picture of the routed layout for the README, drawn by the GUI
+# offscreen, where labels and highlights are available
+IMAGE_LOG ?= $(FLOW)/logs/image_small.log
+
+doc/img/pse.png: $(FLOW)/6_2_final.odb flow/image_floorplan.tcl
+	@mkdir -p doc/img $(dir $(IMAGE_LOG))
+	QT_QPA_PLATFORM=offscreen ROUTED_DEF=$(FLOW)/final.def IMAGE=$(abspath $@) \
+		taskset -c $(CPUS) $(OPENROAD) -threads $(THREADS) -gui -exit flow/image_floorplan.tcl > $(IMAGE_LOG) 2>&1 \
+		|| { tail $(IMAGE_LOG); exit 1; }
 
 readme-image: doc/img/pse.png
 
