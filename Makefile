@@ -149,6 +149,7 @@ $(VIEWS)/pse_%.sdc: $(FLOW)/6_2_final.odb $(VIEWS)/pse_ss.spef $(VIEWS)/pse_ff.s
 views: $(addprefix $(VIEWS)/,pse_ss.lib pse_ff.lib pse_ss.spef pse_ff.spef pse.lef pse.v pse.gds pse_func.sdc pse_shift.sdc)
 
 include scripts/views.mk
+include scripts/core_clock.mk
 
 # picture of the placed layout
 OPENROAD ?= openroad
