@@ -54,6 +54,26 @@ proc time_reset_removal {} {
     }
 }
 
+# input hold margin
+# an encoder core drives the clock pins through its own tree, which the timer
+# does not count as common to the budgets' reference register and the
+# capturing flop, so the derates take about a tenth of that outer insertion
+# off the hold of every input. The repair stages therefore pad the inputs
+# against a minimum input delay input_hold_margin earlier than the budget;
+# sign-off and the views read the budgets as specified.
+proc tighten_input_hold {} {
+    global input_hold_margin
+    set ports {
+        core_clk {cand_valid cand_header cand_data[*] dec_ready core_rst_n scan_in[0] scan_in[1] scan_in[2]
+            scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10]
+            scan_in[11] scan_in[12] scan_in[13] scan_in[14]}
+        cfg_clk {reg_req reg_we reg_addr[*] reg_wdata[*] cfg_rst_n scan_in[15]}
+    }
+    foreach {clock names} $ports {
+        set_input_delay {*}[at_mean_arrival $clock] -min [expr {-$input_hold_margin}] [get_ports $names]
+    }
+}
+
 # scan_en and scan_mode are constant in every mode, so the timer gives their
 # nets ideal edges while sign-off judges their real slew; their buffer trees
 # are repaired and checked with the case analysis lifted

@@ -1,6 +1,7 @@
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] corners.tcl]
 read_tree_stage 5_2_droute
+tighten_input_hold
 
 set_dont_use $dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers

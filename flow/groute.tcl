@@ -1,6 +1,7 @@
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] corners.tcl]
 read_tree_stage 4_2_cts_repair
+tighten_input_hold
 
 # crowded gcell edges of each round, counted in tiles of 10 um
 proc report_congestion {pattern file} {

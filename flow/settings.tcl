@@ -41,3 +41,9 @@ set place_density 0.62
 # cells
 # flops stay LVT as synthesis left them, and the x1p and xp cells crowd M1
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DHL* DLL* DFF*_75t_R DFF*_75t_SL SDF*_75t_R SDF*_75t_SL}
+
+# hold
+# covers an encoder core's clock tree of up to about 200 ps at SS ahead of the
+# clock pins (16 ps at the worst input), with 2 ps for the spread between the
+# flow's timing and sign-off's
+set input_hold_margin 18

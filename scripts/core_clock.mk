@@ -1,7 +1,7 @@
 # hold and setup inside the block and at its ports, timed flat in a wrapper
 # whose clocks come through a core's tree, one session a point, corner and
 # mode; the bad case, a far weaker tree, must fail
-CORE_CLOCK ?= build/h2b-core-clock
+CORE_CLOCK ?= $(CHECKS)/core-clock
 CORE_CLOCK_POINTS ?= scripts/core_clock_points.txt
 CORE_CLOCK_CORNERS ?= slow fast
 CORE_CLOCK_MODES ?= func shift
