@@ -39,3 +39,19 @@ write_timing_model -library_name pse_$suffix -cell_name pse $view_dir/pse_$suffi
 if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $view_dir/pse.lef
 }
+
+# the writer's own first line gives way to the project's, so that the
+# released copies in views/ read the same as the files built here
+proc mark_generated {file opening closing} {
+    set in [open $file]
+    set text [read $in]
+    close $in
+    regsub {^(#|/\*)[^\n]*generated-by:[^\n]*\n} $text {} text
+    set out [open $file w]
+    puts -nonewline $out "$opening make views writes this file from the routed database$closing\n$text"
+    close $out
+}
+mark_generated $view_dir/pse_$suffix.lib "/*" " */"
+if {$corner eq "slow"} {
+    mark_generated $view_dir/pse.lef "#" ""
+}

@@ -93,3 +93,16 @@ names = [
     "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"
 ]
 reason = "no register is wider than 12 bits, so the interface ignores reg_wdata bits 31:12"
+
+# released views, which make views rebuilds from the routed database
+[[rebuilt]]
+committed = "views/pse.lef"
+built = "build/views/pse.lef"
+
+[[rebuilt]]
+committed = "views/pse_ss.lib"
+built = "build/views/pse_ss.lib"
+
+[[rebuilt]]
+committed = "views/pse_ff.lib"
+built = "build/views/pse_ff.lib"
