@@ -308,10 +308,17 @@ test:
 # and the project's own checks on the routed netlist
 SIGNOFF_OUT ?= build/signoff/pse
 
+OWN_CHECKS = reset-x reset-x-bad sim-start sim-start-bad scan-sim scan-sim-bad latency-check vt-mix vt-mix-final \
+	check-floorplan clock-skew clock-skew-bad views-sdc-check views-sdc-bad model-check model-check-bad \
+	core-clock core-clock-bad hold-classes
+
 signoff: gds views
-	signoff run signoff/pse.toml -j $(THREADS) --out $(SIGNOFF_OUT); status=$$?; \
-	$(MAKE) reset-x reset-x-bad scan-sim scan-sim-bad latency-check vt-mix vt-mix-final check-floorplan \
-		clock-skew clock-skew-bad || status=1; \
+	signoff run signoff/pse.toml -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS); status=$$?; \
+	$(MAKE) $(OWN_CHECKS) || status=1; \
 	exit $$status
 
-.PHONY: readme-image test signoff
+# the release: the same from a clean checkout, with the release bars
+release:
+	$(MAKE) signoff SIGNOFF_FLAGS=--release SIGNOFF_OUT=build/signoff/release
+
+.PHONY: readme-image test signoff release
