@@ -2,16 +2,21 @@ Integration
 ===========
 
 The partition search engine is delivered as one hard block, ``pse``, with one
-instance in each encoder core. It is hardened flat in ASAP7, so the block has
-no inner level that the integrator needs to see. Its ports and behaviour are
-specified in Interface (``interface.rst``), and its outline, pins and budgets
-are derived in Plan (``plan.rst``).
+instance in each encoder core, eight in the SoC. It is hardened flat in ASAP7,
+so the block has no inner level that the integrator needs to see. Its ports
+and behaviour are specified in Interface (``interface.rst``), and its outline,
+pins and budgets are derived in Plan (``plan.rst``). The figures below come
+from release 1.0 (run 008, ``runs/008-release-1.0.rst``) unless another run is
+named.
 
 Hand-off views
 --------------
 
-``make views`` writes the hand-off views into ``build/views/`` from the
-routed database. They are built from the checkout and are not kept in the
+``make views`` writes the hand-off views into ``build/views/`` from the routed
+database ``build/flow/6_2_final.odb``. The LEF abstract and both Liberty views
+of the release are also kept in ``views/``. Every whole sign-off run compares
+them with the files just built, so the copies in ``views/`` are those of the
+routed block. GDS, netlist and SPEF are rebuilt by make and are not kept in the
 repository.
 
 .. list-table::
@@ -19,35 +24,217 @@ repository.
 
    * - View
      - File
-     - Content
+     - Corner and mode
+     - Made from
    * - GDS
      - ``pse.gds``
-     - full layout; the SRAM macros are empty cells of the kit's abstracts
+     - 
+     - final DEF merged with the kit's cell layouts; the SRAM macros are
+       empty cells of the kit's abstracts
    * - LEF
      - ``pse.lef``
-     - abstract with outline, pins and obstructions
+     - 
+     - routed database, written in the SS session
    * - Liberty, SS
      - ``pse_ss.lib``
-     - 0.63 V, 100 C
+     - SS, 0.63 V, 100 C, ``func``
+     - routed database and SS parasitics, one session
    * - Liberty, FF
      - ``pse_ff.lib``
-     - 0.77 V, 0 C
+     - FF, 0.77 V, 0 C, ``func``
+     - routed database and FF parasitics, one session
    * - netlist
      - ``pse.v``
-     - final routed netlist
+     - 
+     - routed database
    * - SPEF
      - ``pse_ss.spef``, ``pse_ff.spef``
-     - extracted parasitics of the routed block at each corner
+     - SS and FF
+     - extracted from the routed database in each corner's session
    * - SDC
-     - ``pse_func.sdc``, ``pse_shift.sdc``, ``pse_common.sdc``
-     - one file for each mode (``func`` and ``shift``) and their shared part
+     - ``pse_func.sdc``, ``pse_shift.sdc``
+     - ``func`` and ``shift``
+     - routed database with both corners loaded and the project's
+       constraints, written out as plain commands
 
-Each Liberty view is written in a session with its own corner, from the
-functional constraints without the port driver, so that the top's own drivers
-are counted once.
+Each Liberty view is written in a session that has only its own corner
+loaded, so that the FF view carries FF clock-to-output delays. It is written
+from the functional constraints without the port driver, so that the top's own
+drivers are counted once.
 
-Port timing
------------
+Using the timing views
+~~~~~~~~~~~~~~~~~~~~~~
+
+The SDC of each mode stands alone. Every budget is resolved to a number, and
+its clock reference is a named register clock pin near the mean arrival of
+that clock at SS and FF. Loaded with ``pse.v``, the kit's and macros' Liberty
+and one corner's SPEF, each file gives no warning, and the worst slack per mode
+and corner equals that of the project's constraints (``make
+views-sdc-check``).
+
+The Liberty views hold their clock-to-output arcs and the clock tree delays
+without derates, and their setup and hold arcs with the block's derates. The
+top must apply the 5% cell derates (0.95 early, 1.05 late) to each ``pse``
+instance. ``make model-check`` times a wrapper with one block once with the
+Liberty view and once with the routed netlist and its SPEF, with the budgets,
+driver and load of the specification. The worst slack per port group agrees
+within 5 ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group, SS
+     - Setup, netlist / Liberty (ps)
+     - Hold, netlist / Liberty (ps)
+   * - ``cand_``
+     - 123.0 / 120.7
+     - 94.3 / 92.5
+   * - ``dec_``
+     - 78.3 / 79.5
+     - 68.0 / 69.4
+   * - ``reg_``
+     - 1950.7 / 1950.1
+     - 81.9 / 81.4
+   * - ``scan_``
+     - 333.4 / 331.3
+     - 74.4 / 77.0
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group, FF
+     - Setup, netlist / Liberty (ps)
+     - Hold, netlist / Liberty (ps)
+   * - ``cand_``
+     - 308.0 / 305.5
+     - 40.1 / 38.2
+   * - ``dec_``
+     - 249.6 / 251.1
+     - 32.1 / 33.5
+   * - ``reg_``
+     - 2063.2 / 2062.6
+     - 32.6 / 32.2
+   * - ``scan_``
+     - 459.7 / 457.5
+     - 34.3 / 34.0
+
+The clock insertion that each view gives agrees within 2 ps once derates are
+left out of both sides. The reserved outputs ``dec_data[159:88]`` and
+``reg_rdata[31:16]`` are constant and the unused inputs ``reg_wdata[31:12]``
+are not read, so these pins have no timing arcs.
+
+Outline and pins
+----------------
+
+The block is 177.876 x 148.230 um (26,366.6 um2), with its origin at the
+lower left corner. Its core sits 1.08 um inside the outline on every side.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Layers
+   * - west
+     - ``cand_valid``, ``cand_header``, ``cand_data``, ``cand_ready``,
+       over the middle three fifths of the edge in bit order
+     - M4 and M6 in turn, 0.18 um apart
+   * - east
+     - ``dec_valid``, ``dec_ready``, ``dec_data``
+     - M4 and M6
+   * - south
+     - ``reg_*``, ``scan_*``, ``core_rst_n``, ``cfg_rst_n``, ``cfg_clk``,
+       and ``core_clk`` within 2 um of the centre
+     - M5 and M7
+   * - north
+     - none
+     - 
+
+The LEF abstract blocks M1 to M9 over the whole outline, so the top must not
+route across the block. M8 and M9 carry the block's own grid. ``VDD`` and
+``VSS`` are pins on M9, eight straps each, 1.6 um wide on a 21.6 um pitch,
+running north to south over the full height, and the top's grid connects to
+them from above. The top should keep its own cells 2 um clear of the west,
+east and south edges, so that the router can reach the edge pins.
+
+Supply
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - supply
+     - 0.7 V nominal at TT, 0.63 V at SS, 0.77 V at FF
+   * - power at TT with workload activity
+     - POWER_TOTAL mW, of which POWER_MACROS mW is the macros' stated figures
+   * - mean current at TT
+     - CURRENT mA
+   * - static IR drop inside the block, from the M9 pins
+     - IR_VDD of ``VDD``, IR_VSS of ``VSS`` (limit 3%)
+
+The drops of the levels add, so the top's grid must hold its own drop to what
+the chip's budget leaves after the block's share.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Function
+     - Period
+   * - ``core_clk``
+     - core clock
+     - 941 ps, 10 ns in shift
+   * - ``cfg_clk``
+     - register port clock, asynchronous to ``core_clk``
+     - 4 ns, 10 ns in shift
+
+Insertion from the clock pin to the registers, with the clock driven by
+``BUFx4_ASAP7_75t_R`` (``make clock-skew``, extracted parasitics):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock and corner
+     - Flops: min / mean / max (ps)
+     - Skew among the flops (ps)
+     - Port registers from the mean (ps)
+   * - ``core_clk`` SS
+     - 219.1 / 232.4 / 246.3
+     - 27.2
+     - within 9.6
+   * - ``core_clk`` FF
+     - 125.6 / 135.1 / 146.6
+     - 21.0
+     - within 6.9
+   * - ``cfg_clk`` SS
+     - 72.8 / 75.5 / 78.0
+     - 5.1
+     - within 2.6
+   * - ``cfg_clk`` FF
+     - 43.0 / 44.6 / 46.0
+     - 3.0
+     - within 1.6
+
+The block is signed off for clocks driven by an encoder core's own tree. The
+core clock check (``make core-clock``) times the block flat behind a root
+``BUFx16f``, a branch ``BUFx12f`` and a leaf from ``BUFx16f`` to ``BUFx4``.
+Over that range the slew at the clock pins is 40 to 110 ps at SS and 34 to 57
+ps at FF, and the tree ahead of the pins adds 150 to 205 ps of insertion at SS
+and 105 to 126 ps at FF. Every hold end inside the block and at its ports is
+positive there, with at least 6.7 ps at FF and 13.0 ps at SS. The timer gives
+the budgets' reference register and the capturing flops no common path, so
+the derates act on the insertion ahead of the pins and take about a tenth of
+it off input hold. The layout therefore pads every input for hold 18 ps beyond
+its budget. A slower clock pin, or a tree that adds more insertion, needs a
+new timing run.
+
+Port budgets
+------------
 
 The block meets the budgets below. They count from the mean arrival of the
 clock at the block's own registers, and the Liberty views carry the block's
@@ -86,49 +273,26 @@ decision budget allows for the entropy coder across the core. ``cand_ready``
 and ``dec_valid`` come from flops and do not depend on the same cycle's
 inputs.
 
-Clocks and resets
------------------
-
-.. list-table::
-   :header-rows: 1
-
-   * - Port
-     - Function
-     - Period or width
-   * - ``core_clk``
-     - core clock
-     - 941 ps, 10 ns in shift
-   * - ``cfg_clk``
-     - register port clock, asynchronous to ``core_clk``
-     - 4 ns, 10 ns in shift
-   * - ``core_rst_n``
-     - core reset, active low
-     - low for at least 32 ``core_clk`` cycles
-   * - ``cfg_rst_n``
-     - register port reset, active low
-     - low for at least 4 ``cfg_clk`` cycles
+Reset and programming
+---------------------
 
 Both resets may be asserted asynchronously, and either may be asserted alone.
-Each is released through a synchroniser and two further flops inside the
-block, so the block acts on a reset at most three clock edges after the input
-falls and leaves it at the fourth to sixth edge after the input rises. No port
-accepts a transfer while the logic behind it is in reset. The outcome of each
-reset alone, and of requests that meet a reset, is given in Interface.
+Each is released through a synchroniser and two further flops on its own
+clock, so both clocks must run while a reset is low. ``core_rst_n`` must stay
+low for at least 32 ``core_clk`` cycles and ``cfg_rst_n`` for at least 4
+``cfg_clk`` cycles. The block acts on a reset at most three clock edges after
+the input falls and leaves it at the fourth to sixth edge after the input
+rises. No port accepts a transfer while the logic behind it is in reset.
 
-Pins and power
---------------
-
-The candidate pins are on the west edge and the decision pins on the east
-edge, on M4 and M6. The register port, scan, clock and reset pins are on the
-south edge, on M5 and M7, with ``core_clk`` at the centre. Signals inside the
-block use M1 to M7. M8 and M9 carry only the block's grid, and ``VDD`` and
-``VSS`` are pins on M9, where the top's grid connects.
-
-The static IR drop inside the block is held to 3% per rail, measured from the
-M9 pins. The drops of the levels add, so the top's grid must keep its own
-drop within the rest of the chip's budget. The macros draw 42 mW in all. The
-power of the standard cells will come from the workload activity at sign-off
-and has not been measured yet.
+A core reset clears STATUS and returns the masks to 0x3FF, but it never writes
+the RATE table, whose contents are undefined after power-up. Before the first
+superblock, the RATE table (0x000 to 0x09F) must therefore be written in full
+through the register port, and the masks (0x100 to 0x103) written where a
+size's partitions are to be limited. Each access is a four-phase handshake on
+``cfg_clk``. RATE and MASK writes may also be made while superblocks stream.
+The block holds such a write until no superblock is merging, and it holds the
+next header meanwhile. The outcome of each reset alone, and of requests that
+meet a reset, is given in Interface.
 
 Scan
 ----
@@ -138,10 +302,46 @@ to 14 are clocked by ``core_clk`` and chain 15 holds the ``cfg_clk`` domain
 alone. Shift runs at 100 MHz on both clocks. ``scan_en`` selects shift and
 also opens every clock gate in the block. ``scan_mode`` is held high in test
 and makes the reset inputs act directly, without their synchronisers. In
-functional mode both are held low. Chains 0 to 13 hold 552 flops each,
-chain 14 holds 545 and chain 15 holds 44. The scan flop has only an inverted
-output, so each chain inverts once per flop and chain 14, with an odd count,
-delivers the inverse of what was shifted in.
+functional mode both are held low.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flops each
+   * - 0 to 13
+     - ``core_clk``
+     - 552
+   * - 14
+     - ``core_clk``
+     - 545
+   * - 15
+     - ``cfg_clk``
+     - 44
+
+The scan flop has only an inverted output, so each chain inverts once per
+flop and chain 14, with an odd count, delivers the inverse of what was shifted
+in. The chain lengths are traced in the routed netlist and every chain is
+shifted through in simulation (``make scan-sim``).
+
+Outside the interface
+---------------------
+
+The block is specified and verified only for the following being excluded.
+
+- ``scan_mode`` or ``scan_en`` high in functional operation. A scan shift
+  overwrites the block's state, so a core reset must follow test before the
+  first superblock.
+- ``scan_en`` rising while a superblock is in flight.
+- A valid dropped, or its data changed, before the transfer, on either
+  ``core_clk`` port.
+- ``reg_addr``, ``reg_we`` or ``reg_wdata`` changing while ``reg_req`` is
+  high, or ``reg_req`` rising again before ``reg_ack`` has fallen.
+- A reset pulse shorter than its minimum width, or a reset with its clock
+  stopped.
+- Clock pin slew or insertion outside the range above, or port drivers and
+  loads weaker than those of the budgets.
 
 Estimates and open items
 ------------------------
@@ -150,5 +350,7 @@ The SRAM macros (``fakeregfile_128x64`` and ``fakeram7_256x256``) have a
 typical Liberty view only (0.7 V, 25 C). They are timed at every corner with
 that view and a 10% derate, so every path through a macro pin is an estimate,
 and the block's SS and FF views inherit this. The macro power is the
-specification's figure for each macro, not a characterised one. The outline
-is frozen with the RTL at 177.876 x 148.230 um and does not grow.
+specification's figure for each macro, not a characterised one, and the IR
+drop rests on it. The kit's LEFs hold no antenna rules, so no antenna check or
+repair has run. The outline is frozen with the RTL and does not grow. The
+README lists the remaining open items.
