@@ -178,6 +178,15 @@ the driver and wire delay, which must cover the 8 ps uncertainty, the flop's
 hold time and the late derate on its clock. Hold repair adds delay cells
 where they fall short.
 
+In the encoder core the clock pins are driven by the core's own tree. The
+budgets' reference register and the capturing flop then share that tree, but
+the timer credits no common path between them, so the 5% derates act on the
+insertion ahead of the pins and take about a tenth of it off input hold. A
+tree of 200 ps at SS takes about 16 ps. The repair stages therefore pad every
+input against a minimum delay 18 ps earlier than its budget
+(``input_hold_margin``), which covers that tree with 2 ps for the spread
+between the flow's timing and sign-off's.
+
 Macros
 ------
 

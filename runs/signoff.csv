@@ -1,15 +1,15 @@
 name,figure,value
 pse,bench_superblock_cycles,342
-pse,cell_area_um2,8045.71
+pse,cell_area_um2,8132.23
 pse,core_area_um2,25666.8
 pse,die_area_um2,26366.6
 pse,excepted_endpoints,184
 pse,exceptions,10
-pse,hold_slack_ns,0.003645
+pse,hold_slack_ns,0.006132
 pse,max_delays_ns,10.941
 pse,period_ns,0.941
-pse,power_mw,101.612
-pse,setup_slack_ns,0.020855
+pse,power_mw,101.69
+pse,setup_slack_ns,0.031397
 pse,synth_cells,44252
 pse,timed_endpoints,37318
-pse,wire_length_um,545908
+pse,wire_length_um,546750
