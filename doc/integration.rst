@@ -6,7 +6,7 @@ instance in each encoder core, eight in the SoC. It is hardened flat in ASAP7,
 so the block has no inner level that the integrator needs to see. Its ports
 and behaviour are specified in Interface (``interface.rst``), and its outline,
 pins and budgets are derived in Plan (``plan.rst``). The figures below come
-from release 1.0 (run 008, ``runs/008-release-1.0.rst``) unless another run is
+from release 1.0 (run 009, ``runs/009-release-1.0.rst``) unless another run is
 named.
 
 Hand-off views
@@ -168,11 +168,11 @@ Supply
    * - supply
      - 0.7 V nominal at TT, 0.63 V at SS, 0.77 V at FF
    * - power at TT with workload activity
-     - POWER_TOTAL mW, of which POWER_MACROS mW is the macros' stated figures
+     - 101.7 mW, of which 94.9 mW is the macros' stated figures
    * - mean current at TT
-     - CURRENT mA
+     - 145 mA
    * - static IR drop inside the block, from the M9 pins
-     - IR_VDD of ``VDD``, IR_VSS of ``VSS`` (limit 3%)
+     - 2.03% (14.2 mV) on ``VDD`` and 1.94% (13.6 mV) on ``VSS``, worst at bank 2 (limit 3%)
 
 The drops of the levels add, so the top's grid must hold its own drop to what
 the chip's budget leaves after the block's share.
