@@ -1,16 +1,3 @@
-# clock insertion and skew at the registers, one corner a session
-#
-# For each clock: the arrival at the clock pin of every flop, of the port
-# registers (the first flops behind the clock's inputs and the last ones ahead
-# of its outputs) and of the macros, midway between early and late as the
-# port budgets count it. The report gives count, minimum, mean and maximum of
-# each group, the skew among the flops, and how far the port registers stand
-# from the flops' mean. It fails when a clock has no tree (more than 16 pins
-# on the clock port's net), when a group is empty or when a pin has no
-# arrival.
-#
-# CLOCK_DB: database; CLOCK_CORNER: slow or fast; CLOCK_SPEF: parasitics of
-# that corner, or empty for wire estimates; CLOCK_REPORT: output file
 source [file join [file dirname [info script]] .. flow common.tcl]
 source [file join [file dirname [info script]] .. flow corners.tcl]
 

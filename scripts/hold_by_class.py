@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Worst hold slack by class of path end, read from a sign-off run's timing facts."""
 import argparse
 import os
 import re
