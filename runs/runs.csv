@@ -13,3 +13,4 @@ run,netlist_cells,stage_reached,setup_wns_ss_ps,setup_tns_ss_ps,hold_wns_ff_ps,o
 006,44252,final,13.7,0,6.4,0,0,8045.7,rebuilt from a clean checkout with the outline frozen; whole sign-off passed (sign-off setup +20.9 ps and hold +3.6 ps)
 007,44252,final,23.4,0,6.8,0,0,8132.2,inputs padded for hold 18 ps beyond their budgets in the repair stages (sign-off setup +31.4 ps and hold +6.1 ps)
 008,44252,final,23.4,0,6.8,0,0,8132.2,clean checkout of 417a732 through make signoff; SIGNOFF PASS without --record (sign-off setup +31.4 ps and hold +6.1 ps)
+009,44252,final,23.4,0,6.8,0,0,8132.2,release 1.0: clean checkout of a8f1680 through make release; SIGNOFF PASS with the release bars
