@@ -352,5 +352,15 @@ that view and a 10% derate, so every path through a macro pin is an estimate,
 and the block's SS and FF views inherit this. The macro power is the
 specification's figure for each macro, not a characterised one, and the IR
 drop rests on it. The kit's LEFs hold no antenna rules, so no antenna check or
-repair has run. The outline is frozen with the RTL and does not grow. The
-README lists the remaining open items.
+repair has run. The outline is frozen with the RTL and does not grow.
+
+The following weaknesses are known and listed:
+
+- Mutant 107 (``rtl/pse_merge_lane.sv:180``, ``late[12]`` stuck at 1 in lane
+  1) survives the bench. It captures the same value one cycle later in every
+  case the interface allows (run 006).
+- The comparison of the routed netlist with the RTL leaves 1,125 of 26,890
+  compare points to 20,000 cycles of random simulation.
+- The DRC deck runs on 54 of the die's 270 windows, and the kit has no LVS
+  deck, so sign-off traces metal and vias to the cell pins without extracting
+  devices.
