@@ -72,7 +72,7 @@ Open, and listed here because no check fails on them:
   reasoning). The mutation check passes at 19 of 20 in control logic.
 - The SRAM macros have typical timing views only, so every path through a
   macro pin, the macro power and the IR drop are estimates.
-- The RTL to netlist comparison leaves 1,128 of 26,890 compare points to
+- The RTL to netlist comparison leaves 1,125 of 26,890 compare points to
   random simulation, the DRC deck samples 54 of 270 windows, and the kit has
   no LVS deck (sign-off traces metal and vias to the cell pins).
 - No antenna repair or check runs, because the kit's LEFs hold no antenna
