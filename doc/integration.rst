@@ -69,8 +69,12 @@ The SDC of each mode stands alone. Every budget is resolved to a number, and
 its clock reference is a named register clock pin near the mean arrival of
 that clock at SS and FF. Loaded with ``pse.v``, the kit's and macros' Liberty
 and one corner's SPEF, each file gives no warning, and the worst slack per mode
-and corner equals that of the project's constraints (``make
-views-sdc-check``).
+and corner equals that of the project's constraints read with both corners
+loaded, as the flow reads them (``make views-sdc-check``). Read with one
+corner at a time, as sign-off reads them, the project's constraints choose a
+reference register for each corner, and their worst slack can then differ
+from the delivered file's by up to about 1.5 ps, because no ``cfg_clk``
+register lies within 1 ps of the mean at both corners.
 
 The Liberty views hold their clock-to-output arcs and the clock tree delays
 without derates, and their setup and hold arcs with the block's derates. The
