@@ -150,6 +150,7 @@ views: $(addprefix $(VIEWS)/,pse_ss.lib pse_ff.lib pse_ss.spef pse_ff.spef pse.l
 
 include scripts/views.mk
 include scripts/core_clock.mk
+include scripts/eco.mk
 
 # picture of the placed layout
 OPENROAD ?= openroad

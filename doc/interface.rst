@@ -472,8 +472,8 @@ Register map
      - CLEAR
      - write
      - 
-     - any write clears the sticky bits and the dropped-beat count; reads
-       as 0
+     - any write clears the sticky bits, the dropped-beat count and the
+       count of completed superblocks; reads as 0
    * - others
      - 
      - 
@@ -482,7 +482,8 @@ Register map
 
 Unused bits read as 0. With a write, ``reg_rdata`` returns the addressed
 register's value from before the write. An error event in the same cycle as
-a CLEAR write is kept. STATUS holds:
+a CLEAR write is kept, and so is a superblock completed in that cycle, so
+the count of completed superblocks then reads 1. STATUS holds:
 
 .. list-table::
    :header-rows: 1
@@ -499,8 +500,14 @@ a CLEAR write is kept. STATUS holds:
      - sticky framing error (a superblock was aborted)
    * - 15:8
      - dropped record beats, saturating at 255
-   * - 31:16, 7:5
+   * - 31:16
+     - completed superblocks, modulo 65,536 (release 1.1; 0 in release 1.0)
+   * - 7:5
      - 0
+
+A superblock is complete when the decision port transfers its last item
+(``dec_valid`` and ``dec_ready`` high with bit 87 of ``dec_data`` set). An
+aborted superblock is not counted.
 
 Reads and writes other than RATE and MASK writes are served at once. A RATE
 or MASK write is held, without acknowledge, while any superblock lies between
@@ -531,7 +538,8 @@ Core reset alone
 
 Cfg reset alone
   The register handshake returns to idle and ``reg_ack`` is low while in
-  reset. Superblocks, the table and the masks are not disturbed.
+  reset. Superblocks, the table, the masks and STATUS, the count of completed
+  superblocks included, are not disturbed.
 
 Requests across a reset
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -571,6 +579,8 @@ Conflicts
        request is still in the core side
    * - STATUS read while a superblock runs
      - served at once with the current state
+   * - superblock completed in the cycle of a CLEAR write (release 1.1)
+     - the count of completed superblocks reads 1 after the clear
    * - RATE read while lanes read the table
      - served at once
    * - early header during a superblock's records

@@ -1,0 +1,50 @@
+# release 1.1: the STATUS count of completed superblocks, made as an ECO on
+# the 1.0 routed database; rtl/, tb/, model/ and tests/ stay as released, and
+# the patches in eco/ are applied to a copy in the build folder
+ECO ?= build/eco
+ECO_SRC = $(ECO)/src
+ECO_DESIGN = eco/design.json
+ECO_PATCHES = $(sort $(wildcard eco/*.patch))
+ECO_RTL_FILES = $(addprefix $(ECO_SRC)/,$(RTL_FILES))
+ECO_BASE = $(FLOW)/5_3_eco.odb
+
+.PHONY: eco-src eco-synth eco-start
+
+# patched copy
+$(ECO)/src.sum: $(RTL_FILES) $(wildcard rtl/models/*.sv tb/* model/*.py) $(shell find tests/cases -type f) $(ECO_PATCHES) FORCE
+	$(stamp)
+
+$(ECO_SRC)/.patched: $(ECO)/src.sum
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)/tests
+	cp -r rtl tb model $(ECO_SRC)/
+	cp -r tests/cases $(ECO_SRC)/tests/
+	for patch in $(ECO_PATCHES); do patch -d $(ECO_SRC) -p1 --no-backup-if-mismatch -s < $$patch || exit 1; done
+	touch $@
+
+eco-src: $(ECO_SRC)/.patched
+
+# the patched RTL, synthesized as the reference of the ECO
+# the copy is made from the inputs that src.sum holds, so that stamp stands
+# for its content
+$(ECO)/synth.sum: $(ECO)/src.sum $(SDC_ALL) tools/synth.tcl tools/tools.mk FORCE | $(ECO_SRC)/.patched
+	$(call stamp,$(SYNTH_SETTINGS))
+
+$(ECO)/synth/pse.v: $(ECO)/synth.sum
+	@mkdir -p $(ECO)/synth
+	$(call synthesize,$(ECO)/synth,$(SDC_FUNC),$(ECO_RTL_FILES))
+	@grep -E '^(cells|vt):' $(ECO)/synth/synth.log
+
+eco-synth: $(ECO)/synth/pse.v
+
+# the 1.0 routed database before fill, as the DEF that the frozen check reads
+$(ECO)/start.def $(ECO)/start.v &: $(ECO_BASE) flow/eco_start.tcl
+	@mkdir -p $(ECO)/logs
+	ECO_BASE=$(ECO_BASE) ECO_START=$(ECO)/start.def $(call layout,flow/eco_start.tcl,$(ECO)/logs/start.log)
+
+eco-start: $(ECO)/start.def
+
+include scripts/eco_bench.mk
+include scripts/eco_netlist.mk
+include scripts/eco_layout.mk
+include scripts/eco_checks.mk
