@@ -584,6 +584,41 @@ LVS. The project's own checks cover the rest.
 Each of these checks fails when it cannot run, and each is seen to fail once
 on a wrong input before its result is used.
 
+Release 1.1
+-----------
+
+Release 1.1 adds a read-only count of completed superblocks to STATUS bits
+31:16, so that the host can follow the engine's progress and measure its
+rate from the register port alone, without watching the decision port. The
+count wraps at 65,536, which at one superblock every 342 cycles is about 21
+ms of traffic, far longer than any polling interval.
+
+The change is made as an ECO on the routed database of release 1.0, because
+that layout is signed off and handed off, and a new run through placement
+would change every path that the integration has timed. The 1.0 RTL,
+testbench and scripts stay as released, and ``make`` still rebuilds the 1.0
+database from them. The RTL, model and testbench changes are patches in
+``eco/`` that ``make`` applies to a copy in the build folder. The patched RTL
+is synthesised only as the reference netlist. A script compares it with the
+1.0 netlist by register and port names and writes the new logic as commands
+for the router, which adds it to the 1.0 database beside the unchanged base
+cells.
+
+The new logic is small: 16 counter flops and their adder on the core clock,
+the upper 16 bits of the read data and of their two crossing registers on
+the existing gated clocks of the register port, and the read multiplexer
+for those bits. The new cells are placed in free sites next to the register
+port, with every base cell fixed. New flops join the scan chain of their
+clock domain that ends nearest to them. Only new and changed nets are
+routed, and timing is repaired by sizing or buffering new cells only.
+
+The ECO has its own sign-off configuration, ``signoff/pse-status.toml``,
+with the same limits as release 1.0. Its frozen table holds ports, pins, pin
+order, outline and placement to the 1.0 database. Logic and clock tree are
+not held, because the function changes and the tree gains new sinks. At
+most 440 cells may be added apart from filler, which is 1% of the 44,252
+cells that synthesis gave for release 1.0.
+
 Status
 ------
 
