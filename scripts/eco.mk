@@ -44,6 +44,21 @@ $(ECO)/start.def $(ECO)/start.v &: $(ECO_BASE) flow/eco_start.tcl
 
 eco-start: $(ECO)/start.def
 
+# the rebuilt 1.0 layout must equal release 1.0's, whose final DEF and
+# netlist checksums eco/base.sha256 holds; a copy with one line changed must
+# fail
+.PHONY: eco-base-check
+
+eco-base-check: $(FLOW)/6_2_final.odb
+	cd $(FLOW) && sha256sum -c $(CURDIR)/eco/base.sha256
+	@mkdir -p $(ECO)/base-bad
+	sed '1s/^/# changed\n/' $(FLOW)/final.v > $(ECO)/base-bad/final.v
+	cp $(FLOW)/final.def $(ECO)/base-bad/final.def
+	@cd $(ECO)/base-bad && ! sha256sum --quiet -c $(CURDIR)/eco/base.sha256 > result.txt 2>&1 \
+		|| { echo "bad case: the changed netlist passed"; exit 1; }
+	@grep -qx 'final.v: FAILED' $(ECO)/base-bad/result.txt || { echo "bad case: no 'final.v: FAILED'"; exit 1; }
+	@echo "bad case: the changed netlist failed as expected"
+
 include scripts/eco_bench.mk
 include scripts/eco_netlist.mk
 include scripts/eco_layout.mk
