@@ -1,0 +1,117 @@
+#!/usr/bin/env bash
+# usage: tools/eco_equivalence.sh NETLIST RUN_DIR STAGES RTL_FILES...
+set -uo pipefail
+
+fail() {
+    echo "eco equivalence: $*"
+    exit 1
+}
+
+[ $# -ge 4 ] || fail "usage: tools/eco_equivalence.sh NETLIST RUN_DIR STAGES RTL_FILES..."
+
+# eqcheck refuses paths through symbolic links, so every path is resolved
+netlist=$(realpath -e "$1") || fail "no netlist $1"
+mkdir -p "$2" || fail "no run folder $2"
+run_dir=$(realpath "$2")
+stages=$(realpath -e "$3") || fail "no synthesis stages in $3"
+shift 3
+rtl_files=()
+for file in "$@"; do
+    rtl_files+=("$(realpath -e "$file")") || fail "no RTL file $file"
+done
+cpus=${CPUS:-0-7}
+threads=${THREADS:-8}
+mutant_dir=${run_dir}_mutant
+
+# libraries as synthesis reads them, the macros last
+library_dir=$FLOW_HOME/platforms/asap7/lib/NLDM
+libraries=()
+for vt in L SL R; do
+    for group in SEQ INVBUF SIMPLE AO OA; do
+        found=("$library_dir"/asap7sc7p5t_${group}_${vt}VT_SS_nldm_*.lib*)
+        [ -f "${found[0]}" ] || fail "no $group ${vt}VT library"
+        libraries+=("${found[0]}")
+    done
+done
+libraries+=("$library_dir/fakeregfile_128x64.lib" "$library_dir/fakeram7_256x256.lib")
+
+# $1: folder of the run, with its inputs one level below in in/
+write_job() {
+    local list
+    list=$(printf "'%s', " "${libraries[@]}")
+    cat > "$1/job.yaml" <<EOF
+input_paths:
+  - ['in/ref.v', 'in/ref.v.boxes']
+  - ['in/pse.v', 'in/ref.v.boxes']
+verilog_design1_top: 'pse'
+verilog_design2_top: 'pse'
+liberty_files: [${list%, }]
+mode: replace
+golden_x: free
+coarse_cells: true
+no_guess: true
+clock: ['core_clk', 'cfg_clk']
+control_rule: off
+constants: {scan_en: 0}
+hints: ['in/stages']
+threads: $threads
+budget_wall_s: 1800
+report_json: 'report.json'
+EOF
+}
+
+# $1: folder of the run; prints the verdict and returns the exit code
+run_check() {
+    (cd "$1" && taskset -c "$cpus" eqcheck --config job.yaml > eqcheck.log 2>&1)
+    local status=$?
+    grep -o 'Verdict: .*' "$1/eqcheck.log" | cut -c1-400 || tail -5 "$1/eqcheck.log"
+    return $status
+}
+
+# reference
+# the RTL ties the scan outputs low and the chains drive them in the layout,
+# so they leave both sides
+rm -rf "$run_dir" "$mutant_dir"
+mkdir -p "$run_dir/in"
+lib_options=()
+for library in "${libraries[@]}"; do lib_options+=(--lib "$library"); done
+taskset -c "$cpus" gatesyn ref --top pse "${lib_options[@]}" --remove-port scan_out \
+    --findings "$run_dir/in/ref.findings" -o "$run_dir/in/ref.v" "${rtl_files[@]}" > "$run_dir/ref.log" 2>&1 \
+    || { tail -20 "$run_dir/ref.log"; fail "the reference was not written"; }
+grep -vE '^(wire|memory|module|file) ' "$run_dir/in/ref.findings" | sed 's/^/reference finding: /'
+
+# netlist copy and hints
+python3 scripts/trim_netlist.py "$netlist" "$run_dir/in/pse.v" --remove-port scan_out || fail "no netlist copy"
+
+# the new flops carry the ECO's prefix before their register names, which
+# eqcheck pairs registers by; the copy takes the prefix off those instance
+# names alone, which leaves the logic as it is
+flops=$(grep -cE '^\s*SDF\S+\s+\\?eco_' "$run_dir/in/pse.v")
+sed -i -E 's/^(\s*SDF\S+\s+\\?)eco_/\1/' "$run_dir/in/pse.v"
+left=$(grep -cE '^\s*SDF\S+\s+\\?eco_' "$run_dir/in/pse.v")
+[ "$left" -eq 0 ] || fail "$left new flops keep the prefix in the copy"
+echo "new flops paired by register name: $flops"
+cp -r "$stages" "$run_dir/in/stages"
+
+# proof
+write_job "$run_dir"
+run_check "$run_dir"
+status=$?
+[ $status -eq 0 ] || fail "$netlist is not proved equal to the RTL (exit $status, see $run_dir/eqcheck.log)"
+
+# mutant
+# the first inverter of the ECO's own cells becomes a buffer with the same
+# pins, so the patch itself carries the fault; the check must answer 'not
+# equivalent' (exit 1)
+mkdir -p "$mutant_dir/in"
+cp -r "$run_dir/in/ref.v" "$run_dir/in/ref.v.boxes" "$run_dir/in/stages" "$mutant_dir/in/"
+sed -E '0,/^(\s*)INVx[0-9p]+_(ASAP7_75t_[A-Z]+) (\\?eco_)/s//\1BUFx2_\2 \3/' "$run_dir/in/pse.v" > "$mutant_dir/in/pse.v"
+changed=$(diff "$run_dir/in/pse.v" "$mutant_dir/in/pse.v" | grep -c '^>')
+[ "$changed" -eq 1 ] || fail "the mutant changes $changed lines, not one"
+diff "$run_dir/in/pse.v" "$mutant_dir/in/pse.v" | grep '^>' | sed 's/^> */mutant: /'
+write_job "$mutant_dir"
+run_check "$mutant_dir"
+status=$?
+[ $status -eq 1 ] || fail "the mutant was not found unequal (exit $status, see $mutant_dir/eqcheck.log)"
+
+echo "eco equivalence: $netlist equals the RTL, and the mutant was found unequal"
