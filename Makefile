@@ -313,13 +313,22 @@ OWN_CHECKS = reset-x reset-x-bad sim-start sim-start-bad scan-sim scan-sim-bad l
 	check-floorplan clock-skew clock-skew-bad views-sdc-check views-sdc-bad model-check model-check-bad \
 	core-clock core-clock-bad hold-classes
 
+# release 1.1, the ECO, follows 1.0 with its own configuration, one whole
+# sign-off run at a time
 signoff: gds views
 	signoff run signoff/pse.toml -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS); status=$$?; \
 	$(MAKE) $(OWN_CHECKS) || status=1; \
+	$(MAKE) eco-base-check || status=1; \
+	if $(MAKE) eco-src eco-synth eco-start eco-layout eco-views; then \
+		signoff run signoff/pse-status.toml -j $(THREADS) --out $(SIGNOFF_STATUS_OUT) $(SIGNOFF_FLAGS) || status=1; \
+		$(MAKE) eco-own-checks eco-equivalence || status=1; \
+	else \
+		status=1; \
+	fi; \
 	exit $$status
 
 # the release: the same from a clean checkout, with the release bars
 release:
-	$(MAKE) signoff SIGNOFF_FLAGS=--release SIGNOFF_OUT=build/signoff/release
+	$(MAKE) signoff SIGNOFF_FLAGS=--release SIGNOFF_OUT=build/signoff/release SIGNOFF_STATUS_OUT=build/signoff/release-status
 
 .PHONY: readme-image test signoff release

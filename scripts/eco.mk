@@ -25,9 +25,11 @@ $(ECO_SRC)/.patched: $(ECO)/src.sum
 eco-src: $(ECO_SRC)/.patched
 
 # the patched RTL, synthesized as the reference of the ECO
-# the copy is made from the inputs that src.sum holds, so that stamp stands
-# for its content
-$(ECO)/synth.sum: $(ECO)/src.sum $(SDC_ALL) tools/synth.tcl tools/tools.mk FORCE | $(ECO_SRC)/.patched
+# the stamp holds the patched RTL's own content, so that a change to the
+# bench or model patch alone does not synthesize again
+$(ECO_RTL_FILES): $(ECO_SRC)/.patched ;
+
+$(ECO)/synth.sum: $(ECO_RTL_FILES) $(SDC_ALL) tools/synth.tcl tools/tools.mk FORCE
 	$(call stamp,$(SYNTH_SETTINGS))
 
 $(ECO)/synth/pse.v: $(ECO)/synth.sum
@@ -63,3 +65,4 @@ include scripts/eco_bench.mk
 include scripts/eco_netlist.mk
 include scripts/eco_layout.mk
 include scripts/eco_checks.mk
+include scripts/eco_views.mk

@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
-# the project's test: model, bench and function sign-off, the checked flow
-# through global placement, equivalence, early sign-off and the layout checks
+# the project's test: model, bench and function sign-off of both releases, the
+# checked flow through global placement, equivalence, early sign-off and the
+# layout checks
 set -u
 
 cd "$(dirname "$0")/.."
@@ -44,14 +45,14 @@ step() {
     echo "=== $name: exit $status, $seconds s"
 }
 
-# $1: output folder, the rest: options; a run with --only or --early passes
-# on exit 0 with a last line that starts with SIGNOFF PARTIAL
+# $1: configuration, $2: output folder, the rest: options; a run with --only
+# or --early passes on exit 0 with a last line that starts with SIGNOFF PARTIAL
 signoff_partial() {
-    local out=$1
-    shift
+    local config=$1 out=$2
+    shift 2
     local log=$out.log
     mkdir -p "$(dirname "$out")"
-    taskset -c "$CPUS" signoff run signoff/pse.toml -j "$THREADS" --out "$out" "$@" 2>&1 | tee "$log"
+    taskset -c "$CPUS" signoff run "$config" -j "$THREADS" --out "$out" "$@" 2>&1 | tee "$log"
     local status=${PIPESTATUS[0]}
     local verdict
     verdict=$(grep -v '^\s*$' "$log" | tail -n 1)
@@ -68,10 +69,11 @@ settings="CPUS=$CPUS THREADS=$THREADS TB_CPUS=$TB_CPUS TB_THREADS=$TB_THREADS"
 step cases 5 "make cases-check $settings"
 step model 5 "make model-test $settings"
 step reset-x 10 "make reset-x reset-x-bad $settings CHECK_CPUS=$CPUS CHECK_THREADS=$THREADS"
-step function 50 "signoff_partial build/ci/signoff-function --only lock,design,bench,coverage,mutants"
+step function 50 "signoff_partial signoff/pse.toml build/ci/signoff-function --only lock,design,bench,coverage,mutants"
+step eco-function 50 "make eco-src $settings && signoff_partial signoff/pse-status.toml build/ci/signoff-status-function --only lock,design,bench,coverage,mutants"
 step flow 25 "make ci-flow $settings"
 step equivalence 25 "make equivalence $settings"
-step early 15 "make stitched $settings && signoff_partial build/ci/signoff-early --early build/flow/pse_stitched.def"
+step early 15 "make stitched $settings && signoff_partial signoff/pse.toml build/ci/signoff-early --early build/flow/pse_stitched.def"
 step floorplan 20 "make check-floorplan $settings"
 step vt-mix 5 "make vt-mix $settings"
 
