@@ -2,8 +2,9 @@ Design review
 =============
 
 Each row is a fault shown by working a concrete case through the plan. Rows
-DR-01 to DR-14 were found in the first plan and rows R2-1 to R2-6 in the plan
-as revised after them. Every fix is part of the specification, and a row that
+DR-01 to DR-14 were found in the first plan, rows R2-1 to R2-6 in the plan
+as revised after them, and rows ECO-1 to ECO-7 in the plan of the release 1.1
+change, the count of completed superblocks made as an ECO. Every fix is part of the specification, and a row that
 changes nothing gives the reason. Runs named ``+test=NAME`` are testbench runs.
 
 .. list-table::
@@ -207,3 +208,70 @@ changes nothing gives the reason. Runs named ``+test=NAME`` are testbench runs.
      - minor
      - The node takes NONE with the sum c0 + S0.
      - ``+test=masks``
+   * - ECO-1
+     - With the existing checks unchanged the bench fails. After four
+       superblocks STATUS reads 4 in bits 31:16, but the expected STATUS
+       values and the traffic check hold those bits at 0, so every run with a
+       superblock fails, and with it the gate-level runs and the clean run of
+       the mutant check.
+     - serious
+     - Every STATUS expectation of the patched bench takes the count from the
+       bench's model of the decision port. No other check changes.
+     - the twelve runs of the patched bench on the patched RTL (``make
+       eco-sim`` and the ``bench`` check of ``signoff/pse-status.toml``) and
+       on the routed ECO netlist (its ``gatesim`` check); all twelve fail on
+       the 1.0 RTL
+   * - ECO-2
+     - Changing the RTL and ``signoff/pse.toml`` in place loses the released
+       design. After a record run of 1.1 the 1.0 rows no longer match, no
+       configuration signs 1.0 off, and a parameter switched off need not
+       rebuild the 1.0 netlist.
+     - serious
+     - The 1.0 files stay as released. The RTL, model and bench changes are
+       patches in ``eco/`` applied to a copy, and the ECO has its own
+       configuration with the same limits, a frozen table and its own goals.
+     - ``make signoff`` runs both configurations, and ``make
+       eco-base-check`` holds the rebuilt 1.0 DEF and netlist to the
+       checksums of release run 009
+   * - ECO-3
+     - The frozen check cannot judge a start that it cannot read (the
+       router's database), and a final DEF with fill as the start makes
+       every new cell remove a filler, so placement fails. A removed tie
+       cell on ``reg_rdata[31:16]`` fails it too.
+     - serious
+     - The start is a DEF written from the 1.0 routed database before fill.
+       Fill is placed after the ECO. The ECO removes no base cell (the port
+       buffers of ``reg_rdata[31:16]`` stay and take new inputs), so
+       ``except`` is empty.
+     - ``frozen`` judged in the ECO's sign-off runs, with its figures
+   * - ECO-4
+     - Facts of 1.0 carried into the 1.1 configuration become false. The
+       constant-output allowance still names ``reg_rdata[31:16]``, and the
+       rebuilt check compares the 1.1 Liberty views with 1.0 copies that
+       have no arcs on those pins.
+     - serious
+     - The ECO's configuration drops those names and names the 1.1 Liberty
+       copies. The LEF stays the 1.0 file.
+     - ``structure`` and ``rebuilt`` of ``signoff/pse-status.toml``
+   * - ECO-5
+     - An excerpt of the equivalence checker's log in the run record puts a
+       tool's message outside ``tools/``.
+     - minor
+     - The run record states the result in plain words. Notes on the tools
+       stay in ``tools/``.
+     - reading of ``runs/`` and ``tools/``
+   * - ECO-6
+     - A netlist edited in Python cannot be loaded into the routed database,
+       whose router takes Tcl, and a proof of the edited file would not be
+       of the laid-out netlist.
+     - serious
+     - The script writes database commands that the router runs on the base
+       database, and the proof is of the netlist written from that database.
+     - ``make eco-equivalence`` on the routed ECO netlist, and sign-off's
+       ``equiv`` check against the patched RTL's netlist
+   * - ECO-7
+     - The bench already has twelve runs, the most that sign-off takes, so a
+       new run for the count would fail the design check.
+     - minor
+     - The count's checks go into the existing runs.
+     - ``design`` check of ``signoff/pse-status.toml``
