@@ -7,7 +7,8 @@ so the block has no inner level that the integrator needs to see. Its ports
 and behaviour are specified in Interface (``interface.rst``), and its outline,
 pins and budgets are derived in Plan (``plan.rst``). The figures below come
 from release 1.0 (run 009, ``runs/009-release-1.0.rst``) unless another run is
-named.
+named. Release 1.1 keeps the outline and pins of 1.0, and what it changes for
+the integrator is given under Release 1.1.
 
 Hand-off views
 --------------
@@ -123,9 +124,349 @@ within 5 ps:
      - 34.3 / 34.0
 
 The clock insertion that each view gives agrees within 2 ps once derates are
-left out of both sides. The reserved outputs ``dec_data[159:88]`` and
-``reg_rdata[31:16]`` are constant and the unused inputs ``reg_wdata[31:12]``
-are not read, so these pins have no timing arcs.
+left out of both sides. The reserved outputs ``dec_data[159:88]`` are constant
+and the unused inputs ``reg_wdata[31:12]`` are not read, so these pins have no
+timing arcs. In release 1.0 the outputs ``reg_rdata[31:16]`` are also constant
+and have no arcs. Release 1.1 drives them from ``cfg_clk``.
+
+Release 1.1
+-----------
+
+Release 1.1 adds a count of completed superblocks to STATUS bits 31:16, which
+read 0 in release 1.0. The count wraps at 65,536 and is cleared by a CLEAR
+write and by a core reset, as Interface gives it. The change is made as an
+ECO on the routed layout of 1.0, so the outline, the pins and the LEF abstract
+are those of 1.0, and the port budgets, clock periods and reset rules given
+below still apply. The outputs ``reg_rdata[31:16]`` are now driven by flops
+on the gated ``cfg_clk``, as bits 15:0 are, and have clock-to-output arcs from
+``cfg_clk``. The 48 new flops join the scan chain of their clock domain that
+ends nearest to them. Chain 2 grows from 552 to 584 flops (the counter and
+read data bits on ``core_clk``) and chain 15 from 44 to 60 (the read data
+bits on ``cfg_clk``). The other chains keep the lengths given under Scan.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Release 1.0
+     - Release 1.1
+   * - LEF
+     - ``views/pse.lef``
+     - ``views/pse.lef``
+   * - Liberty, SS
+     - ``views/pse_ss.lib``
+     - ``views/pse_ss_1.1.lib``
+   * - Liberty, FF
+     - ``views/pse_ff.lib``
+     - ``views/pse_ff_1.1.lib``
+
+``make eco-views`` writes the views of 1.1 into ``build/eco/views/`` from
+``build/eco/flow/6_2_final.odb`` with the scripts of ``make views``, and the
+Liberty views in ``views/`` are copies of those files. The abstract that it
+writes equals ``views/pse.lef`` byte for byte (``make eco-lef-check``). GDS,
+netlist, SPEF and SDC of 1.1 are written beside them and are not kept in the
+repository.
+
+Liberty arcs
+~~~~~~~~~~~~
+
+``make liberty-compare`` compares the Liberty views of the two releases pin by
+pin and arc by arc, and writes every change with its old and new value to
+``build/eco/views/liberty_changes_ss.txt`` and ``liberty_changes_ff.txt``.
+Each table is taken at the driver and load of the budgets, which is an input
+and clock slew of 21 ps at SS and 10 ps at FF and a load of 4 fF on each
+output. The slews are the output transition of ``BUFx4_ASAP7_75t_R`` at the
+first entry of the kit's tables (5 ps input, 2.88 fF load). The load index of
+an output arc starts at the pin's own capacitance, so the 4 fF is added to it.
+
+No pin and no arc is removed. The 32 arcs added are the early and late
+clock-to-output arcs of ``reg_rdata[31:16]`` from ``cfg_clk``. The early times
+stand in the arcs that carry an ``sdf_cond``, as in every view of the block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``reg_rdata[31:16]``, new arcs
+     - SS (ps)
+     - FF (ps)
+   * - clock to output, early
+     - 287.1 to 333.3
+     - 149.5 to 172.9
+   * - clock to output, late
+     - 297.5 to 344.1
+     - 154.8 to 178.3
+   * - output transition
+     - 26.4 to 33.6
+     - 13.9 to 15.7
+
+Bits 15:0 of the 1.1 view give 183.8 to 226.8 ps from clock to output at SS
+and 100.8 to 115.9 ps at FF. The largest move among the 1.0 arcs is that of
+``cand_ready``, 24.7 ps later at SS. Its path starts at the core reset
+stage, whose net now also resets the counter and was routed again with the
+new pins, and whose clock leaf also clocks ten counter flops. Its slack
+against the budget is 97.7 ps at SS in flat timing. Every arc that moved by more than 1 ps at either
+corner is listed below. A row gives the largest change among the rise and fall
+tables of the arc, positive where the value of 1.1 is larger, and a range
+where the row covers several pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Arc
+     - SS (ps)
+     - FF (ps)
+   * - ``cand_header``, ``cand_valid``
+     - setup to ``core_clk``
+     - -4.8
+     - within 1
+   * - ``cand_header``, ``cand_valid``
+     - hold to ``core_clk``
+     - +5.3
+     - +2.8
+   * - ``cand_ready``
+     - ``core_clk`` to output, early / late
+     - +4.9 / +24.7
+     - +2.4 / +12.2
+   * - ``dec_ready``
+     - setup to ``core_clk``
+     - within 1
+     - +13.9
+   * - ``dec_ready``
+     - hold to ``core_clk``
+     - +21.2
+     - +6.3
+   * - ``dec_valid``
+     - ``core_clk`` to output, early / late
+     - +14.8 / +9.4
+     - +8.5 / +4.6
+   * - ``dec_data[87]``
+     - ``core_clk`` to output, early / late
+     - +3.1 / +4.5
+     - +1.8 / +2.3
+   * - ``reg_addr[8]``
+     - setup / hold to ``cfg_clk``
+     - +1.3 / -1.2
+     - within 1
+   * - ``reg_addr[9]``
+     - setup to ``cfg_clk``
+     - -1.0
+     - within 1
+   * - ``reg_req``
+     - setup / hold to ``cfg_clk``
+     - +2.3 / -2.1
+     - +1.0 / within 1
+   * - ``reg_ack``
+     - ``cfg_clk`` to output, early / late
+     - +2.4 / +2.5
+     - +1.0 / +1.0
+   * - ``reg_rdata[15:0]``
+     - ``cfg_clk`` to output, early
+     - +9.1 to +13.3
+     - +4.4 to +6.5
+   * - ``reg_rdata[15:0]``
+     - ``cfg_clk`` to output, late
+     - +10.5 to +14.7
+     - +4.8 to +7.0
+   * - ``reg_rdata[0]``, ``[2]``, ``[7]``, ``[8]``, ``[11]``, ``[12]``
+     - output transition
+     - +1.0 to +6.6
+     - within 1 to +2.7
+   * - ``core_rst_n``
+     - setup / hold to ``core_clk``
+     - -4.8 / +6.9
+     - -3.2 / +3.7
+   * - ``scan_in[1]``
+     - setup / hold to ``core_clk``
+     - +2.3 / -2.1
+     - +1.1 / within 1
+   * - ``scan_in[2]``
+     - setup / hold to ``core_clk``
+     - +13.6 / -12.5
+     - +6.6 / -5.9
+   * - ``scan_in[7]``
+     - setup / hold to ``core_clk``
+     - +2.2 / -2.0
+     - +1.8 / -1.6
+   * - ``scan_out[0]``
+     - ``core_clk`` to output, early / late
+     - +7.7 / +7.4
+     - +3.7 / +3.6
+   * - ``scan_out[2]``
+     - ``core_clk`` to output, early / late
+     - +65.1 / +74.7
+     - +31.9 / +37.1
+   * - ``scan_out[7]``
+     - ``core_clk`` to output, early / late
+     - +2.0 / +2.0
+     - +1.5 / +1.5
+   * - ``scan_out[15]``
+     - ``cfg_clk`` to output, early / late
+     - +76.3 / +76.7
+     - +34.7 / +34.7
+   * - ``scan_out[4]``, ``[7]``, ``[14]``, ``[15]``
+     - output transition
+     - +1.8, +5.6, +2.4, +1.1
+     - +1.3, +4.7, +2.1, within 1
+   * - ``core_clk``
+     - insertion, max
+     - +23.2
+     - +13.7
+   * - ``cfg_clk``
+     - insertion, min / max
+     - +3.3 / +4.3
+     - +1.6 / +3.2
+   * - ``cfg_clk``
+     - minimum period
+     - +1.1
+     - within 1
+   * - ``cfg_clk``
+     - minimum pulse width
+     - +2.3
+     - within 1
+
+The pin capacitance moved by more than 0.1 fF on the pins below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - SS, 1.0 / 1.1 (fF)
+     - FF, 1.0 / 1.1 (fF)
+   * - ``cfg_clk``
+     - 4.47 / 4.61
+     - 4.93 / 5.07
+   * - ``dec_ready``
+     - 1.48 / 2.38
+     - 1.73 / 2.75
+   * - ``reg_rdata[0]``
+     - 3.58 / 4.01
+     - 3.58 / 4.01
+   * - ``reg_rdata[7]``
+     - 5.55 / 5.82
+     - 5.55 / 5.82
+   * - ``reg_rdata[8]``
+     - 3.53 / 3.98
+     - 3.53 / 3.98
+   * - ``reg_rdata[12]``
+     - 4.37 / 4.62
+     - 4.37 / 4.62
+   * - ``scan_in[5]``
+     - 21.13 / 21.36
+     - 21.20 / 21.43
+   * - ``scan_in[7]``
+     - 16.12 / 18.38
+     - 16.23 / 18.48
+   * - ``scan_in[13]``
+     - 9.21 / 9.69
+     - 9.31 / 9.80
+   * - ``scan_mode``
+     - 6.71 / 6.84
+     - 7.11 / 7.24
+   * - ``scan_out[4]``
+     - 27.54 / 27.89
+     - 27.54 / 27.89
+   * - ``scan_out[6]``
+     - 30.10 / 30.22
+     - 30.10 / 30.22
+   * - ``scan_out[7]``
+     - 32.12 / 32.86
+     - 32.12 / 32.86
+   * - ``scan_out[14]``
+     - 26.50 / 26.80
+     - 26.50 / 26.80
+
+Timing checks
+~~~~~~~~~~~~~
+
+The checks of Using the timing views were run on the 1.1 layout in the second
+make that ``make eco-own-checks`` starts, with its flags and the targets
+``views-sdc-check``, ``views-sdc-bad``, ``model-check`` and
+``model-check-bad`` alone. Every check passed, and both bad cases failed as
+intended. The figures of 1.0 come from the same targets run again on the
+release 1.0 layout, whose Liberty views and abstract equal those in
+``views/``, and its ``model-check`` figures equal those of run 009. In both
+releases the delivered SDC gives the same worst slack as the project's
+constraints, and the constraints that the sessions hold are the same (2,301
+lines in ``func`` and 2,303 in ``shift``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode and corner
+     - Setup, 1.0 / 1.1 (ps)
+     - Hold, 1.0 / 1.1 (ps)
+   * - ``func`` SS
+     - 23.4 / 23.6
+     - 13.1 / 13.1
+   * - ``func`` FF
+     - 239.2 / 235.0
+     - 6.8 / 6.8
+   * - ``shift`` SS
+     - 3,327.8 / 3,309.8
+     - 13.1 / 13.1
+   * - ``shift`` FF
+     - 3,640.7 / 3,632.0
+     - 6.8 / 6.8
+
+The Liberty views of 1.1 agree with flat timing of the 1.1 netlist within 5
+ps in every port group (``make model-check``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group and corner
+     - Setup 1.0, netlist / Liberty (ps)
+     - Setup 1.1, netlist / Liberty (ps)
+     - Hold 1.0, netlist / Liberty (ps)
+     - Hold 1.1, netlist / Liberty (ps)
+   * - ``cand_`` SS
+     - 123.0 / 120.7
+     - 97.9 / 95.5
+     - 94.3 / 92.5
+     - 94.5 / 92.7
+   * - ``dec_`` SS
+     - 78.3 / 79.5
+     - 75.6 / 76.8
+     - 68.0 / 69.4
+     - 67.9 / 69.2
+   * - ``reg_`` SS
+     - 1950.7 / 1950.1
+     - 1878.6 / 1878.1
+     - 81.9 / 81.4
+     - 86.9 / 86.5
+   * - ``scan_`` SS
+     - 333.4 / 331.3
+     - 331.7 / 329.6
+     - 74.4 / 77.0
+     - 80.2 / 79.8
+   * - ``cand_`` FF
+     - 308.0 / 305.5
+     - 295.8 / 293.4
+     - 40.1 / 38.2
+     - 40.2 / 38.3
+   * - ``dec_`` FF
+     - 249.6 / 251.1
+     - 245.5 / 246.7
+     - 32.1 / 33.5
+     - 32.0 / 33.4
+   * - ``reg_`` FF
+     - 2063.2 / 2062.6
+     - 2026.5 / 2025.9
+     - 32.6 / 32.2
+     - 35.3 / 34.9
+   * - ``scan_`` FF
+     - 459.7 / 457.5
+     - 458.2 / 456.0
+     - 34.3 / 34.0
+     - 36.0 / 35.6
+
+The latest insertion of ``core_clk`` grows from 255.5 to 278.8 ps at SS and
+from 149.7 to 163.5 ps at FF in flat timing, and that of ``cfg_clk`` from 81.1
+to 85.8 ps and from 47.6 to 50.9 ps. Each view gives every insertion within 2
+ps of flat timing, as in 1.0. The clock-skew and core clock checks and the
+whole sign-off are not given here for 1.1, so the figures under Clocks are
+those of 1.0.
 
 Outline and pins
 ----------------
