@@ -321,7 +321,7 @@ signoff: gds views
 	$(MAKE) eco-base-check || status=1; \
 	if $(MAKE) eco-src eco-synth eco-start eco-layout eco-views; then \
 		signoff run signoff/pse-status.toml -j $(THREADS) --out $(SIGNOFF_STATUS_OUT) $(SIGNOFF_FLAGS) || status=1; \
-		$(MAKE) eco-own-checks eco-equivalence || status=1; \
+		$(MAKE) eco-own-checks eco-equivalence liberty-compare liberty-compare-bad || status=1; \
 	else \
 		status=1; \
 	fi; \
