@@ -92,7 +92,7 @@ eco-cells-bad: scripts/eco_cells.py
 # stay with 1.0.
 ECO_OWN_CHECKS = reset-x scan-sim scan-sim-bad latency-check clock-skew vt-mix-final \
 	views-sdc-check views-sdc-bad model-check model-check-bad
-ECO_MAKE_FLAGS = --no-print-directory -o $(ECO_FLOW)/6_2_final.odb -o $(ECO_FLOW)/final.gds \
+ECO_MAKE_FLAGS = --no-print-directory -o $(ECO_FLOW)/6_2_final.odb -o $(ECO_FLOW)/final.gds ECO_BASE=$(ECO_BASE) \
 	FLOW=$(ECO_FLOW) VIEWS=$(ECO_VIEWS) DESIGN=$(ECO_DESIGN) CHECKS=$(ECO_CHECKS) \
 	VIEW_LOGS=$(ECO)/logs CLOCK_REPORTS=$(ECO_CHECKS)/clock_skew
 
