@@ -13,3 +13,17 @@ pse,setup_slack_ns,0.031397
 pse,synth_cells,44252
 pse,timed_endpoints,37318
 pse,wire_length_um,546750
+pse-status,bench_superblock_cycles,342
+pse-status,cell_area_um2,8161.91
+pse-status,core_area_um2,25666.8
+pse-status,die_area_um2,26366.6
+pse-status,excepted_endpoints,248
+pse-status,exceptions,10
+pse-status,hold_slack_ns,0.006132
+pse-status,max_delays_ns,10.941
+pse-status,period_ns,0.941
+pse-status,power_mw,101.72
+pse-status,setup_slack_ns,0.031397
+pse-status,synth_cells,44022
+pse-status,timed_endpoints,37542
+pse-status,wire_length_um,550135
