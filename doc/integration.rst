@@ -464,9 +464,37 @@ ps in every port group (``make model-check``):
 The latest insertion of ``core_clk`` grows from 255.5 to 278.8 ps at SS and
 from 149.7 to 163.5 ps at FF in flat timing, and that of ``cfg_clk`` from 81.1
 to 85.8 ps and from 47.6 to 50.9 ps. Each view gives every insertion within 2
-ps of flat timing, as in 1.0. The clock-skew and core clock checks and the
-whole sign-off are not given here for 1.1, so the figures under Clocks are
-those of 1.0.
+ps of flat timing, as in 1.0. The figures under Clocks are those of 1.0. In
+1.1 the clock check (``make clock-skew`` on the ECO layout, run 010) gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock and corner
+     - Flops: min / mean / max (ps)
+     - Skew among the flops (ps)
+     - Port registers from the mean (ps)
+   * - ``core_clk`` SS
+     - 219.1 / 232.6 / 268.6
+     - 49.5
+     - within 15.1
+   * - ``core_clk`` FF
+     - 125.7 / 135.2 / 158.3
+     - 32.6
+     - within 10.6
+   * - ``cfg_clk`` SS
+     - 74.0 / 78.8 / 82.3
+     - 8.3
+     - within 4.8
+   * - ``cfg_clk`` FF
+     - 43.9 / 46.5 / 49.2
+     - 5.3
+     - within 2.7
+
+The latest ``core_clk`` flops are the new ``core_rdata[31:16]``, which a new
+buffer under their ICGx4 clock gate clocks about 30 ps after the others. The
+core clock check of an encoder core's tree (``make core-clock``) and the hold
+by class of path end were run on 1.0 only.
 
 Outline and pins
 ----------------

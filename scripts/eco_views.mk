@@ -54,3 +54,15 @@ liberty-compare-bad: scripts/compare_liberty.py
 	@$(call liberty_bad_case,$(LIBERTY_BAD)/renamed.lib,$(ECO_VIEWS)/pse_ss.lib,renamed,no cell pse$$)
 	@$(call liberty_bad_case,views/pse_ss.lib,$(LIBERTY_BAD)/short.lib,short,rows of [0-9]* values for a [0-9]* x [0-9]* index)
 	@echo "bad cases: the view matched itself and each damaged copy failed as expected"
+
+# picture of the new cells among the released ones, drawn by the GUI
+# offscreen, where highlights are available
+doc/img/eco.png: $(ECO_FLOW)/6_2_final.odb flow/image_eco.tcl
+	@mkdir -p doc/img $(ECO)/logs
+	QT_QPA_PLATFORM=offscreen ROUTED_DEF=$(ECO_FLOW)/final.def IMAGE=$(abspath $@) \
+		taskset -c $(CPUS) $(OPENROAD) -threads $(THREADS) -gui -exit flow/image_eco.tcl > $(ECO)/logs/image_eco.log 2>&1 \
+		|| { tail $(ECO)/logs/image_eco.log; exit 1; }
+
+eco-image: doc/img/eco.png
+
+.PHONY: eco-image
