@@ -66,3 +66,21 @@ doc/img/eco.png: $(ECO_FLOW)/6_2_final.odb flow/image_eco.tcl
 eco-image: doc/img/eco.png
 
 .PHONY: eco-image
+
+# different DRC windows read by sign-off runs, from their clipped window
+# GDS; DRC_RUNS names the runs' output folders, and a folder without window
+# files must fail
+DRC_RUNS ?= build/signoff/pse-status
+DRC_WINDOWS = $(PYTHON_EXE) scripts/drc_windows.py
+
+.PHONY: drc-windows drc-windows-bad
+
+drc-windows:
+	$(DRC_WINDOWS) $(addsuffix /drc,$(DRC_RUNS))
+
+drc-windows-bad:
+	@mkdir -p $(ECO_CHECKS)/drc-windows-bad
+	@! $(DRC_WINDOWS) $(ECO_CHECKS)/drc-windows-bad > $(ECO_CHECKS)/drc-windows-bad.txt 2>&1 \
+		|| { echo "bad case: a folder without windows passed"; exit 1; }
+	@grep -q '^FAIL .*: no window GDS' $(ECO_CHECKS)/drc-windows-bad.txt || { echo "bad case: no 'no window GDS'"; exit 1; }
+	@echo "bad case: the folder without windows failed as expected"
