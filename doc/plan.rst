@@ -626,4 +626,6 @@ The RTL is frozen, and with it the outline of 177.876 x 148.230 um
 (26,366.6 um2, 1.2:1), derived above from 48% of the area left by the macros
 and their halos. The outline never grows. The level, rebuilt from an empty
 build folder, passes the whole sign-off run and the project's own checks
-(run 006).
+(run 006). Release 1.1, the ECO described above, passes its own sign-off run
+with the frozen check judged, and both releases pass from one clean checkout
+(run 011).
