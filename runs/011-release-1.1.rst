@@ -25,6 +25,11 @@ both configurations' rows of ``runs/signoff.csv`` (16 of 16 each). The ECO
 layout equals that of run 010 (``final.def`` ``9ad36a44...``), and so do its
 figures.
 
+A first attempt, from a checkout outside the project's folder, was stopped
+after its 1.0 sign-off run: there the lock check had no locked copy to
+compare with and gave N/A, so this run was made from a checkout beside the
+project instead.
+
 Base
 ----
 
