@@ -473,7 +473,7 @@ Register map
      - write
      - 
      - any write clears the sticky bits, the dropped-beat count and the
-       count of completed superblocks; reads as 0
+       count of completed superblocks (release 1.1); reads as 0
    * - others
      - 
      - 
@@ -532,14 +532,15 @@ While ``scan_mode`` is high the reset inputs act directly.
 Core reset alone
   Every superblock in flight and any held header are dropped, and no further
   item of them is emitted. ``cand_ready`` and ``dec_valid`` are low from the
-  edge where the reset acts until after it is left. STATUS clears and the
-  masks return to 0x3FF. The RATE table keeps its contents and is never
+  edge where the reset acts until after it is left. STATUS clears, with the
+  count of completed superblocks of release 1.1, and the masks return to
+  0x3FF. The RATE table keeps its contents and is never
   written by a reset. The first header after the reset starts a new stream.
 
 Cfg reset alone
   The register handshake returns to idle and ``reg_ack`` is low while in
-  reset. Superblocks, the table, the masks and STATUS, the count of completed
-  superblocks included, are not disturbed.
+  reset. Superblocks, the table, the masks and STATUS, with the count of
+  completed superblocks of release 1.1, are not disturbed.
 
 Requests across a reset
 ~~~~~~~~~~~~~~~~~~~~~~~~
