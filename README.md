@@ -129,7 +129,7 @@ committed.
 
 | Command | Does |
 |---|---|
-| `make test` | the project's test, as CI runs it (`.ci/run`): model and cases, the bench with coverage and mutants of both releases, reset from X, the flow through placement with its checks, equivalence, early sign-off, floorplan and Vt mix checks; about 20 minutes on six cores |
+| `make test` | the project's test, as CI runs it (`.ci/run`): model and cases, the bench with coverage and mutants of both releases, reset from X, the flow through placement with its checks, equivalence, early sign-off, floorplan and Vt mix checks; about 17 minutes on eight cores |
 | `make gds views` | release 1.0 from RTL to GDS and the hand-off views in `build/views/` |
 | `make eco-layout eco-views` | release 1.1: the patched copy, its reference netlist, the ECO on the 1.0 database through GDS, and the 1.1 views in `build/eco/views/` |
 | `make signoff` | both releases built, each one's whole sign-off run and the project's own checks, with the check that 1.0 rebuilds to the released layout |
