@@ -15,7 +15,7 @@ MACRO_MODELS = $(shell python3 -c 'import json, sys; print(" ".join(m["model"] f
 BENCH_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' $(DESIGN))
 CORE_PERIOD_NS = $(shell python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' $(DESIGN))
 
-.PHONY: placed-netlist reset-x reset-x-bad scan-sim scan-sim-bad latency-check
+.PHONY: placed-netlist reset-x reset-x-bad scan-sim scan-sim-bad scan-chains-spare-bad latency-check
 
 # netlist of the placed design, scan chains stitched
 $(CHECKS)/pse_placed.v: CPUS = $(CHECK_CPUS)
@@ -95,7 +95,7 @@ scan-sim: $(SCAN_DIR)/chains.hex $(SCAN_FILES) $(GATE_MODELS)
 # a copy of the netlist in which one flop of chain 7 takes its scan input
 # from the flop two places before it: the trace of the copy must fail, and
 # its simulation against the intact chain lengths must fail too
-scan-sim-bad: $(SCAN_DIR)/chains.hex $(GATE_MODELS) $(MACRO_MODELS) $(SCAN_BENCH)
+scan-sim-bad: scan-chains-spare-bad $(SCAN_DIR)/chains.hex $(GATE_MODELS) $(MACRO_MODELS) $(SCAN_BENCH)
 	@mkdir -p $(SCAN_CUT_DIR)
 	python3 scripts/scan_chains.py $(SCAN_NETLIST) --cut $(SCAN_CUT) --cut-out $(SCAN_CUT_DIR)/pse_cut.v | tail -1
 	-python3 scripts/scan_chains.py $(SCAN_CUT_DIR)/pse_cut.v > $(SCAN_CUT_DIR)/chains.txt; echo $$? > $(SCAN_CUT_DIR)/status
@@ -108,6 +108,32 @@ scan-sim-bad: $(SCAN_DIR)/chains.hex $(GATE_MODELS) $(MACRO_MODELS) $(SCAN_BENCH
 	done < tests/cases/scan_cut/expected.txt
 	@grep -E '^(FAIL|SCAN)' $(SCAN_CUT_DIR)/report.txt
 	@echo "bad case: the cut chain failed the trace and the simulation as expected"
+
+# spare scan flops on no chain, in a netlist of two chains of two flops.
+# spare.v holds one spare with clock, enable and scan input tied and no load
+# on its output, and must pass with it passed over. The copies give the same
+# spare a live clock (spare_clock.v) or a load on its output (spare_load.v),
+# and each must fail with the lines of its .expected file.
+SCAN_SPARE_CASES = tests/cases/scan_spare
+SCAN_SPARE_BAD = spare_clock spare_load
+SCAN_SPARE_DIR = $(CHECKS)/scan-spare
+
+scan-chains-spare-bad: scripts/scan_chains.py
+	@mkdir -p $(SCAN_SPARE_DIR)
+	@python3 scripts/scan_chains.py $(SCAN_SPARE_CASES)/spare.v --chains 2 > $(SCAN_SPARE_DIR)/spare.txt \
+		|| { cat $(SCAN_SPARE_DIR)/spare.txt; echo "spare.v failed"; exit 1; }
+	@for case in $(SCAN_SPARE_BAD); do \
+		python3 scripts/scan_chains.py $(SCAN_SPARE_CASES)/$$case.v --chains 2 > $(SCAN_SPARE_DIR)/$$case.txt; \
+		test $$? -eq 1 || { cat $(SCAN_SPARE_DIR)/$$case.txt; echo "$$case.v did not fail"; exit 1; }; \
+	done
+	@for case in spare $(SCAN_SPARE_BAD); do \
+		while read -r line; do \
+			grep -qxF "$$line" $(SCAN_SPARE_DIR)/$$case.txt || { echo "$$case.v: no '$$line'"; exit 1; }; \
+		done < $(SCAN_SPARE_CASES)/$$case.expected; \
+	done
+	@grep -h '^scan flops passed' $(SCAN_SPARE_DIR)/spare.txt
+	@grep -h '^FAIL' $(addprefix $(SCAN_SPARE_DIR)/,$(addsuffix .txt,$(SCAN_SPARE_BAD)))
+	@echo "bad cases: the tied spare was passed over and each bad copy failed as expected"
 
 # latency from a node's first operand read to the first read that can
 # return its best cost, at the cost banks' pins, over the bench's workload

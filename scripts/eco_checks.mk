@@ -5,7 +5,7 @@ ECO_VIEW_FILES = $(addprefix $(ECO_VIEWS)/,pse_ss.lib pse_ff.lib pse_ss.spef pse
 	pse_func.sdc pse_shift.sdc)
 SIGNOFF_STATUS_OUT ?= build/signoff/pse-status
 
-.PHONY: eco-views eco-lef-check eco-cells eco-cells-bad eco-own-checks
+.PHONY: eco-views eco-lef-check eco-cells eco-cells-bad spares-cells eco-own-checks
 
 # hand-off views of the ECO layout, written by the scripts of make views.
 # The second make of eco-own-checks names the ECO's views folder as VIEWS, so
@@ -69,6 +69,18 @@ ECO_CELLS_BAD = added moved removed kept truncated missing
 ECO_CELLS_BAD_DIR = $(ECO_CHECKS)/eco-cells-bad
 eco_cells_case = $(ECO_CELLS) $(ECO_CELLS_CASES)/start.def $(ECO_CELLS_CASES)/$(1).def --max-added 2 --removed u_spare
 
+# the same against an earlier release. base_start.def is base.def with four
+# cells of a later release, and both lists hold two patterns that, like a
+# careless except list, each cover a base cell as well as a later one.
+# base_good.def moves eco_clkbuf_0, removes eco_tie_0 and adds two cells and
+# filler, and must pass. The bad cases move, resize or remove a base cell
+# (the move and the removal under the lists), move a cell off the lists, or
+# leave a listed cell as it was.
+ECO_CELLS_BASE_BAD = base_moved base_resized base_removed base_unlisted base_stale
+ECO_CELLS_BASE_LIST = '*clkbuf_*' '*tie_*'
+eco_cells_base_case = $(ECO_CELLS) $(ECO_CELLS_CASES)/base_start.def $(ECO_CELLS_CASES)/$(1).def \
+	--base $(ECO_CELLS_CASES)/base.def --max-added 2 --removed $(ECO_CELLS_BASE_LIST) --moved $(ECO_CELLS_BASE_LIST)
+
 eco-cells-bad: scripts/eco_cells.py
 	@mkdir -p $(ECO_CELLS_BAD_DIR)
 	@$(call eco_cells_case,good) > $(ECO_CELLS_BAD_DIR)/good.txt \
@@ -81,7 +93,39 @@ eco-cells-bad: scripts/eco_cells.py
 			grep -qxF "$$line" $$report || { echo "$$case.def: no '$$line'"; exit 1; }; \
 		done < $(ECO_CELLS_CASES)/$$case.expected; \
 	done
-	@echo "bad cases: the good case passed and each bad case failed as expected"
+	@$(call eco_cells_base_case,base_good) > $(ECO_CELLS_BAD_DIR)/base_good.txt \
+		|| { cat $(ECO_CELLS_BAD_DIR)/base_good.txt; echo "the good case against the base failed"; exit 1; }
+	@for case in $(ECO_CELLS_BASE_BAD); do \
+		report=$(ECO_CELLS_BAD_DIR)/$$case.txt; \
+		$(call eco_cells_base_case,$$case) > $$report; \
+		test $$? -eq 1 || { cat $$report; echo "$$case.def did not fail"; exit 1; }; \
+	done
+	@for case in base_good $(ECO_CELLS_BASE_BAD); do \
+		while read -r line; do \
+			grep -qxF "$$line" $(ECO_CELLS_BAD_DIR)/$$case.txt || { echo "$$case.def: no '$$line'"; exit 1; }; \
+		done < $(ECO_CELLS_CASES)/$$case.expected; \
+	done
+	@echo "bad cases: the good cases passed and each bad case failed as expected"
+
+# cells of release 1.2 against its start, and every 1.0 cell against the 1.0
+# start. Cells under [frozen] except of the 1.2 configuration may be moved or
+# removed. The 1.0 start is taken as it is, because it is frozen and its rule
+# would chain back to synthesis.
+SPARES ?= build/spares
+SPARES_STATUS = signoff/pse-spares.toml
+SPARES_MAX_ADDED = 900
+SPARES_EXCEPT = python3 -c 'import shlex, sys, tomllib; \
+	frozen = tomllib.load(open(sys.argv[1], "rb")).get("frozen", {}); \
+	print(" ".join(shlex.quote(name) for name in frozen.get("except", [])))' $(SPARES_STATUS)
+
+spares-cells: $(SPARES)/start.def $(SPARES)/flow/final.def scripts/eco_cells.py
+	@test -f $(SPARES_STATUS) || { echo "$(SPARES_STATUS) is missing, so the cells that 1.2 may move or remove are unknown"; exit 1; }
+	@names=$$($(SPARES_EXCEPT)) || { echo "cannot read [frozen] except of $(SPARES_STATUS)"; exit 1; }; \
+	eval "set -- $$names"; \
+	echo "$(ECO_CELLS) $(SPARES)/start.def $(SPARES)/flow/final.def --base $(ECO)/start.def" \
+		"--max-added $(SPARES_MAX_ADDED) --removed $$names --moved $$names"; \
+	$(ECO_CELLS) $(SPARES)/start.def $(SPARES)/flow/final.def --base $(ECO)/start.def \
+		--max-added $(SPARES_MAX_ADDED) --removed "$$@" --moved "$$@"
 
 # the project's own checks on the ECO layout, in a second make that names the
 # ECO's folders. The Makefile's stage rules then point into the ECO folder,

@@ -8,6 +8,10 @@ OUTPUT_PINS = {"Y", "QN", "Q", "GCLK", "CON", "SN", "H", "L", "rdata_out", "rd_o
 BUFFER = re.compile(r"^(BUF|HB)")
 INVERTER = re.compile(r"^(INV|CKINV)")
 SCAN_FLOP = re.compile(r"^SDF")
+TIE_CELL = re.compile(r"^TIE(HI|LO)")
+CONSTANT = re.compile(r"^1'b[01]$")
+SPARE_TIED_PINS = ("CLK", "SE", "SI")
+SPARE_OUTPUT_PINS = ("QN", "Q")
 
 
 class Netlist:
@@ -270,6 +274,41 @@ def check_enables(graph, flops, problems):
             problems.append(f"{inst}: SE comes from {origin}{' inverted' if parity % 2 else ''}, not scan_en")
 
 
+def tie_source(graph, net):
+    """the constant or tie cell behind net through assigns, or None"""
+    for _ in range(256):
+        if CONSTANT.match(net):
+            return net
+        inst, pin = graph.driver.get(net, (None, None))
+        if inst is None:
+            return None
+        if inst != "assign":
+            return f"{inst}/{pin}" if TIE_CELL.match(graph.netlist.cells[inst]) else None
+        net = pin
+    return None
+
+
+def spare_fault(graph, inst):
+    """why a scan flop on no chain is not an unused spare, or None if it is one"""
+    netlist = graph.netlist
+    pins = netlist.pins[inst]
+    for pin in SPARE_TIED_PINS:
+        nets = pins.get(pin) or []
+        if not nets:
+            return f"{pin} unconnected"
+        if tie_source(graph, nets[0]) is None:
+            return f"{pin} on {nets[0]}, not a tie net"
+    for pin in SPARE_OUTPUT_PINS:
+        for net in pins.get(pin) or []:
+            if netlist.ports.get(net.split("[")[0]):
+                return f"{pin} drives port {net}"
+            if graph.loads.get(net):
+                load, load_pin = graph.loads[net][0]
+                target = f"assign to {load_pin}" if load == "assign" else f"{load}/{load_pin}"
+                return f"{pin} drives {target}"
+    return None
+
+
 def write_cut(path, netlist_path, graph, chains, where):
     chain, position = (int(part) for part in where.split(":"))
     flops = chains[chain][0]
@@ -320,13 +359,17 @@ def main():
     scan_flops = {inst for inst, cell in graph.netlist.cells.items() if SCAN_FLOP.match(cell)}
     stitched = {inst for flops, _ in chains.values() for inst in flops}
     loose = sorted(scan_flops - stitched)
+    faults = {inst: spare_fault(graph, inst) for inst in loose}
+    spares = [inst for inst in loose if faults[inst] is None]
+    loose = [inst for inst in loose if faults[inst] is not None]
     if loose and len(chains) == args.chains:
-        problems.append(f"{len(loose)} scan flops on no chain, first {loose[0]}")
+        problems.append(f"{len(loose)} scan flops on no chain, first {loose[0]} ({faults[loose[0]]})")
 
     for chain, (flops, parity) in sorted(chains.items()):
         print(f"chain {chain:2d}: {len(flops):5d} flops, {parity:5d} inversions, "
               f"scan_out {'inverted' if parity % 2 else 'true'}")
     print(f"scan flops: {len(scan_flops)}, on chains: {len(stitched)}")
+    print(f"scan flops passed over (tied, no load): {len(spares)}")
 
     if args.cut:
         if args.cut_out is None or problems:
