@@ -188,11 +188,13 @@ check-floorplan: $(FLOW)/3_3_place_detail.odb
 # one corner a session on the routed database with the views' parasitics; the
 # placed database, which has no tree yet, must fail
 CLOCK_REPORTS = $(FLOW)/reports/clock_skew
+CLOCK_SKEW_LIMITS ?=
 
 clock-skew: $(FLOW)/6_2_final.odb $(VIEWS)/pse_ss.spef $(VIEWS)/pse_ff.spef scripts/clock_skew.tcl
 	@mkdir -p $(CLOCK_REPORTS)
 	CLOCK_DB=$(FLOW)/6_2_final.odb CLOCK_CORNER=slow CLOCK_SPEF=$(VIEWS)/pse_ss.spef CLOCK_REPORT=$(CLOCK_REPORTS)/ss.txt \
-		$(call layout,scripts/clock_skew.tcl,$(CLOCK_REPORTS)/ss.log)
+		CLOCK_SKEW_LIMITS="$(CLOCK_SKEW_LIMITS)" $(call layout_status,scripts/clock_skew.tcl,$(CLOCK_REPORTS)/ss.log) \
+		|| { cat $(CLOCK_REPORTS)/ss.txt; exit 1; }
 	CLOCK_DB=$(FLOW)/6_2_final.odb CLOCK_CORNER=fast CLOCK_SPEF=$(VIEWS)/pse_ff.spef CLOCK_REPORT=$(CLOCK_REPORTS)/ff.txt \
 		$(call layout,scripts/clock_skew.tcl,$(CLOCK_REPORTS)/ff.log)
 	@cat $(CLOCK_REPORTS)/ss.txt $(CLOCK_REPORTS)/ff.txt

@@ -19,6 +19,9 @@ set_propagated_clock [all_clocks]
 
 set faults {}
 
+# optional skew limits, as CLOCK ps pairs
+set skew_limits [expr {[info exists ::env(CLOCK_SKEW_LIMITS)] ? $::env(CLOCK_SKEW_LIMITS) : {}}]
+
 # ports of each clock, as the constraints budget them
 set port_groups {
     core_clk {inputs {cand_valid cand_header* cand_data* dec_ready} outputs {cand_ready dec_valid dec_data*}}
@@ -126,6 +129,9 @@ dict for {clock groups} $port_groups {
     }
     if {$mean ne ""} {
         puts $out [format "%-8s skew among the flops %.1f ps" $clock $skew]
+        if {[dict exists $skew_limits $clock] && $skew > [dict get $skew_limits $clock]} {
+            lappend faults [format "%s: skew among the flops %.1f ps, above %s ps" $clock $skew [dict get $skew_limits $clock]]
+        }
     }
 }
 foreach fault $faults { puts $out "FAIL $fault" }

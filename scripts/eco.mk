@@ -66,3 +66,6 @@ include scripts/eco_netlist.mk
 include scripts/eco_layout.mk
 include scripts/eco_checks.mk
 include scripts/eco_views.mk
+include scripts/spares.mk
+include scripts/spares_views.mk
+include scripts/spare_checks.mk

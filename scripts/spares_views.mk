@@ -1,0 +1,111 @@
+SPARES_VIEWS = $(SPARES)/views
+SPARES_CHECKS = $(SPARES)/own-checks
+SPARES_VIEW_FILES = $(addprefix $(SPARES_VIEWS)/,pse_ss.lib pse_ff.lib pse_ss.spef pse_ff.spef pse.lef pse.v pse.gds \
+	pse_func.sdc pse_shift.sdc)
+SIGNOFF_SPARES_OUT ?= build/signoff/pse-spares
+
+.PHONY: spares-views spares-lef-check spares-own-checks spares-liberty-compare spares-config-check
+
+# hand-off views of the 1.2 layout, written by the scripts of make views,
+# one corner a session. The second make of spares-own-checks names this
+# views folder as VIEWS, so it takes these rules from the Makefile instead.
+ifneq ($(VIEWS),$(SPARES_VIEWS))
+SPARES_VIEW_ENV = FLOW_DIR=$(SPARES_FLOW) VIEW_DIR=$(SPARES_VIEWS)
+SPARES_VIEW_INPUTS = $(SPARES_FLOW)/6_2_final.odb flow/views.tcl flow/corners.tcl $(SDC_ALL)
+
+$(SPARES_VIEWS)/pse_ss.lib: $(SPARES_VIEW_INPUTS)
+	@mkdir -p $(SPARES_VIEWS) $(SPARES)/logs
+	VIEW_CORNER=slow $(SPARES_VIEW_ENV) $(call layout,flow/views.tcl,$(SPARES)/logs/views_ss.log)
+
+$(SPARES_VIEWS)/pse_ff.lib: $(SPARES_VIEW_INPUTS)
+	@mkdir -p $(SPARES_VIEWS) $(SPARES)/logs
+	VIEW_CORNER=fast $(SPARES_VIEW_ENV) $(call layout,flow/views.tcl,$(SPARES)/logs/views_ff.log)
+
+$(SPARES_VIEWS)/pse_ss.spef $(SPARES_VIEWS)/pse.lef: $(SPARES_VIEWS)/pse_ss.lib
+$(SPARES_VIEWS)/pse_ff.spef: $(SPARES_VIEWS)/pse_ff.lib
+
+$(SPARES_VIEWS)/pse.v: $(SPARES_FLOW)/6_2_final.odb
+	@mkdir -p $(SPARES_VIEWS)
+	cp $(SPARES_FLOW)/final.v $@
+
+$(SPARES_VIEWS)/pse.gds: $(SPARES_FLOW)/final.gds
+	@mkdir -p $(SPARES_VIEWS)
+	cp $< $@
+
+$(SPARES_VIEWS)/pse_%.sdc: $(SPARES_FLOW)/6_2_final.odb $(SPARES_VIEWS)/pse_ss.spef $(SPARES_VIEWS)/pse_ff.spef \
+		scripts/write_view_sdc.tcl flow/common.tcl flow/corners.tcl $(SDC_ALL)
+	@mkdir -p $(SPARES)/logs
+	VIEW_MODE=$* VIEW_SDC=$@ $(SPARES_VIEW_ENV) $(call layout,scripts/write_view_sdc.tcl,$(SPARES)/logs/views_sdc_$*.log)
+endif
+
+spares-views: $(SPARES_VIEW_FILES)
+
+spares-lef-check: views/pse.lef $(SPARES_VIEWS)/pse.lef
+	cmp views/pse.lef $(SPARES_VIEWS)/pse.lef
+	@echo "the abstract of the 1.2 layout equals views/pse.lef"
+
+# the 1.1 and 1.2 configurations must judge the same design file, since CI
+# runs bench, coverage and mutants on 1.1's alone; a copy naming another
+# file must fail
+config_design = python3 -c 'import sys, tomllib; print(tomllib.load(open(sys.argv[1], "rb"))["design"])' $(1)
+
+spares-config-check: signoff/pse-status.toml signoff/pse-spares.toml
+	@test "$$($(call config_design,signoff/pse-status.toml))" = "$$($(call config_design,signoff/pse-spares.toml))" \
+		|| { echo "pse-status.toml and pse-spares.toml name different design files"; exit 1; }
+	@echo "both configurations name $$($(call config_design,signoff/pse-spares.toml))"
+	@mkdir -p $(SPARES_CHECKS)
+	@sed 's|^design = .*|design = "design.json"|' signoff/pse-spares.toml > $(SPARES_CHECKS)/other-design.toml
+	@! test "$$($(call config_design,signoff/pse-status.toml))" = "$$($(call config_design,$(SPARES_CHECKS)/other-design.toml))" \
+		|| { echo "bad case: a configuration naming design.json matched"; exit 1; }
+	@echo "bad case: a configuration naming another design file differed as expected"
+
+# the 1.2 views against release 1.0's and 1.1's, at both corners
+spares-liberty-compare: scripts/compare_liberty.py
+	@for view in $(SPARES_VIEWS)/pse_ss.lib $(SPARES_VIEWS)/pse_ff.lib; do \
+		test -f $$view || { echo "$$view is missing"; exit 1; }; \
+		test $$view -nt $(SPARES_FLOW)/6_2_final.odb || { echo "$$view is older than the layout, run make spares-views"; exit 1; }; \
+	done
+	@for base in 1.0 1.1; do \
+		for corner in ss ff; do \
+			old=views/pse_$$corner$$(test $$base = 1.0 || echo _$$base).lib; \
+			report=$(SPARES_VIEWS)/liberty_changes_$${corner}_$$base.txt; \
+			slew=$$(test $$corner = ss && echo $(LIBERTY_SLEW_ss) || echo $(LIBERTY_SLEW_ff)); \
+			$(LIBERTY_COMPARE) --slew $$slew $$old $(SPARES_VIEWS)/pse_$$corner.lib > $$report.part \
+				|| { cat $$report.part; rm -f $$report.part; exit 1; }; \
+			mv $$report.part $$report; \
+			echo "$$report:" && grep -E '^(pins|pin|arcs) ' $$report; \
+		done; \
+	done
+
+# the project's own checks on the 1.2 layout, in a second make that names
+# its folders, as for 1.1. Hold by class reads the 1.2 sign-off run.
+SPARES_OWN_CHECKS = reset-x scan-sim scan-sim-bad latency-check clock-skew vt-mix-final \
+	views-sdc-check views-sdc-bad model-check model-check-bad core-clock core-clock-bad hold-classes
+SPARES_MAKE_FLAGS = --no-print-directory -o $(SPARES_FLOW)/6_2_final.odb -o $(SPARES_FLOW)/final.gds \
+	ECO_BASE=$(ECO_BASE) FLOW=$(SPARES_FLOW) VIEWS=$(SPARES_VIEWS) DESIGN=$(ECO_DESIGN) CHECKS=$(SPARES_CHECKS) \
+	VIEW_LOGS=$(SPARES)/logs CLOCK_REPORTS=$(SPARES_CHECKS)/clock_skew HOLD_RUN=$(SIGNOFF_SPARES_OUT) \
+	HOLD_REPORTS=$(SPARES_CHECKS)/hold_classes CLOCK_SKEW_LIMITS="$(SPARES_SKEW_LIMITS)"
+
+spares-own-checks: eco-src spares-views spares-lef-check spares-config-check
+	@mkdir -p $(SPARES_CHECKS) && $(MAKE) $(SPARES_MAKE_FLAGS) -n --debug=b $(SPARES_OWN_CHECKS) > $(SPARES_CHECKS)/plan.txt 2>&1 \
+		|| { tail -20 $(SPARES_CHECKS)/plan.txt; echo "the dry run of the 1.2 checks failed"; exit 1; }
+	@! grep -E "Must remake target '[^']*/" $(SPARES_CHECKS)/plan.txt | grep -vF "'$(SPARES_CHECKS)/" \
+		|| { echo "the 1.2 checks would remake the files above, see $(SPARES_CHECKS)/plan.txt"; exit 1; }
+	$(MAKE) $(SPARES_MAKE_FLAGS) $(SPARES_OWN_CHECKS)
+
+# the clock check with the 1.2 limit of 30 ps on core_clk skew at the flops;
+# the 1.1 layout, at 49.5 ps, must fail it
+SPARES_SKEW_LIMITS = core_clk 30
+SPARES_SKEW_BAD = $(SPARES_CHECKS)/clock-skew-bad
+
+.PHONY: spares-clock-skew-bad
+
+spares-clock-skew-bad: scripts/clock_skew.tcl
+	@mkdir -p $(SPARES_SKEW_BAD)
+	@test -f $(ECO_VIEWS)/pse_ss.spef || { echo "$(ECO_VIEWS)/pse_ss.spef is missing, run make eco-views"; exit 1; }
+	@CLOCK_DB=$(ECO_FLOW)/6_2_final.odb CLOCK_CORNER=slow CLOCK_SPEF=$(ECO_VIEWS)/pse_ss.spef CLOCK_REPORT=$(SPARES_SKEW_BAD)/ss.txt \
+		CLOCK_SKEW_LIMITS="$(SPARES_SKEW_LIMITS)" $(call layout_status,scripts/clock_skew.tcl,$(SPARES_SKEW_BAD)/ss.log); \
+		test $$? -ne 0 || { echo "the 1.1 layout passed the 1.2 skew limit"; exit 1; }
+	@grep '^FAIL core_clk: skew among the flops [0-9.]* ps, above 30 ps' $(SPARES_SKEW_BAD)/ss.txt \
+		|| { echo "bad case: no 'skew among the flops ... above 30 ps'"; exit 1; }
+	@echo "bad case: the 1.1 layout failed the 1.2 skew limit as expected"
