@@ -274,8 +274,10 @@ if {![llength $reset_moves]} { error "no 1.1 pin on [$reset_from getName]" }
 # taps of 1.1
 # 1.1 fed its logic from released nets through tap buffers that its repair
 # then sized up, which loaded those nets with up to 2 fF (the out_valid
-# inverter before dec_valid, for one). Each larger tap gets a small buffer
-# ahead of it, beside the released driver or port.
+# inverter before dec_valid, for one). Each larger tap on a released cell's
+# output gets a small buffer ahead of it, beside the driver. A tap on an
+# input port keeps its place, because a buffer there lengthens the count's
+# path across the die and moved dec_ready's setup arcs by 9 to 12 ps.
 set dbu [$block getDbUnitsPerMicron]
 set tap_buffers {}
 foreach inst [$block getInsts] {
@@ -283,7 +285,8 @@ foreach inst [$block getInsts] {
     set net [[$inst findITerm A] getNet]
     if {[string match eco_* [$net getName]]} continue
     set driver [driver_of $net]
-    set point [expr {$driver eq "" ? [lrange [[lindex [$net getBTerms] 0] getFirstPinLocation] 1 2] : [pin_point $driver]}]
+    if {$driver eq ""} continue
+    set point [pin_point $driver]
     insert_buffer -buffer_cell BUFx2_ASAP7_75t_SL -load_pins [get_pins [$inst getName]/A] \
         -location [list [expr {[lindex $point 0] / double($dbu)}] [expr {[lindex $point 1] / double($dbu)}]] \
         -buffer_name clkfix_tap -net_name clkfix_tap_net

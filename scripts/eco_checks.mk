@@ -108,15 +108,17 @@ eco-cells-bad: scripts/eco_cells.py
 	@echo "bad cases: the good cases passed and each bad case failed as expected"
 
 # cells of release 1.2 against its start, and every 1.0 cell against the 1.0
-# start. Cells under [frozen] except of the 1.2 configuration may be moved or
-# removed. The 1.0 start is taken as it is, because it is frozen and its rule
-# would chain back to synthesis.
+# start. Cells named under [frozen] except of the 1.2 configuration may be
+# moved or removed; its patterns name added spare flops for the logic key
+# and are left out here. The 1.0 start is taken as it is, because it is
+# frozen and its rule would chain back to synthesis.
 SPARES ?= build/spares
 SPARES_STATUS = signoff/pse-spares.toml
 SPARES_MAX_ADDED = 900
 SPARES_EXCEPT = python3 -c 'import shlex, sys, tomllib; \
 	frozen = tomllib.load(open(sys.argv[1], "rb")).get("frozen", {}); \
-	print(" ".join(shlex.quote(name) for name in frozen.get("except", [])))' $(SPARES_STATUS)
+	print(" ".join(shlex.quote(name) for name in frozen.get("except", []) if not set("*?[") & set(name)))' \
+	$(SPARES_STATUS)
 
 spares-cells: $(SPARES)/start.def $(SPARES)/flow/final.def scripts/eco_cells.py
 	@test -f $(SPARES_STATUS) || { echo "$(SPARES_STATUS) is missing, so the cells that 1.2 may move or remove are unknown"; exit 1; }

@@ -31,8 +31,8 @@ model = ["rtl/models/fakeram7_256x256.sv"]
 [frozen]
 start = "build/spares/start.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "logic"]
-except = ["eco_clkbuf_0"]
-reason = "spare cells are added with every input tied and every output open, and the clock repair adds cloned clock gates and clock buffers, which the logic key allows. clock_tree is not held, because the repair moves the 1.1 flops from their leaves to the clones. eco_clkbuf_0, the clock buffer that 1.1 put under the core read data gate, is removed, because its flops move to the gate's clone. Ports, pins, outline and the place of every other 1.1 cell stay as released."
+except = ["eco_clkbuf_0", "spare_g*_sdf_*"]
+reason = "spare cells are added with every input tied and every output open, and the clock repair adds cloned clock gates and clock buffers, which the logic key allows. The logic check counts each added spare flop as a new register (82 changes, spare_g00_sdf_0 (added) the first), so the spare flops are named under except and every other cell is held to the logic key. clock_tree is not held, because the repair moves the 1.1 flops from their leaves to the clones. eco_clkbuf_0, the clock buffer that 1.1 put under the core read data gate, is removed, because its flops move to the gate's clone. Ports, pins, outline and the place of every other 1.1 cell stay as released."
 
 # spares, at most 850, and the cells of the clock repair. Filler placed
 # after the change is not counted.
