@@ -315,15 +315,24 @@ OWN_CHECKS = reset-x reset-x-bad sim-start sim-start-bad scan-sim scan-sim-bad l
 	check-floorplan clock-skew clock-skew-bad views-sdc-check views-sdc-bad model-check model-check-bad \
 	core-clock core-clock-bad hold-classes
 
-# release 1.1, the ECO, follows 1.0 with its own configuration, one whole
-# sign-off run at a time
+# releases 1.1 and 1.2, changes on the layout before them, follow 1.0 with
+# their own configurations, one whole sign-off run at a time
+SPARES_CHECK_TARGETS = spares-own-checks spare-cells spare-cells-bad spares-cells spares-clock-skew-bad \
+	spares-equivalence spares-liberty-compare spares-arc-targets spares-arc-targets-bad
+
 signoff: gds views
 	signoff run signoff/pse.toml -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS); status=$$?; \
 	$(MAKE) $(OWN_CHECKS) || status=1; \
 	$(MAKE) eco-base-check || status=1; \
 	if $(MAKE) eco-src eco-synth eco-start eco-layout eco-views; then \
 		signoff run signoff/pse-status.toml -j $(THREADS) --out $(SIGNOFF_STATUS_OUT) $(SIGNOFF_FLAGS) || status=1; \
-		$(MAKE) eco-own-checks eco-equivalence liberty-compare liberty-compare-bad || status=1; \
+		$(MAKE) eco-own-checks eco-equivalence liberty-compare liberty-compare-bad eco-release-check || status=1; \
+		if $(MAKE) spares-start spares-layout spares-views; then \
+			signoff run signoff/pse-spares.toml -j $(THREADS) --out $(SIGNOFF_SPARES_OUT) $(SIGNOFF_FLAGS) || status=1; \
+			$(MAKE) $(SPARES_CHECK_TARGETS) SIGNOFF_SPARES_OUT=$(SIGNOFF_SPARES_OUT) || status=1; \
+		else \
+			status=1; \
+		fi; \
 	else \
 		status=1; \
 	fi; \
@@ -331,6 +340,7 @@ signoff: gds views
 
 # the release: the same from a clean checkout, with the release bars
 release:
-	$(MAKE) signoff SIGNOFF_FLAGS=--release SIGNOFF_OUT=build/signoff/release SIGNOFF_STATUS_OUT=build/signoff/release-status
+	$(MAKE) signoff SIGNOFF_FLAGS=--release SIGNOFF_OUT=build/signoff/release SIGNOFF_STATUS_OUT=build/signoff/release-status \
+		SIGNOFF_SPARES_OUT=build/signoff/release-spares
 
 .PHONY: readme-image test signoff release

@@ -109,3 +109,42 @@ spares-clock-skew-bad: scripts/clock_skew.tcl
 	@grep '^FAIL core_clk: skew among the flops [0-9.]* ps, above 30 ps' $(SPARES_SKEW_BAD)/ss.txt \
 		|| { echo "bad case: no 'skew among the flops ... above 30 ps'"; exit 1; }
 	@echo "bad case: the 1.1 layout failed the 1.2 skew limit as expected"
+
+# targets of the clock repair on the Liberty views: the clock insertion and
+# cand_ready's clock-to-output within 5 ps of 1.0's, every arc that 1.1
+# moved by more than 5 ps back within 5 ps of 1.0's, and no other arc moved
+# by more, scan_out aside. A pin that misses must stand in signoff/pending
+# under spares-arcs/PIN. The 1.1 views themselves must fail.
+ARC_TARGETS = python3 scripts/arc_targets.py --tolerance 5 --key spares-arcs
+
+.PHONY: spares-arc-targets spares-arc-targets-bad
+
+spares-arc-targets: scripts/arc_targets.py scripts/compare_liberty.py
+	$(ARC_TARGETS) --pending signoff/pending \
+		--corner SS views/pse_ss.lib views/pse_ss_1.1.lib $(SPARES_VIEWS)/pse_ss.lib $(LIBERTY_SLEW_ss) \
+		--corner FF views/pse_ff.lib views/pse_ff_1.1.lib $(SPARES_VIEWS)/pse_ff.lib $(LIBERTY_SLEW_ff)
+
+spares-arc-targets-bad: scripts/arc_targets.py scripts/compare_liberty.py
+	@mkdir -p $(SPARES_CHECKS)
+	@$(ARC_TARGETS) --pending /dev/null \
+		--corner SS views/pse_ss.lib views/pse_ss_1.1.lib views/pse_ss_1.1.lib $(LIBERTY_SLEW_ss) \
+		> $(SPARES_CHECKS)/arc-targets-bad.txt; \
+		test $$? -eq 1 || { cat $(SPARES_CHECKS)/arc-targets-bad.txt; echo "the 1.1 view met the 1.2 targets"; exit 1; }
+	@grep -E '^MISS +core_clk .*max_clock_tree_path.*\(insertion\)' $(SPARES_CHECKS)/arc-targets-bad.txt | head -1
+	@grep -qE '^MISS +core_clk .*max_clock_tree_path.*\(insertion\)' $(SPARES_CHECKS)/arc-targets-bad.txt \
+		&& grep -qE '^MISS +cand_ready .*\(cand_ready\)' $(SPARES_CHECKS)/arc-targets-bad.txt \
+		|| { echo "bad case: no insertion or cand_ready miss"; exit 1; }
+	@echo "bad case: the 1.1 view missed the insertion and cand_ready targets as expected"
+
+# the rebuilt 1.1 layout must equal release run 011's; a changed copy fails
+.PHONY: eco-release-check
+
+eco-release-check: $(ECO_FLOW)/6_2_final.odb
+	cd $(ECO_FLOW) && sha256sum -c $(CURDIR)/eco/release-1.1.sha256
+	@mkdir -p $(SPARES_CHECKS)/release-1.1-bad
+	sed '1s/^/# changed\n/' $(ECO_FLOW)/final.def > $(SPARES_CHECKS)/release-1.1-bad/final.def
+	cp $(ECO_FLOW)/final.v $(SPARES_CHECKS)/release-1.1-bad/final.v
+	@cd $(SPARES_CHECKS)/release-1.1-bad && ! sha256sum --quiet -c $(CURDIR)/eco/release-1.1.sha256 > result.txt 2>&1 \
+		|| { echo "bad case: the changed DEF passed"; exit 1; }
+	@grep -qx 'final.def: FAILED' $(SPARES_CHECKS)/release-1.1-bad/result.txt || { echo "bad case: no 'final.def: FAILED'"; exit 1; }
+	@echo "bad case: the changed DEF failed as expected"
