@@ -619,6 +619,131 @@ not held, because the function changes and the tree gains new sinks. At
 most 440 cells may be added apart from filler, which is 1% of the 44,252
 cells that synthesis gave for release 1.0.
 
+Release 1.2
+-----------
+
+Release 1.2 adds spare cells to the base layers and balances the clock of
+the 1.1 change again, with the function of 1.1 unchanged. The block is
+placed eight times on one die, so a late fix must be possible in metal and
+vias alone. The release after 1.2 is planned as such a metal-only change,
+and the base layers of 1.2 are the ones it must keep. Release 1.2 is one more
+all-layer change, made on the 1.1 routed database before fill, as ``make``
+rebuilds it. The RTL, testbench and design file are those of 1.1.
+
+Spare cells
+~~~~~~~~~~~
+
+The spares stand in groups of one mix, chosen so that one group can build a
+counter bit, a compare bit or a register bit:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 10
+
+   * - Kind
+     - Cell
+     - Count
+   * - scan flop
+     - SDFHx1_ASAP7_75t_L, the design's own flop
+     - 2
+   * - clock gate
+     - ICGx3_ASAP7_75t_L, the design's most common gate
+     - 1
+   * - two-input NAND and NOR
+     - NAND2x1_ASAP7_75t_R, NOR2x1_ASAP7_75t_R
+     - 2 each
+   * - AOI22, OAI22, XOR2
+     - AOI22x1_ASAP7_75t_R, OAI22x1_ASAP7_75t_R, XOR2x1_ASAP7_75t_R
+     - 1 each
+   * - inverter and buffer
+     - INVx4_ASAP7_75t_R, BUFx4_ASAP7_75t_R
+     - 2 each
+   * - tie-high and tie-low
+     - TIEHIx1_ASAP7_75t_R, TIELOx1_ASAP7_75t_R
+     - 1 each
+
+A group holds 16 cells. Every input of every spare, the flops' clock, data,
+scan enable and scan input and the gate's clock and enables included, is
+tied low by the group's own tie-low cell, so no spare toggles or draws
+switching power, and every output is left open. The tie-high cell's output
+is open too and serves the later change. No spare flop is on a scan chain
+or on the clock tree. Names carry the prefix ``spare_``, the group number
+and the kind (``spare_g07_nand2_1``), and the tie-low net of a group is
+``spare_gNN_lo``.
+
+The groups are spread so that every standard-cell site of the core lies
+within 25 um (Manhattan) of a group's centre, where the centre is the middle
+of the bounding box of the group's cells. Group centres start on a diamond
+lattice of 22 um pitch, which covers every point within 22 um and leaves
+3 um for legalisation. A lattice point that falls on a macro or its halo
+moves to the nearest row, gaps are then closed by further groups, and
+groups that others cover are dropped. This gives 41 groups, 656 cells,
+within the bounds of 443 (1% of the 44,252 cells that synthesis gave the
+base) and 850. The cells are legalised into free sites, never in a macro
+halo, with every other cell held, and are then fixed.
+
+Use in a metal-only change
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A metal-only change keeps every cell in place and changes only wires and
+vias (M1 to M7 and their vias). A spare is brought into use by cutting its
+inputs from the group's tie-low net and wiring them to live nets, and its
+output to its loads. Tied inputs that the new function needs at a constant
+stay on ``spare_gNN_lo``, or move to the group's tie-high output. A spare
+flop gets its clock from the nearest leaf net of its domain, wired in metal
+to the flop's clock pin. It joins scan by breaking the link between two
+flops of the nearest chain of its domain: the scan input of the later flop
+moves to the spare's output, and the spare's scan input to the earlier
+flop's output, with the spare's scan enable on that chain's enable net. A
+spare clock gate takes the clock of its leaf in the same way. The names of
+the spares stay as they are, so the project's checks tell a spare that is in
+use from an unused one by its connections: the scan chain script passes
+over a scan flop on no chain only when its clock, scan enable and scan input
+sit on tie nets and its output drives nothing, and the equivalence proof
+leaves out only cells whose inputs all sit on tie nets and whose outputs
+drive nothing.
+
+Clock repair
+~~~~~~~~~~~~
+
+The 1.1 change hung its 16 new read data flops (``core_rdata[31:16]``) on a
+new buffer under the 1.0 read data clock gate, where they arrived about
+30 ps after the gate's other flops. That raised ``core_clk`` skew at the
+flops from 27.2 to 49.5 ps at SS and the latest insertion of the block's
+Liberty view by 23.2 ps. It also put 10 of the 16 count flops on the leaf of
+the core reset stage and 6 on a neighbouring leaf, which moved the reset
+stage's clock, and it tapped the core reset for the count at the output of
+the stage's first inverter, whose only other load leads to ``cand_ready``.
+Of the 24.7 ps by which ``cand_ready`` left later at SS, about 8 ps came
+from the clock of its flop and about 17 ps from the reset net, its new load
+and its changed wires.
+
+A buffer under the gate cannot bring the read data flops back: it adds more
+than the 10 ps that a 30 ps skew leaves. The read data flops of each domain
+therefore get their own clone of the 1.0 gate, on the gate's clock net and
+its enable and test enable nets. The ``cfg_clk`` gate has a leaf buffer of
+its own, which is copied too, so that the clone sees the same clock slew and
+the shared net gains one buffer input. The count flops move to two copies of
+their leaf buffers, hung on a neighbouring branch whose flops launch or
+capture no port, so that no port arc moves with the added load. Each clone
+takes the size at which its flops arrive closest to the released flops of
+the cell it copies. The count's reset tap moves to a later inverter of the
+same polarity whose fanout reaches no port, and the two reset nets on the
+``cand_ready`` path that the 1.1 route had moved are routed again. Each tap
+that the 1.1 repair had sized up on a released cell's output gets a small
+buffer ahead of it, so that the released net carries a small input again.
+The repair cells carry the prefix ``clkfix_``, and no 1.0 cell is moved,
+resized or removed. Only ``eco_clkbuf_0``, the buffer that 1.1 put under
+the read data gate, is removed.
+
+Release 1.2 has its own sign-off configuration, ``signoff/pse-spares.toml``,
+with the same limits and the 1.1 design file. Its frozen table holds ports,
+pins, pin order, outline, placement and logic to the 1.1 database before
+fill, since spares change no function and clones and buffers are allowed
+by the logic key. The clock tree is not held, because the 1.1 flops move to
+the clones. At most 900 cells may be added apart from filler, and only
+``eco_clkbuf_0`` may be removed.
+
 Status
 ------
 
