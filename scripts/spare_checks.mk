@@ -43,3 +43,25 @@ spare-cells-bad: scripts/spare_cells.py
 		$(call spare_expect,$(SPARE_CASES)/$$case.expected,$$report,$$case.def); \
 	done
 	@echo "bad cases: the good case passed and each bad case failed as expected"
+
+# small netlists for the script that folds clock gate clones in the proof's
+# copy, each with its count on a first line '// clones: N': clones.v must
+# pass, the others must fail with the lines of their .expected file
+FOLD_CASES = tests/cases/fold_clones
+FOLD_CASES_BAD = other_enable open_gate
+FOLD_CASES_DIR = $(SPARES)/own-checks/fold-clones-cases
+
+.PHONY: fold-clones-cases
+
+fold-clones-cases: scripts/fold_gate_clones.py scripts/drop_spares.py
+	@mkdir -p $(FOLD_CASES_DIR)
+	@for case in clones $(FOLD_CASES_BAD); do \
+		netlist=$(FOLD_CASES)/$$case.v; \
+		report=$(FOLD_CASES_DIR)/$$case.txt; \
+		python3 scripts/fold_gate_clones.py $$netlist $(FOLD_CASES_DIR)/$$case.v --lef $(CELL_LEFS) --expect 2 > $$report; \
+		status=$$?; \
+		wanted=$$(test $$case = clones && echo 0 || echo 1); \
+		test $$status -eq $$wanted || { cat $$report; echo "$$case.v: exit $$status, not $$wanted"; exit 1; }; \
+		$(call spare_expect,$(FOLD_CASES)/$$case.expected,$$report,$$case.v); \
+	done
+	@echo "fold clones: clones.v folded two clones and each bad case failed as expected"
