@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# usage: tools/eco_equivalence.sh NETLIST RUN_DIR STAGES RTL_FILES...
+# usage: tools/eco_equivalence.sh [--spares COUNT [--clones COUNT]] NETLIST RUN_DIR STAGES RTL_FILES...
 set -uo pipefail
 
 fail() {
@@ -7,7 +7,24 @@ fail() {
     exit 1
 }
 
-[ $# -ge 4 ] || fail "usage: tools/eco_equivalence.sh NETLIST RUN_DIR STAGES RTL_FILES..."
+# spare cells and clock gate clones
+spares=
+clones=
+if [ "${1:-}" = --spares ]; then
+    spares=${2:-}
+    shift 2
+    [[ $spares =~ ^[0-9]+$ ]] || fail "the spare count '$spares' is not a number"
+    read -ra lefs <<< "${LEFS:-}"
+    [ ${#lefs[@]} -gt 0 ] || fail "LEFS names no LEF files for the spare cells"
+fi
+if [ "${1:-}" = --clones ]; then
+    clones=${2:-}
+    shift 2
+    [[ $clones =~ ^[0-9]+$ ]] || fail "the clone count '$clones' is not a number"
+    [ -n "$spares" ] || fail "--clones needs --spares"
+fi
+
+[ $# -ge 4 ] || fail "usage: tools/eco_equivalence.sh [--spares COUNT [--clones COUNT]] NETLIST RUN_DIR STAGES RTL_FILES..."
 
 # eqcheck refuses paths through symbolic links, so every path is resolved
 netlist=$(realpath -e "$1") || fail "no netlist $1"
@@ -83,6 +100,25 @@ grep -vE '^(wire|memory|module|file) ' "$run_dir/in/ref.findings" | sed 's/^/ref
 # netlist copy and hints
 python3 scripts/trim_netlist.py "$netlist" "$run_dir/in/pse.v" --remove-port scan_out || fail "no netlist copy"
 
+# the copy leaves out the unused spare cells, and their count must equal the
+# spare check's, so that a spare wired into the logic stays in the proof
+if [ -n "$spares" ]; then
+    mv "$run_dir/in/pse.v" "$run_dir/trimmed.v"
+    taskset -c "$cpus" python3 scripts/drop_spares.py "$run_dir/trimmed.v" "$run_dir/in/pse.v" --lef "${lefs[@]}" \
+        --expect "$spares" --list "$run_dir/spares.txt" || fail "the spare cells left out are not the $spares counted"
+fi
+
+# a clone of a clock gate is a second gate latch that eqcheck cannot pair
+# with any register of the reference, and it gave no answer (exit 2) with
+# them in; each clone, which has the enables and clock source of its
+# original, is folded into it in the copy, which leaves the gated clock as it
+# is
+if [ -n "$clones" ]; then
+    mv "$run_dir/in/pse.v" "$run_dir/unfolded.v"
+    taskset -c "$cpus" python3 scripts/fold_gate_clones.py "$run_dir/unfolded.v" "$run_dir/in/pse.v" --lef "${lefs[@]}" \
+        --expect "$clones" || fail "the clock gate clones folded are not the $clones counted"
+fi
+
 # the new flops carry the ECO's prefix before their register names, which
 # eqcheck pairs registers by; the copy takes the prefix off those instance
 # names alone, which leaves the logic as it is
@@ -113,5 +149,32 @@ write_job "$mutant_dir"
 run_check "$mutant_dir"
 status=$?
 [ $status -eq 1 ] || fail "the mutant was not found unequal (exit $status, see $mutant_dir/eqcheck.log)"
+
+# spliced spare
+# a tied spare inverter is placed in front of reg_ack, so the copy must keep
+# exactly that one spare, and the check must answer 'not equivalent' (exit 1)
+if [ -n "$spares" ]; then
+    spliced_dir=${run_dir}_spliced
+    rm -rf "$spliced_dir"
+    mkdir -p "$spliced_dir/in"
+    cp -r "$run_dir/in/ref.v" "$run_dir/in/ref.v.boxes" "$run_dir/in/stages" "$spliced_dir/in/"
+    taskset -c "$cpus" python3 scripts/drop_spares.py "$run_dir/trimmed.v" "$spliced_dir/in/pse.v" --lef "${lefs[@]}" \
+        --expect $((spares - 1)) --splice reg_ack > "$spliced_dir/drop_spares.log" \
+        || { cat "$spliced_dir/drop_spares.log"; fail "the spliced copy does not keep exactly the spliced spare"; }
+    grep -E '^(spliced|PASS)' "$spliced_dir/drop_spares.log"
+    if [ -n "$clones" ]; then
+        mv "$spliced_dir/in/pse.v" "$spliced_dir/unfolded.v"
+        taskset -c "$cpus" python3 scripts/fold_gate_clones.py "$spliced_dir/unfolded.v" "$spliced_dir/in/pse.v" \
+            --lef "${lefs[@]}" --expect "$clones" > "$spliced_dir/fold.log" \
+            || { cat "$spliced_dir/fold.log"; fail "the spliced copy's clones are not the $clones counted"; }
+    fi
+    sed -i -E 's/^(\s*SDF\S+\s+\\?)eco_/\1/' "$spliced_dir/in/pse.v"
+    write_job "$spliced_dir"
+    run_check "$spliced_dir"
+    status=$?
+    [ $status -eq 1 ] || fail "the spliced spare was not found unequal (exit $status, see $spliced_dir/eqcheck.log)"
+    echo "eco equivalence: $netlist equals the RTL with $spares spare cells left out, and the mutant and the spliced spare were found unequal"
+    exit 0
+fi
 
 echo "eco equivalence: $netlist equals the RTL, and the mutant was found unequal"
