@@ -65,3 +65,31 @@ fold-clones-cases: scripts/fold_gate_clones.py scripts/drop_spares.py
 		$(call spare_expect,$(FOLD_CASES)/$$case.expected,$$report,$$case.v); \
 	done
 	@echo "fold clones: clones.v folded two clones and each bad case failed as expected"
+
+# small netlists for the script that leaves the spare cells out, each with
+# its count on a first line '// spare cells: N': tied and unloaded_tie must
+# pass, the others must fail with the lines of their .expected file.
+# missing.v is absent on purpose.
+DROP_SPARES_CASES = tests/cases/drop_spares
+DROP_SPARES_GOOD = tied unloaded_tie
+DROP_SPARES_BAD = live_input live_output unparsed missing
+
+.PHONY: drop-spares-cases
+
+drop-spares-cases: scripts/drop_spares.py
+	@mkdir -p $(CHECKS)/drop-spares-cases
+	@for case in $(DROP_SPARES_GOOD) $(DROP_SPARES_BAD); do \
+		netlist=$(DROP_SPARES_CASES)/$$case.v; \
+		report=$(CHECKS)/drop-spares-cases/$$case.txt; \
+		test -s $(DROP_SPARES_CASES)/$$case.expected || { echo "$$case.expected is missing or empty"; exit 1; }; \
+		count=$$(sed -n '1s|^// spare cells: \([0-9][0-9]*\)$$|\1|p' $$netlist 2>/dev/null); \
+		python3 scripts/drop_spares.py $$netlist $(CHECKS)/drop-spares-cases/$$case.v --lef $(CELL_LEFS) \
+			--expect $${count:-0} > $$report; \
+		status=$$?; \
+		case " $(DROP_SPARES_GOOD) " in *" $$case "*) wanted=0 ;; *) wanted=1 ;; esac; \
+		test $$status -eq $$wanted || { cat $$report; echo "$$case.v: exit $$status, not $$wanted"; exit 1; }; \
+		while IFS= read -r line; do \
+			grep -qxF "$$line" $$report || { cat $$report; echo "$$case.v: no '$$line'"; exit 1; }; \
+		done < $(DROP_SPARES_CASES)/$$case.expected; \
+	done
+	@echo "drop spares: $(words $(DROP_SPARES_GOOD)) cases passed and $(words $(DROP_SPARES_BAD)) bad cases failed as expected"
