@@ -317,7 +317,7 @@ OWN_CHECKS = reset-x reset-x-bad sim-start sim-start-bad scan-sim scan-sim-bad l
 
 # releases 1.1 and 1.2, changes on the layout before them, follow 1.0 with
 # their own configurations, one whole sign-off run at a time
-SPARES_CHECK_TARGETS = spares-own-checks spare-cells spare-cells-bad spares-cells spares-clock-skew-bad \
+SPARES_CHECK_TARGETS = spares-own-checks spare-cells spare-cells-bad spares-cells spares-clock-skew-bad drop-spares-cases fold-clones-cases \
 	spares-equivalence spares-liberty-compare spares-arc-targets spares-arc-targets-bad
 
 signoff: gds views

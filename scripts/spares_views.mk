@@ -148,3 +148,15 @@ eco-release-check: $(ECO_FLOW)/6_2_final.odb
 		|| { echo "bad case: the changed DEF passed"; exit 1; }
 	@grep -qx 'final.def: FAILED' $(SPARES_CHECKS)/release-1.1-bad/result.txt || { echo "bad case: no 'final.def: FAILED'"; exit 1; }
 	@echo "bad case: the changed DEF failed as expected"
+
+# picture of the spare groups and the repair's cells, drawn by the GUI
+# offscreen, where highlights are available
+doc/img/spares.png: $(SPARES_FLOW)/6_2_final.odb flow/image_spares.tcl
+	@mkdir -p doc/img $(SPARES)/logs
+	QT_QPA_PLATFORM=offscreen ROUTED_DEF=$(SPARES_FLOW)/final.def IMAGE=$(abspath $@) \
+		taskset -c $(CPUS) $(OPENROAD) -threads $(THREADS) -gui -exit flow/image_spares.tcl > $(SPARES)/logs/image_spares.log 2>&1 \
+		|| { tail $(SPARES)/logs/image_spares.log; exit 1; }
+
+spares-image: doc/img/spares.png
+
+.PHONY: spares-image

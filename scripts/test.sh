@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
-# the project's test: model, bench and function sign-off of both releases, the
-# checked flow through global placement, equivalence, early sign-off and the
-# layout checks
+# the project's test: model, bench and function sign-off of the releases, the
+# bad cases of the spare checks, the checked flow through global placement,
+# equivalence, early sign-off and the layout checks
 set -u
 
 cd "$(dirname "$0")/.."
@@ -71,6 +71,8 @@ step model 5 "make model-test $settings"
 step reset-x 10 "make reset-x reset-x-bad $settings CHECK_CPUS=$CPUS CHECK_THREADS=$THREADS"
 step function 50 "signoff_partial signoff/pse.toml build/ci/signoff-function --only lock,design,bench,coverage,mutants"
 step eco-function 50 "make eco-src $settings && signoff_partial signoff/pse-status.toml build/ci/signoff-status-function --only lock,design,bench,coverage,mutants"
+step spares-design 20 "make eco-src spares-config-check $settings && signoff_partial signoff/pse-spares.toml build/ci/signoff-spares-design --only lock,design"
+step spare-checks 10 "make spare-cells-bad drop-spares-cases fold-clones-cases scan-chains-spare-bad eco-cells-bad spares-arc-targets-bad $settings"
 step flow 25 "make ci-flow $settings"
 step equivalence 25 "make equivalence $settings"
 step early 15 "make stitched $settings && signoff_partial signoff/pse.toml build/ci/signoff-early --early build/flow/pse_stitched.def"
