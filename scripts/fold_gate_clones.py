@@ -38,6 +38,7 @@ def main():
     parser.add_argument("target")
     parser.add_argument("--lef", nargs="+", required=True, help="LEF files of every master in the netlist")
     parser.add_argument("--expect", type=int, required=True, help="clones that must be folded")
+    parser.add_argument("--prefix", required=True, help="name prefix of the clones")
     args = parser.parse_args()
 
     try:
@@ -48,8 +49,10 @@ def main():
 
         # clones
         # two gates with the same enable and test enable nets, whose clocks
-        # come from one net through buffers alone, gate the same clock; the
-        # later one in the file is folded into the first
+        # come from one net through buffers alone, gate the same clock. Each
+        # gate with the clones' prefix is folded into the one gate without
+        # it that gates the same clock, whose name the checker pairs with the
+        # reference's gate.
         groups = defaultdict(list)
         for cell in netlist.cells:
             if not GATE_MASTER.match(cell.master):
@@ -64,9 +67,15 @@ def main():
         removed = set()
         folded = []
         for key, names in groups.items():
-            original = names[0]
+            clones = [name for name in names if name.startswith(args.prefix)]
+            originals = [name for name in names if not name.startswith(args.prefix)]
+            if not clones:
+                continue
+            if len(originals) != 1:
+                raise Failure(f"{clones[0]} gates the clock of {len(originals)} gates without the prefix, not one")
+            original = originals[0]
             original_output = pin_net(graph, original, "GCLK")
-            for clone in names[1:]:
+            for clone in clones:
                 clone_output = pin_net(graph, clone, "GCLK")
                 if clone_output in graph.assigned or netlist.ports.get(clone_output):
                     raise Failure(f"{clone} drives a port or an assign, and is not folded")

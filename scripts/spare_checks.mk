@@ -58,7 +58,7 @@ fold-clones-cases: scripts/fold_gate_clones.py scripts/drop_spares.py
 	@for case in clones $(FOLD_CASES_BAD); do \
 		netlist=$(FOLD_CASES)/$$case.v; \
 		report=$(FOLD_CASES_DIR)/$$case.txt; \
-		python3 scripts/fold_gate_clones.py $$netlist $(FOLD_CASES_DIR)/$$case.v --lef $(CELL_LEFS) --expect 2 > $$report; \
+		python3 scripts/fold_gate_clones.py $$netlist $(FOLD_CASES_DIR)/$$case.v --lef $(CELL_LEFS) --expect 2 --prefix clkfix_ > $$report; \
 		status=$$?; \
 		wanted=$$(test $$case = clones && echo 0 || echo 1); \
 		test $$status -eq $$wanted || { cat $$report; echo "$$case.v: exit $$status, not $$wanted"; exit 1; }; \

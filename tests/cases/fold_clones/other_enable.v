@@ -19,17 +19,17 @@ module other_enable (clk, en, other, se, d, q0, q1, q2, q3, q4);
 
  BUFx4_ASAP7_75t_R u_leaf (.A(clk),
     .Y(leaf));
- BUFx4_ASAP7_75t_R u_branch (.A(clk),
+ BUFx4_ASAP7_75t_R clkfix_branch (.A(clk),
     .Y(branch));
  ICGx3_ASAP7_75t_L u_gate (.CLK(leaf),
     .ENA(en),
     .SE(se),
     .GCLK(g_first));
- ICGx3_ASAP7_75t_L u_copy (.CLK(leaf),
+ ICGx3_ASAP7_75t_L clkfix_copy (.CLK(leaf),
     .ENA(en),
     .SE(se),
     .GCLK(g_clone));
- ICGx3_ASAP7_75t_L u_copy_branch (.CLK(branch),
+ ICGx3_ASAP7_75t_L clkfix_copy_branch (.CLK(branch),
     .ENA(en),
     .SE(other),
     .GCLK(g_branch));
