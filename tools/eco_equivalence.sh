@@ -22,6 +22,8 @@ if [ "${1:-}" = --clones ]; then
     shift 2
     [[ $clones =~ ^[0-9]+$ ]] || fail "the clone count '$clones' is not a number"
     [ -n "$spares" ] || fail "--clones needs --spares"
+    clone_prefix=${CLONE_PREFIX:-}
+    [ -n "$clone_prefix" ] || fail "CLONE_PREFIX names no prefix for the clock gate clones"
 fi
 
 [ $# -ge 4 ] || fail "usage: tools/eco_equivalence.sh [--spares COUNT [--clones COUNT]] NETLIST RUN_DIR STAGES RTL_FILES..."
@@ -110,13 +112,13 @@ fi
 
 # a clone of a clock gate is a second gate latch that eqcheck cannot pair
 # with any register of the reference, and it gave no answer (exit 2) with
-# them in; each clone, which has the enables and clock source of its
-# original, is folded into it in the copy, which leaves the gated clock as it
-# is
+# them in, and also with the originals folded into the clones; each clone,
+# which has the enables and clock source of its original, is folded into the
+# original in the copy, which leaves the gated clock as it is
 if [ -n "$clones" ]; then
     mv "$run_dir/in/pse.v" "$run_dir/unfolded.v"
     taskset -c "$cpus" python3 scripts/fold_gate_clones.py "$run_dir/unfolded.v" "$run_dir/in/pse.v" --lef "${lefs[@]}" \
-        --expect "$clones" || fail "the clock gate clones folded are not the $clones counted"
+        --expect "$clones" --prefix "$clone_prefix" || fail "the clock gate clones folded are not the $clones counted"
 fi
 
 # the new flops carry the ECO's prefix before their register names, which
@@ -165,7 +167,7 @@ if [ -n "$spares" ]; then
     if [ -n "$clones" ]; then
         mv "$spliced_dir/in/pse.v" "$spliced_dir/unfolded.v"
         taskset -c "$cpus" python3 scripts/fold_gate_clones.py "$spliced_dir/unfolded.v" "$spliced_dir/in/pse.v" \
-            --lef "${lefs[@]}" --expect "$clones" > "$spliced_dir/fold.log" \
+            --lef "${lefs[@]}" --expect "$clones" --prefix "$clone_prefix" > "$spliced_dir/fold.log" \
             || { cat "$spliced_dir/fold.log"; fail "the spliced copy's clones are not the $clones counted"; }
     fi
     sed -i -E 's/^(\s*SDF\S+\s+\\?)eco_/\1/' "$spliced_dir/in/pse.v"

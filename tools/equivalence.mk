@@ -5,7 +5,7 @@ prove_equivalence = FLOW_HOME=$(FLOW_HOME) CPUS=$(CPUS) THREADS=$(THREADS) bash 
 # $(call prove_eco_equivalence,NETLIST,RUN_DIR,STAGES,RTL_FILES)
 prove_eco_equivalence = FLOW_HOME=$(FLOW_HOME) CPUS=$(CPUS) THREADS=$(THREADS) bash tools/eco_equivalence.sh $(1) $(2) $(3) $(4)
 # $(call prove_spare_equivalence,SPARE_COUNT,CLONE_COUNT,NETLIST,RUN_DIR,STAGES,RTL_FILES)
-prove_spare_equivalence = FLOW_HOME=$(FLOW_HOME) CPUS=$(CPUS) THREADS=$(THREADS) LEFS="$(CELL_LEFS) $(MACRO_LEFS)" \
+prove_spare_equivalence = FLOW_HOME=$(FLOW_HOME) CPUS=$(CPUS) THREADS=$(THREADS) LEFS="$(CELL_LEFS) $(MACRO_LEFS)" CLONE_PREFIX=clkfix_ \
 	bash tools/eco_equivalence.sh --spares $(1) --clones $(2) $(3) $(4) $(5) $(6)
 
 # release 1.2: the routed netlist with its spare cells against the patched
