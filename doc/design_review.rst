@@ -3,9 +3,11 @@ Design review
 
 Each row is a fault shown by working a concrete case through the plan. Rows
 DR-01 to DR-14 were found in the first plan, rows R2-1 to R2-6 in the plan
-as revised after them, and rows ECO-1 to ECO-7 in the plan of the release 1.1
-change, the count of completed superblocks made as an ECO. Every fix is part of the specification, and a row that
-changes nothing gives the reason. Runs named ``+test=NAME`` are testbench runs.
+as revised after them, rows ECO-1 to ECO-7 in the plan of the release 1.1
+change, the count of completed superblocks made as an ECO, and rows SP-1 to
+SP-8 in the plan of release 1.2, the spare cells and the clock repair. Every
+fix is part of the specification, and a row that changes nothing gives the
+reason. Runs named ``+test=NAME`` are testbench runs.
 
 .. list-table::
    :header-rows: 1
@@ -275,3 +277,76 @@ changes nothing gives the reason. Runs named ``+test=NAME`` are testbench runs.
      - minor
      - The count's checks go into the existing runs.
      - ``design`` check of ``signoff/pse-status.toml``
+   * - SP-1
+     - The scan chain script took every scan flop on no chain as a fault, so
+       with spare flops off the chains the scan shift simulation of the 1.2
+       netlist would stop before writing its chains, and its bad case would
+       fail for the wrong reason. Skipping spares by name would also excuse
+       a spare that a later metal-only change uses without stitching it.
+     - serious
+     - The script passes over a flop only when its clock, scan enable and
+       scan input sit on tie nets and its output drives nothing, prints the
+       count (82 on 1.2), and fails on a spare flop with a live clock or a
+       load on no chain.
+     - ``make scan-sim`` on the 1.2 netlist (16 chains, 0 mismatches),
+       ``make scan-chains-spare-bad``
+   * - SP-2
+     - The equivalence proof stops on anything the checker would drop or
+       guess, and open-output spares are exactly that, so the proof of the
+       1.2 netlist would end without a verdict.
+     - serious
+     - The proof's copy leaves out only cells with every input on a tie net
+       and no load, prints the count and holds it equal to the spare check's;
+       the stop setting stays on, and a copy with a spare wired into a live
+       net keeps that spare and is found unequal.
+     - ``make spares-equivalence``, ``make drop-spares-cases``
+   * - SP-3
+     - The read data flops arrived about 30 ps late behind a buffer under
+       their 1.0 clock gate, whose other flops arrive about 8 ps before the
+       latest. Any buffer under the gate adds more than the 10 ps that a
+       30 ps skew leaves.
+     - serious
+     - A clone of the 1.0 gate on the same clock input, enable and test
+       enable, with the prefix ``clkfix_``, drives the read data flops.
+     - ``make clock-skew`` on 1.2 with its 30 ps limit (27.4 ps),
+       ``make spares-arc-targets`` (core_clk insertion within 0.3 ps of 1.0)
+   * - SP-4
+     - About 15 ps of the 24.7 ps by which ``cand_ready`` moved lie in the
+       core reset net that 1.1 routed again, not in the clock leaf, so a
+       repair of clock cells alone cannot bring the arc back within 5 ps.
+     - serious
+     - The split was measured first (about 8 ps clock, 17 ps reset nets).
+       The count's reset tap moved off the inverter before ``cand_ready``,
+       whose net is back on its 1.0 route, and the two reset nets that 1.1
+       moved were routed again. The arc came back from +24.7 to +6.9 ps and
+       stands in ``signoff/pending`` with its cause.
+     - ``make spares-arc-targets``
+   * - SP-5
+     - Reading 250 of the 270 DRC windows is out of reach: each draw adds
+       fewer new windows and takes 18 to 28 minutes, so about 20 draws would
+       take 6 to 9 hours beside the release run.
+     - serious
+     - At least five further seeds, at most three at a time, before the
+       release run; the windows that no draw read are listed with what lies
+       in them.
+     - DRC seed table in the 1.2 run record
+   * - SP-6
+     - The cell script counted resized cells without failing on them, so it
+       could not show that no 1.0 cell was resized.
+     - minor
+     - It fails on a 1.0 cell moved, resized or removed against the 1.0
+       start DEF, with a bad case for each.
+     - ``make spares-cells``, ``make eco-cells-bad``
+   * - SP-7
+     - Up to 885 spares and the repair's cells could exceed the goal of 900
+       added cells.
+     - minor
+     - Spares lie between 443 and 850; 1.2 adds 656 spares and 10 repair
+       cells.
+     - ``frozen`` goals of ``signoff/pse-spares.toml``, ``make spare-cells``
+   * - SP-8
+     - The hold-by-class step read the 1.0 sign-off folder by default, so on
+       the 1.2 layout it would report 1.0's figures.
+     - minor
+     - The 1.2 checks point it at the 1.2 sign-off run.
+     - ``make spares-own-checks`` (``HOLD_RUN`` of the 1.2 run)

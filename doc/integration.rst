@@ -496,6 +496,170 @@ buffer under their ICGx4 clock gate clocks about 30 ps after the others. The
 core clock check of an encoder core's tree (``make core-clock``) and the hold
 by class of path end were run on 1.0 only.
 
+Release 1.2
+-----------
+
+Release 1.2 keeps the function, pins, outline and abstract of 1.1. It adds
+656 spare cells in 41 groups for later metal-only changes, and it moves the
+clocks of the 1.1 flops onto clones of their 1.0 gates and leaf buffers, so
+that the clock insertion of the block is that of 1.0 again. The scan chains
+have the lengths of 1.1 (chain 2 584 flops, chain 15 60), since no spare is
+stitched.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Release 1.1
+     - Release 1.2
+   * - LEF
+     - ``views/pse.lef``
+     - ``views/pse.lef``
+   * - Liberty, SS
+     - ``views/pse_ss_1.1.lib``
+     - ``views/pse_ss_1.2.lib``
+   * - Liberty, FF
+     - ``views/pse_ff_1.1.lib``
+     - ``views/pse_ff_1.2.lib``
+
+``make spares-views`` writes the views of 1.2 into ``build/spares/views/``
+from ``build/spares/flow/6_2_final.odb``, one corner a session, and the
+Liberty views in ``views/`` are copies of those files. Its abstract equals
+``views/pse.lef`` byte for byte (``make spares-lef-check``).
+
+Spare cells
+~~~~~~~~~~~
+
+Each group holds two SDFHx1_ASAP7_75t_L scan flops, one ICGx3_ASAP7_75t_L
+clock gate, two each of NAND2x1, NOR2x1, INVx4 and BUFx4, one each of
+AOI22x1, OAI22x1 and XOR2x1 (all ``_ASAP7_75t_R``), and one TIEHIx1 and one
+TIELOx1 cell. Every input of a spare is on its group's tie-low net
+``spare_gNN_lo`` and every output is open, so the spares draw no switching
+power and no spare flop is on a scan chain or the clock tree. The groups
+are fixed, clear of the macros' 2 um halos, and every standard-cell site of
+the core lies within 22.4 um (Manhattan) of a group's centre, against a
+limit of 25 um. ``make spare-cells`` checks the groups on the final DEF and
+writes the spare map, one line a group with its centre, bounding box and
+cells, to ``build/spares/reports/spare_map.txt``. The plan gives how a
+metal-only change brings a spare into use.
+
+Liberty arcs
+~~~~~~~~~~~~
+
+``make spares-liberty-compare`` compares the 1.2 views with those of 1.0 and
+of 1.1, at the slews and load given for 1.1, and writes the reports to
+``build/spares/views/liberty_changes_CORNER_RELEASE.txt``. No pin and no arc
+is removed against either release, and no arc is added against 1.1. The
+table gives every arc that moved by more than 1 ps against 1.0 or 1.1, as
+the largest change among its rise and fall tables, positive where the 1.2
+value is larger.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Arc
+     - SS, against 1.0 / 1.1 (ps)
+     - FF, against 1.0 / 1.1 (ps)
+   * - ``core_clk``
+     - insertion, max
+     - within 1 / -23.2
+     - within 1 / -13.7
+   * - ``cfg_clk``
+     - insertion, min / max
+     - +1.7 / +1.8, -1.9 / -2.5
+     - +1.0 / +1.9, within 1 / -1.6
+   * - ``cfg_clk``
+     - minimum period / pulse width
+     - +1.4 / within 1, within 1 / -1.6
+     - within 1
+   * - ``cand_header``, ``cand_valid``
+     - setup / hold to ``core_clk``
+     - within 1, +4.5 / -5.1
+     - within 1, within 1 / -2.6
+   * - ``cand_ready``
+     - ``core_clk`` to output, early / late
+     - within 1 / +6.9, -4.8 / -17.8
+     - within 1 / +3.8, -2.2 / -8.5
+   * - ``dec_ready``
+     - setup to ``core_clk``
+     - within 1
+     - +15.8, +1.9
+   * - ``dec_ready``
+     - hold to ``core_clk``
+     - +17.3, -3.9
+     - +3.9, -2.3
+   * - ``dec_valid``
+     - ``core_clk`` to output, early / late
+     - +6.7 / +5.7, -8.0 / -3.8
+     - +3.7 / +3.6, -4.8 / -1.2
+   * - ``dec_data``
+     - ``core_clk`` to output, early / late
+     - within 1, -4.0 / -4.3
+     - within 1, -1.8 / -1.9
+   * - ``core_rst_n``
+     - setup / hold to ``core_clk``
+     - -1.6 / +2.8, +3.2 / -4.1
+     - -1.3 / +2.0, +2.0 / -1.7
+   * - ``cfg_rst_n``
+     - setup / hold to ``cfg_clk``
+     - within 1 / +1.5, -1.6 / +2.0
+     - within 1, within 1 / +1.1
+   * - ``reg_addr``, ``reg_wdata``, ``reg_we``, ``reg_req``
+     - setup / hold to ``cfg_clk``
+     - up to -2.7 / +3.0, -2.1 / +2.5
+     - up to -1.4 / +1.5, -1.1 / +1.3
+   * - ``reg_ack``
+     - ``cfg_clk`` to output, early / late
+     - +3.4 / +3.9, +1.0 / +1.5
+     - +1.7 / +1.8, within 1
+   * - ``reg_rdata[15:0]``
+     - ``cfg_clk`` to output, early / late
+     - +1.4 to +6.1 / +1.8 to +6.4, -9.0 to -7.2 / -10.0 to -8.2
+     - +2.9 / +1.0 to +3.0, -4.1 to -3.1 / -4.5 to -3.3
+   * - ``reg_rdata[0]``, ``[8]``
+     - output transition
+     - +6.6, -3.8
+     - +2.7, -1.5
+   * - ``reg_rdata[31:16]``
+     - ``cfg_clk`` to output, early / late
+     - new in 1.1, -7.4 to -3.5 / -9.1 to -4.5
+     - new in 1.1, -5.6 to -1.3 / -6.3 to -1.4
+   * - ``scan_in[1]``, ``[7]``, ``[15]``
+     - setup / hold to the clock of the chain
+     - up to +2.4 / -2.2, within 1 to -1.3 / +1.8
+     - up to +1.8 / -1.6, within 1
+   * - ``scan_in[2]``
+     - setup / hold to ``core_clk``
+     - +14.1 / -13.0, within 1
+     - +6.8 / -6.1, within 1
+   * - ``scan_out[0]``, ``[7]``
+     - ``core_clk`` to output, and transition of ``[7]``
+     - +7.6, +5.6, within 1
+     - +3.7, +4.7, within 1
+   * - ``scan_out[2]``
+     - ``core_clk`` to output, early / late
+     - +59.5 / +70.2, -5.6 / -4.6
+     - +30.0 / +35.9, -1.9 / -1.2
+   * - ``scan_out[15]``
+     - ``cfg_clk`` to output, early / late
+     - +72.3 / +71.5, -4.1 / -5.2
+     - +32.9 / +32.6, -1.8 / -2.0
+
+The pin capacitances of 1.2 equal those of 1.1 within 0.1 fF, except
+``reg_rdata[7]``, which is 0.26 fF lower (5.57 fF). Against 1.0 they keep
+the changes listed for 1.1 (``dec_ready`` +0.90 fF at SS, ``scan_in[7]``
++2.24 fF, ``reg_rdata[0]`` and ``[8]`` +0.43 fF).
+
+The clock repair holds the 1.2 views to 1.0 within 5 ps on the latest and
+earliest ``core_clk`` insertion, on ``cand_ready``'s clock-to-output and on
+every arc that 1.1 moved by more than 5 ps, ``scan_out`` aside, and lets no
+other arc move by more than 5 ps (``make spares-arc-targets``). Six pins
+miss and stand in ``signoff/pending`` with their cause: ``cand_ready`` (+6.9
+ps), ``dec_ready``, ``dec_valid``, ``reg_rdata[0]``, ``reg_rdata[8]`` and
+``scan_in[2]``. The ``scan_out`` arcs of chains 2 and 15 follow the 1.1
+flops at the end of those chains.
+
 Outline and pins
 ----------------
 

@@ -13,6 +13,20 @@ pse,setup_slack_ns,0.031397
 pse,synth_cells,44252
 pse,timed_endpoints,37318
 pse,wire_length_um,546750
+pse-spares,bench_superblock_cycles,342
+pse-spares,cell_area_um2,8258.02
+pse-spares,core_area_um2,25666.8
+pse-spares,die_area_um2,26366.6
+pse-spares,excepted_endpoints,248
+pse-spares,exceptions,10
+pse-spares,hold_slack_ns,0.006152
+pse-spares,max_delays_ns,10.941
+pse-spares,period_ns,0.941
+pse-spares,power_mw,101.737
+pse-spares,setup_slack_ns,0.031113
+pse-spares,synth_cells,44022
+pse-spares,timed_endpoints,37546
+pse-spares,wire_length_um,550689
 pse-status,bench_superblock_cycles,342
 pse-status,cell_area_um2,8161.91
 pse-status,core_area_um2,25666.8
