@@ -160,3 +160,27 @@ doc/img/spares.png: $(SPARES_FLOW)/6_2_final.odb flow/image_spares.tcl
 spares-image: doc/img/spares.png
 
 .PHONY: spares-image
+
+# DRC windows that none of the 1.2 runs read, and what lies in each. A DEF
+# whose COMPONENTS section stops after 1000 cells must fail. Neither target
+# names the DEF as a prerequisite, so that neither can start the layout.
+DRC_SPARES_RUNS ?= build/signoff/pse-spares build/signoff/drc12-seed5 build/signoff/drc12-seed6 \
+	build/signoff/drc12-seed7 build/signoff/drc12-seed8 build/signoff/drc12-seed9
+DRC_SPARES_LAYOUT = --lef $(CELL_LEFS) $(MACRO_LEFS)
+DRC_SPARES_BAD = $(SPARES_CHECKS)/drc-windows-bad
+
+.PHONY: spares-drc-windows spares-drc-windows-bad
+
+spares-drc-windows:
+	$(DRC_WINDOWS) $(addsuffix /drc,$(DRC_SPARES_RUNS)) --def $(SPARES_FLOW)/final.def $(DRC_SPARES_LAYOUT)
+
+spares-drc-windows-bad:
+	@mkdir -p $(DRC_SPARES_BAD)
+	@test -f $(SPARES_FLOW)/final.def || { echo "$(SPARES_FLOW)/final.def is missing"; exit 1; }
+	@awk '/^COMPONENTS /{start = NR} /^END COMPONENTS/{start = 0} start && NR > start + 1000 {next} 1' \
+		$(SPARES_FLOW)/final.def > $(DRC_SPARES_BAD)/final.def
+	@! $(DRC_WINDOWS) $(firstword $(DRC_SPARES_RUNS))/drc --def $(DRC_SPARES_BAD)/final.def $(DRC_SPARES_LAYOUT) \
+		> $(DRC_SPARES_BAD)/result.txt 2>&1 || { echo "bad case: the cut DEF passed"; exit 1; }
+	@grep '^FAIL .*: COMPONENTS declares [0-9]*, read 1000$$' $(DRC_SPARES_BAD)/result.txt \
+		|| { cat $(DRC_SPARES_BAD)/result.txt; echo "bad case: no 'COMPONENTS declares ..., read 1000'"; exit 1; }
+	@echo "bad case: the DEF with its COMPONENTS cut short failed as expected"
