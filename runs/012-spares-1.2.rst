@@ -176,3 +176,53 @@ equal to the patched RTL with 656 spares left out and the two gate clones
 folded (the 1.1 mutant and a spare spliced before ``reg_ack`` are found
 unequal), and ``make spares-arc-targets`` ends OPEN with six pins in
 ``signoff/pending``.
+
+DRC beyond the sample
+---------------------
+
+On the final 1.2 layout, and before the release run,
+``signoff run signoff/pse-spares.toml --only drc --seed N`` ran for seeds 5
+to 9, each with its own ``--out`` and at most three draws at a time (this
+run's own draw among them). ``make spares-drc-windows`` places each run's
+window GDS on the die's 18 x 15 grid and lists every window that no run
+read; its output is kept in ``runs/012-drc-windows.txt``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Verdict
+     - Markers in stock rules (not judged)
+     - Windows not read by the runs above
+   * - default draw (this run)
+     - PASS, 0 violations
+     - 36,944 in 14 rules
+     - 54
+   * - ``--seed 5``
+     - PASS, 0 violations
+     - 37,320 in 13 rules
+     - 40
+   * - ``--seed 6``
+     - PASS, 0 violations
+     - 35,417 in 14 rules
+     - 26
+   * - ``--seed 7``
+     - PASS, 0 violations
+     - 36,940 in 14 rules
+     - 18
+   * - ``--seed 8``
+     - PASS, 0 violations
+     - 37,126 in 14 rules
+     - 11
+   * - ``--seed 9``
+     - PASS, 0 violations
+     - 36,804 in 14 rules
+     - 12
+
+The six draws read 161 different windows of 270, and no marker lies in a
+judged rule. Of the 109 windows that none read, 73 lie mostly over a macro
+(the mode buffers in columns 2 to 5 and 12 to 15, rows 3 to 11, and the cost
+banks), 41 hold logic cells (many of them at the core's edges and in the
+macros' channels, up to 487 cells in column 0 row 5), three hold only filler
+and taps at the core's edge, and one holds only a spare group. Those 109
+windows are not checked.
