@@ -660,6 +660,71 @@ ps), ``dec_ready``, ``dec_valid``, ``reg_rdata[0]``, ``reg_rdata[8]`` and
 ``scan_in[2]``. The ``scan_out`` arcs of chains 2 and 15 follow the 1.1
 flops at the end of those chains.
 
+Timing checks
+~~~~~~~~~~~~~
+
+The checks of Using the timing views ran on the 1.2 layout in the second make
+that ``make spares-own-checks`` starts (run 012), with the core clock range
+and the hold by class of path end, which 1.1 left out. Every check passed,
+and every bad case failed as intended. The delivered SDC gives the project's
+worst slack to 0.00 ps in both modes at SS and FF (setup +23.7 ps ``func``
+SS in flat timing), with the same 2,301 and 2,303 constraint lines. The
+Liberty views agree with flat timing of the 1.2 netlist within 2.5 ps in
+every port group:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - SS setup / hold, netlist / Liberty (ps)
+     - FF setup / hold, netlist / Liberty (ps)
+   * - ``cand_``
+     - 116.0 / 113.6, 94.4 / 92.6
+     - 304.1 / 301.6, 40.2 / 38.3
+   * - ``dec_``
+     - 75.6 / 76.8, 68.1 / 69.4
+     - 243.6 / 245.0, 32.0 / 33.5
+   * - ``reg_``
+     - 1,886.6 / 1,886.0, 84.0 / 83.6
+     - 2,032.3 / 2,031.8, 33.7 / 33.3
+   * - ``scan_``
+     - 331.6 / 329.6, 77.3 / 76.8
+     - 458.2 / 456.0, 34.4 / 34.0
+
+In flat timing the latest insertion of ``core_clk`` is 255.6 ps at SS and
+149.8 ps at FF, as in 1.0 (255.5 and 149.7 ps; 1.1 278.8 and 163.5 ps), and
+that of ``cfg_clk`` 83.2 and 49.3 ps. The clock check (``make clock-skew``,
+with a limit of 30 ps on ``core_clk`` skew at the flops for 1.2) gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock and corner
+     - Flops: min / mean / max (ps)
+     - Skew among the flops (ps)
+     - Port registers from the mean (ps)
+   * - ``core_clk`` SS
+     - 219.1 / 232.6 / 246.5
+     - 27.4
+     - within 13.9
+   * - ``core_clk`` FF
+     - 125.7 / 135.2 / 146.6
+     - 20.9
+     - within 9.8
+   * - ``cfg_clk`` SS
+     - 75.1 / 77.7 / 79.9
+     - 4.9
+     - within 2.6
+   * - ``cfg_clk`` FF
+     - 44.2 / 45.9 / 47.6
+     - 3.4
+     - within 1.7
+
+Behind an encoder core's clock tree (``make core-clock``, every point of the
+range at both corners and in both modes) the worst hold is +6.72 ps (flop to
+flop, point x4, FF), as in 1.0. Hold by class of path end is given in the
+README.
+
 Outline and pins
 ----------------
 

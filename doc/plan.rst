@@ -752,5 +752,8 @@ The RTL is frozen, and with it the outline of 177.876 x 148.230 um
 and their halos. The outline never grows. The level, rebuilt from an empty
 build folder, passes the whole sign-off run and the project's own checks
 (run 006). Release 1.1, the ECO described above, passes its own sign-off run
-with the frozen check judged, and both releases pass from one clean checkout
-(run 011).
+with the frozen check judged (run 011). Release 1.2 passes its own sign-off
+run with the frozen check judged against the 1.1 database (run 012), and the
+three releases are rebuilt and judged from one clean checkout in run 013.
+Six pins of the 1.2 Liberty views miss the clock repair's arc targets and
+stand in ``signoff/pending`` with their cause.

@@ -9,112 +9,134 @@ blocks, to the entropy coder. The block is hardened flat in ASAP7 at
 and two `fakeram7_256x256` mode-record buffers. The RTL is frozen with the
 outline below.
 
-**Release 1.1** is signed off: commit 904758c, release run 011
-(`runs/011-release-1.1.rst`), which rebuilt release 1.0 and the ECO of 1.1
-from a clean checkout and ended in **SIGNOFF PASS** with the release bars on
-both configurations, `signoff/pse.toml` (1.0) and `signoff/pse-status.toml`
-(1.1). Every figure below comes from that run unless another run is named.
-**Release 1.0** is commit a8f1680, release run 009
-(`runs/009-release-1.0.rst`).
+**Release 1.2** is commit 7efc0bb, release run 013
+(`runs/013-release-1.2.rst`), which rebuilt releases 1.0, 1.1 and 1.2 from a
+clean checkout with the release bars on all three configurations,
+`signoff/pse.toml` (1.0), `signoff/pse-status.toml` (1.1) and
+`signoff/pse-spares.toml` (1.2). Every figure below comes from that run
+unless another run is named. **Release 1.1** is commit 904758c (release run
+011) and **release 1.0** is commit a8f1680 (release run 009).
 
-Release 1.1 adds the count of completed superblocks to STATUS bits 31:16
-(`doc/interface.rst`). It is made as an ECO on the routed 1.0 database, so
-the RTL, bench and scripts of 1.0 stay as released and `make` still rebuilds
-1.0 exactly:
+Release 1.1 added the count of completed superblocks to STATUS bits 31:16
+(`doc/interface.rst`) as an ECO on the routed 1.0 database: the RTL, model
+and bench changes are patches in `eco/`, applied to a copy in
+`build/eco/src`, and 207 cells were added with no 1.0 cell moved, resized or
+removed.
 
-- the RTL, model and bench changes are patches in `eco/`, applied to a copy
-  in `build/eco/src`;
-- a script copies the new logic from the patched RTL's netlist into the 1.0
-  database (153 cells), and the ECO stages place it between the fixed 1.0
-  cells, stitch and clock it, route only new and changed nets and repair new
-  cells only: 207 cells added, none moved, resized or removed;
-- the routed ECO netlist is proved equal to the patched RTL;
-- the LEF abstract is unchanged, and the 1.1 Liberty views
-  (`views/pse_ss_1.1.lib`, `views/pse_ff_1.1.lib`) add the arcs of
-  `reg_rdata[31:16]` (`doc/integration.rst` lists every arc that moved).
+Release 1.2 keeps the function of 1.1 and changes the layout once more, on
+the 1.1 routed database before fill:
+
+- 656 spare cells in 41 groups of one mix (two scan flops, a clock gate,
+  NAND2, NOR2, AOI22, OAI22, XOR2, inverters, buffers, tie-high and
+  tie-low), every input tied low and every output open, fixed so that every
+  standard-cell site lies within 22.4 um of a group (limit 25 um), for a
+  later change in metal and vias alone (`doc/plan.rst`);
+- the 1.1 read data flops moved onto clones of their 1.0 clock gates and the
+  count flops onto copies of their leaf buffers, the count's reset tap moved
+  off the `cand_ready` path: `core_clk` skew at the flops back from 49.5 to
+  27.4 ps and the clock insertion of the Liberty view back to that of 1.0;
+- no 1.0 cell moved, resized or removed, and of the 1.1 cells only
+  `eco_clkbuf_0` removed; the routed netlist is proved equal to the patched
+  RTL with the unused spares left out and the gate clones folded;
+- the LEF abstract is unchanged; the 1.2 Liberty views are
+  `views/pse_ss_1.2.lib` and `views/pse_ff_1.2.lib`
+  (`doc/integration.rst` lists every arc that moved against 1.0 and 1.1).
 
 ![floorplan: mode buffers 0 and 1 at the sides, cost banks 0 to 7 in the middle, placed cells in grey, signal pins in red, M7 wiring](doc/img/pse.png)
+
+![release 1.2: the 41 spare groups in cyan and the clock repair's cells in green among the placed cells](doc/img/spares.png)
 
 ![release 1.1: the 207 new cells in magenta, gathered at the register port in the lower left, with buffers beside the 1.0 drivers of the nets they read](doc/img/eco.png)
 
 ## Targets and results
 
-| Target | Limit | Release 1.0 | Release 1.1 | From |
-|---|---|---|---|---|
-| clock `core_clk`, setup at SS, 5% OCV, 28 ps uncertainty | 941 ps, slack at least 0 | +31.4 ps (`func`), +3,371.7 ps (`shift`) | +31.4 ps, +3,356.2 ps | sign-off |
-| hold, SS / TT / FF, both modes | slack at least 0 | +15.0 / +10.6 / +6.1 ps | +15.0 / +10.6 / +6.1 ps | sign-off |
-| placed timing at SS (`func`) | WNS no worse than -47 ps | +8.0 ps | (placement of 1.0) | flow |
-| cells | about 50,000, ceiling 100,000 | 44,252 synthesised at `LANES` = 2, 54,082 routed | 54,289 routed | synthesis and flow |
-| ECO cells | at most 440 added apart from filler, none moved or removed | | 207 added, 0 moved, 0 removed, 0 resized | sign-off (`frozen`, goals) and `make eco-cells` |
-| outline | 1.2:1, cells at 48% of the area left by macros and halos, die area at most 26,366.6 um2 | 177.876 x 148.230 um = 26,366.6 um2, 47.98% | unchanged | floorplan check and sign-off goal |
-| throughput (`superblock_cycles`) | at most 384 cycles | 342 | 342 | bench workload run |
-| merge latency at the bank pins | at most 11 cycles | 10 (1,700 nodes, routed netlist) | 10 | latency check |
-| static IR drop per rail | at most 3% | 2.03% (`VDD`), 1.94% (`VSS`) | 2.03%, 1.94% | sign-off |
-| SLVT share of cells | at most 28% | 11.8% routed | 11.8% | Vt mix check |
-| DRC and router violations | 0 | 0 and 0 | 0 and 0 | sign-off |
-| LVS | clean | 7 of 7 items | 7 of 7 | sign-off |
-| coverage of the RTL by the bench | 90% of lines and branches | 100% and 100% | 100% and 100% | sign-off |
-| mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 | 29 of 30, 19 of 20 | sign-off |
-| clock skew at the flops, SS | (no limit) | 27.2 ps, port registers within 11.2 ps of the mean (limit 47 ps) | 49.5 ps, port registers within 14.8 ps | clock check and sign-off |
-| power at TT, workload activity | (no limit) | 101.7 mW, 94.9 mW of it the macros' stated figures | 101.7 mW | sign-off |
+| Target | Limit | Release 1.0 | Release 1.1 | Release 1.2 | From |
+|---|---|---|---|---|---|
+| clock `core_clk`, setup at SS, 5% OCV, 28 ps uncertainty | 941 ps, slack at least 0 | +31.4 ps (`func`), +3,371.7 ps (`shift`) | +31.4 ps, +3,356.2 ps | +31.1 ps, +3,367.4 ps | sign-off |
+| setup at TT / FF, `func` | slack at least 0 | +178.7 / +236.3 ps | +177.0 / +234.7 ps | +177.0 / +234.0 ps | sign-off |
+| hold, SS / TT / FF, both modes | slack at least 0 | +15.0 / +10.6 / +6.1 ps | +15.0 / +10.6 / +6.1 ps | +15.0 / +10.6 / +6.2 ps | sign-off |
+| cells | about 50,000, ceiling 100,000 | 44,252 synthesised, 54,082 routed | 54,289 routed | 54,953 placed with the spares | synthesis and sign-off |
+| cells added by a change | 1.1: at most 440; 1.2: at most 900, none moved, only `eco_clkbuf_0` removed | | 207 added | 624 added, 1 removed, 0 moved or resized | sign-off (`frozen`, goals) |
+| spare cells | 443 to 850, every site within 25 um of a group | | | 656 in 41 groups, 22.4 um | `make spare-cells` |
+| outline | 1.2:1, die area at most 26,366.6 um2 | 177.876 x 148.230 um | unchanged | unchanged | sign-off goal |
+| throughput (`superblock_cycles`) | at most 384 cycles | 342 | 342 | 342 | bench workload run |
+| merge latency at the bank pins | at most 11 cycles | 10 | 10 | 10 | latency check |
+| static IR drop per rail | at most 3% | 2.03% (`VDD`), 1.94% (`VSS`) | 2.03%, 1.94% | 2.03% (`VDD`) | sign-off |
+| SLVT share of cells | at most 28% | 11.8% | 11.8% | 11.7% | Vt mix check |
+| DRC and router violations | 0 | 0 and 0 | 0 and 0 | 0 and 0; seeds 5 to 9 clean | sign-off |
+| coverage of the RTL by the bench | 90% of lines and branches | 100% and 100% | 100% and 100% | same bench as 1.1 | sign-off |
+| mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | sign-off |
+| `core_clk` skew at the flops, SS | 1.2: at most 30 ps | 27.2 ps | 49.5 ps | 27.4 ps | clock check |
+| `core_clk` insertion in the SS view, min / max | 1.2: within 5 ps of 1.0 | 187.5 / 230.0 ps | 187.5 / 253.2 ps | 187.6 / 230.0 ps | `make spares-arc-targets` |
+| `cand_ready` clock-to-output, SS, late | 1.2: within 5 ps of 1.0 | 586.5 ps | 611.3 ps (+24.7) | 593.4 ps (+6.9), **missed** | same |
+| other arcs that 1.1 moved by over 5 ps | 1.2: within 5 ps of 1.0, `scan_out` aside | | | 5 pins missed, listed below | same |
+| port registers from the mean, SS | within 47 ps | 11.2 ps | 14.8 ps | 14.0 ps | sign-off |
+| power at TT, workload activity | (no limit) | 101.7 mW | 101.7 mW | 101.7 mW | sign-off |
 
-Worst hold slack by class of path end in release 1.0 (`make hold-classes`,
-run 009; the ECO's checks do not run it):
+Worst hold slack by class of path end in release 1.2 (`make hold-classes`
+on the 1.2 sign-off run, run 012; release 1.0's figures, run 009, in
+brackets where they differ):
 
 | Class | SS (ps) | TT (ps) | FF (ps) |
 |---|---|---|---|
-| port inputs | 62.5 | 43.1 | 29.2 |
-| port outputs | 83.5 | 57.6 | 41.3 |
+| port inputs | 67.6 (62.5) | 43.2 (43.1) | 30.0 (29.2) |
+| port outputs | 85.3 (83.5) | 57.5 (57.6) | 42.1 (41.3) |
 | register to register | 15.0 | 10.6 | 8.3 |
-| clock gate enables | 121.0 | 82.4 | 59.0 |
-| into macro pins | 49.1 | 21.6 | 6.1 |
-| out of macro pins | 226.5 | | 210.2 |
-| synchronisers | 36.4 | 23.5 | 14.7 |
+| clock gate enables | 130.6 (121.0) | 87.8 (82.4) | 63.3 (59.0) |
+| into macro pins | 49.1 | 21.6 | 6.2 (6.1) |
+| out of macro pins | 226.6 (226.5) | | 210.2 |
+| synchronisers | 36.4 | 23.6 (23.5) | 14.7 |
 
-The two modes give the same figures. The paths out of the macros are timed on
-the routed database at SS and FF, since the sign-off facts class each end by
-its worst path only.
+The two modes give the same figures. Behind an encoder core's clock tree
+(`make core-clock` on the 1.2 views) the worst hold over the signed-off range
+of clock pins is +6.72 ps (flop to flop, FF), as in 1.0.
 
 ## What is closed and what is open
 
 Closed: the full-size RTL with `LANES` = 2 and its frozen outline, the bench
 and reference model, constraints for `func` and `shift`, the layout through
-GDS, the hand-off views and their checks (delivered SDC against the
-project's constraints, Liberty against flat timing, the block behind an
-encoder core's clock tree), the whole sign-off run with the release bars
-(every group passes), and the project's own checks, each seen to fail on its
-bad case. For release 1.1 the same holds on the ECO layout, with its own
-configuration, the frozen check judged, the equivalence proof of the routed
-ECO netlist, and the Liberty and delivered-SDC checks on the 1.1 views.
-`signoff/pending` does not exist, because no check is missed.
+GDS, the hand-off views and their checks, the whole sign-off run with the
+release bars on all three releases, and the project's own checks, each seen
+to fail on its bad case. For release 1.2 this includes the frozen check
+against the 1.1 database, the spare-cell check, the equivalence proof of the
+routed netlist, the clock check with its 30 ps limit, and the Liberty and
+delivered-SDC checks on the 1.2 views.
 
-Open, and listed here because no check fails on them:
+Open: six pins of the 1.2 Liberty views miss the clock repair's arc targets
+against 1.0, after six layout rounds (`runs/012-spares-1.2.rst`). They stand
+in `signoff/pending` with their cause, and `make spares-arc-targets` fails
+on any other:
+
+| Pin | Arc, against 1.0 | 1.1 | 1.2 | What limits it |
+|---|---|---|---|---|
+| `cand_ready` | clock-to-output late, SS | +24.7 ps | +6.9 ps | the read data gate's clone loads the reset stage's branch net (about 3 ps), and the two reset nets that the 1.1 route moved do not return to their 1.0 wires (about 4 ps) |
+| `dec_ready` | hold SS / setup FF | +21.2 / +13.9 ps | +17.3 / +15.8 ps | the count's enable crosses about 120 um from the port to the register port; a buffer at the port moved the setup arcs by 9 to 12 ps instead |
+| `dec_valid` | clock-to-output early / late, SS | +14.8 / +9.4 ps | +6.8 / +5.7 ps | the count's tap on `out_valid`, and the reset stage's clock and nets as for `cand_ready` |
+| `reg_rdata[0]`, `[8]` | clock-to-output and transition, SS | up to +14.7 ps | up to +6.6 ps | 0.43 fF of coupling to the `reg_rdata[31:16]` port nets that 1.1 routed beside them |
+| `scan_in[2]` | setup / hold, SS | +13.6 / -12.5 ps | +14.1 / -13.0 ps | 3.3 fF of coupling on the port's long net to 1.1 nets routed along the south edge |
+
+Also open, and listed because no check fails on them:
 
 - Mutant 107 (`rtl/pse_merge_lane.sv:180`, `late[12]` stuck at 1 in lane 1)
-  survives. It captures the same value one cycle later in every case the
-  interface allows, so no bench case can catch it (run 006 gives the
-  reasoning). The mutation check passes at 19 of 20 in control logic.
-- In release 1.1 mutant 7 (`pse_reg_port.sv:242`, bit 11 of the count held
-  at 0) survives, and so would any stuck-at-0 fault on count bits 6 to 15.
-  A run would need 2,048 superblocks (about 700,000 cycles) to reach bit 11,
-  far beyond the bench's time limit; the longest run ends with a count of
-  32. The mutation check passes at 29 of 30.
-- The ECO clocks the new read data flops about 30 ps after the other flops,
-  through a new buffer under their clock gate, so `core_clk` skew at the
-  flops rises from 27.2 to 49.5 ps at SS, and `cand_ready` leaves 24.7 ps
-  later at SS (97.7 ps of slack left against its budget). Hold by class of
-  path end and the encoder-core clock range were checked for 1.0 only.
-- The SRAM macros have typical timing views only, so every path through a
-  macro pin, the macro power and the IR drop are estimates.
-- The RTL to netlist comparison leaves 1,125 of 26,890 compare points (1.1:
-  1,119 of 27,034) to random simulation, the DRC deck samples 54 of 270
-  windows in each run (on the 1.1 layout the default draw and four further seeds
-  read 146 of them, all clean, run 011), and the kit has no LVS deck
-  (sign-off traces metal and vias to the cell pins).
-- No antenna repair or check runs, because the kit's LEFs hold no antenna
-  rules.
+  survives: it captures the same value one cycle later in every case the
+  interface allows (run 006). In releases 1.1 and 1.2 mutant 7 (bit 11 of
+  the count held at 0) survives, as would any stuck-at-0 fault on count bits
+  6 to 15, which a run reaches only after 2,048 superblocks.
+- The project's equivalence proof of the 1.2 netlist folds the two clock
+  gate clones into their originals in the checker's copy, because the
+  checker found no partner for their latches; the clones' enables and clock
+  source are checked to equal the originals' before the fold. Sign-off's
+  `equiv` check compares the netlist as it is and passes.
+- The SRAM macros have typical timing views only, so paths through macro
+  pins, the macro power and the IR drop are estimates.
+- The RTL to netlist comparison leaves 1,119 of 27,034 compare points (1.2)
+  to random simulation. Each DRC run reads 54 of 270 windows: on the 1.2
+  layout six draws read 161 windows, all clean, and the 109 that none read
+  are listed with what lies in them (`runs/012-drc-windows.txt`). The kit has
+  no LVS deck (sign-off traces metal and vias to the cell pins) and its LEFs
+  hold no antenna rules.
 - The block is timed for clock pins driven by an encoder core's tree over a
-  stated range (`doc/integration.rst`). A slower clock pin or a longer tree
+  stated range (`doc/integration.rst`); a slower clock pin or a longer tree
   needs a new timing run.
 
 ## Using the repository
@@ -129,20 +151,23 @@ committed.
 
 | Command | Does |
 |---|---|
-| `make test` | the project's test, as CI runs it (`.ci/run`): model and cases, the bench with coverage and mutants of both releases, reset from X, the flow through placement with its checks, equivalence, early sign-off, floorplan and Vt mix checks; about 17 minutes on eight cores |
+| `make test` | the project's test, as CI runs it (`.ci/run`): model and cases, the bench with coverage and mutants of 1.0 and of the 1.1 function, the lock and design checks of 1.2, the bad cases of the spare checks, reset from X, the flow through placement with its checks, equivalence, early sign-off, floorplan and Vt mix checks |
 | `make gds views` | release 1.0 from RTL to GDS and the hand-off views in `build/views/` |
 | `make eco-layout eco-views` | release 1.1: the patched copy, its reference netlist, the ECO on the 1.0 database through GDS, and the 1.1 views in `build/eco/views/` |
-| `make signoff` | both releases built, each one's whole sign-off run and the project's own checks, with the check that 1.0 rebuilds to the released layout |
-| `make release` | the same with the release bars, into `build/signoff/release` and `build/signoff/release-status` |
+| `make spares-layout spares-views` | release 1.2: the clock repair and the spare groups on the 1.1 database through GDS, and the 1.2 views in `build/spares/views/` |
+| `make signoff` | the three releases built, each one's whole sign-off run and the project's own checks, with the checks that 1.0 and 1.1 rebuild to their released layouts |
+| `make release` | the same with the release bars, into `build/signoff/release`, `release-status` and `release-spares` |
 | `make eco-sim` | the patched bench on the patched RTL in the simulator |
 | `make sim` | the bench in the simulator, four states, one run per entry of `design.json` |
 | `make sim-verilator` | the bench in Verilator, as the sign-off runs it |
 | `make lanes` | trial synthesis at `LANES` = 1, 2 and 3 |
 
 `CPUS` and `THREADS` pin a run to a set of cores (default `0-7` and 8). The
-released LEF abstract and the Liberty views of both releases are kept in
-`views/`. The ECO's patches are in `eco/`, its layout stages in
-`flow/eco_*.tcl` and its make rules in `scripts/eco*.mk`.
+released LEF abstract and the Liberty views of the three releases are kept
+in `views/`. The 1.1 patches are in `eco/`, its layout stages in
+`flow/eco_*.tcl` and its make rules in `scripts/eco*.mk`; the 1.2 stages are
+`flow/spares_*.tcl`, with make rules in `scripts/spares*.mk` and
+`scripts/spare_checks.mk`.
 
 ## Documents
 
