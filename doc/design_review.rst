@@ -341,7 +341,7 @@ reason. Runs named ``+test=NAME`` are testbench runs.
      - Up to 885 spares and the repair's cells could exceed the goal of 900
        added cells.
      - minor
-     - Spares lie between 443 and 850; 1.2 adds 656 spares and 10 repair
+     - Spares lie between 443 and 850; 1.2 adds 656 spares and 9 repair
        cells.
      - ``frozen`` goals of ``signoff/pse-spares.toml``, ``make spare-cells``
    * - SP-8

@@ -731,7 +731,9 @@ the cell it copies. The count's reset tap moves to a later inverter of the
 same polarity whose fanout reaches no port, and the two reset nets on the
 ``cand_ready`` path that the 1.1 route had moved are routed again. Each tap
 that the 1.1 repair had sized up on a released cell's output gets a small
-buffer ahead of it, so that the released net carries a small input again.
+buffer ahead of it, so that the released net carries a small input again
+(four buffers); the tap on the ``dec_ready`` port stays as 1.1 left it,
+since a buffer there moved the port's setup arcs by 9 to 12 ps.
 The repair cells carry the prefix ``clkfix_``, and no 1.0 cell is moved,
 resized or removed. Only ``eco_clkbuf_0``, the buffer that 1.1 put under
 the read data gate, is removed.

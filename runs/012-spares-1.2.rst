@@ -104,9 +104,10 @@ Change figures
      - Value
      - From
    * - cells added
-     - 624 (goal at most 900); 666 apart from filler in the project's count:
-       656 spares, 2 gate clones, 1 branch buffer, 2 leaf copies, 5 tap
-       buffers
+     - 624 (goal at most 900); 665 apart from filler in the project's count:
+       656 spares, 2 gate clones, 1 branch buffer, 2 leaf copies, 4 tap
+       buffers (this row first gave 666 and 5 tap buffers, the figures of
+       round 5; release run 013 counted the same layout again)
      - ``frozen``; ``make spares-cells``
    * - cells removed, resized, moved
      - 1 (``eco_clkbuf_0``, under ``except``), 0, 0

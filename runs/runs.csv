@@ -17,3 +17,4 @@ run,netlist_cells,stage_reached,setup_wns_ss_ps,setup_tns_ss_ps,hold_wns_ff_ps,o
 010,44022,final,23.6,0,6.8,0,0,8161.9,release 1.1 ECO on the 1.0 database: 207 cells added none moved; record run of signoff/pse-status.toml (sign-off setup +31.4 ps and hold +6.1 ps)
 011,44022,final,23.6,0,6.8,0,0,8161.9,release 1.1: clean checkout of 904758c through make release; SIGNOFF PASS with the release bars on pse and pse-status
 012,44022,final,23.7,0,6.8,0,0,8258.0,release 1.2 on the 1.1 database: 656 spare cells and the clock repair; 624 cells added and eco_clkbuf_0 removed; record run of signoff/pse-spares.toml (sign-off setup +31.1 ps and hold +6.2 ps)
+013,44022,final,23.7,0,6.8,0,0,8258.0,release 1.2: clean checkout of 7efc0bb through make release; SIGNOFF PASS with the release bars on pse and pse-status and pse-spares

@@ -61,10 +61,10 @@ the 1.1 routed database before fill:
 | outline | 1.2:1, die area at most 26,366.6 um2 | 177.876 x 148.230 um | unchanged | unchanged | sign-off goal |
 | throughput (`superblock_cycles`) | at most 384 cycles | 342 | 342 | 342 | bench workload run |
 | merge latency at the bank pins | at most 11 cycles | 10 | 10 | 10 | latency check |
-| static IR drop per rail | at most 3% | 2.03% (`VDD`), 1.94% (`VSS`) | 2.03%, 1.94% | 2.03% (`VDD`) | sign-off |
+| static IR drop per rail | at most 3% | 2.03% (`VDD`), 1.94% (`VSS`) | 2.03%, 1.94% | 2.03%, 1.94% | sign-off |
 | SLVT share of cells | at most 28% | 11.8% | 11.8% | 11.7% | Vt mix check |
 | DRC and router violations | 0 | 0 and 0 | 0 and 0 | 0 and 0; seeds 5 to 9 clean | sign-off |
-| coverage of the RTL by the bench | 90% of lines and branches | 100% and 100% | 100% and 100% | same bench as 1.1 | sign-off |
+| coverage of the RTL by the bench | 90% of lines and branches | 100% and 100% | 100% and 100% | 100% and 100% (the 1.1 bench) | sign-off |
 | mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | sign-off |
 | `core_clk` skew at the flops, SS | 1.2: at most 30 ps | 27.2 ps | 49.5 ps | 27.4 ps | clock check |
 | `core_clk` insertion in the SS view, min / max | 1.2: within 5 ps of 1.0 | 187.5 / 230.0 ps | 187.5 / 253.2 ps | 187.6 / 230.0 ps | `make spares-arc-targets` |
@@ -87,7 +87,8 @@ brackets where they differ):
 | out of macro pins | 226.6 (226.5) | | 210.2 |
 | synchronisers | 36.4 | 23.6 (23.5) | 14.7 |
 
-The two modes give the same figures. Behind an encoder core's clock tree
+The two modes give the same figures, but for port inputs at FF in `shift`
+(29.5 ps, at `cfg_rst_n`). Behind an encoder core's clock tree
 (`make core-clock` on the 1.2 views) the worst hold over the signed-off range
 of clock pins is +6.72 ps (flop to flop, FF), as in 1.0.
 
@@ -151,7 +152,7 @@ committed.
 
 | Command | Does |
 |---|---|
-| `make test` | the project's test, as CI runs it (`.ci/run`): model and cases, the bench with coverage and mutants of 1.0 and of the 1.1 function, the lock and design checks of 1.2, the bad cases of the spare checks, reset from X, the flow through placement with its checks, equivalence, early sign-off, floorplan and Vt mix checks |
+| `make test` | the project's test, as CI runs it (`.ci/run`): model and cases, the bench with coverage and mutants of 1.0 and of the 1.1 function, the lock and design checks of 1.2, the bad cases of the spare checks, reset from X, the flow through placement with its checks, equivalence, early sign-off, floorplan and Vt mix checks; 12 of 12 steps passed at 7efc0bb in about 23 minutes on eight cores, with an empty environment (run 013) |
 | `make gds views` | release 1.0 from RTL to GDS and the hand-off views in `build/views/` |
 | `make eco-layout eco-views` | release 1.1: the patched copy, its reference netlist, the ECO on the 1.0 database through GDS, and the 1.1 views in `build/eco/views/` |
 | `make spares-layout spares-views` | release 1.2: the clock repair and the spare groups on the 1.1 database through GDS, and the 1.2 views in `build/spares/views/` |
