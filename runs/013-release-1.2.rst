@@ -252,7 +252,10 @@ CI
 
 ``.ci/run`` on a clean clone of 7efc0bb with an empty environment
 (``env -i``, ``CPUS=8-15``) passed 12 of 12 steps in 1,350 s of test time,
-while the machine also ran the first attempt of this release.
+while the machine also ran the first attempt of this release. On the
+commit that adds this record, 3670cef, a clean clone with ``env -i`` and
+``CPUS=0-7`` passed 12 of 12 steps in 743 s of test time, alone on the
+machine.
 
 A first attempt of this run, started on the same commit, was cut off with
 the machine after its 1.0 sign-off and before the 1.1 sign-off; this run

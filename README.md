@@ -152,7 +152,7 @@ committed.
 
 | Command | Does |
 |---|---|
-| `make test` | the project's test, as CI runs it (`.ci/run`): model and cases, the bench with coverage and mutants of 1.0 and of the 1.1 function, the lock and design checks of 1.2, the bad cases of the spare checks, reset from X, the flow through placement with its checks, equivalence, early sign-off, floorplan and Vt mix checks; 12 of 12 steps passed at 7efc0bb in about 23 minutes on eight cores, with an empty environment (run 013) |
+| `make test` | the project's test, as CI runs it (`.ci/run`): model and cases, the bench with coverage and mutants of 1.0 and of the 1.1 function, the lock and design checks of 1.2, the bad cases of the spare checks, reset from X, the flow through placement with its checks, equivalence, early sign-off, floorplan and Vt mix checks; 12 of 12 steps passed at 3670cef in 743 s on eight cores, with an empty environment (run 013) |
 | `make gds views` | release 1.0 from RTL to GDS and the hand-off views in `build/views/` |
 | `make eco-layout eco-views` | release 1.1: the patched copy, its reference netlist, the ECO on the 1.0 database through GDS, and the 1.1 views in `build/eco/views/` |
 | `make spares-layout spares-views` | release 1.2: the clock repair and the spare groups on the 1.1 database through GDS, and the 1.2 views in `build/spares/views/` |
