@@ -963,6 +963,7 @@ The following weaknesses are known and listed:
   case the interface allows (run 006).
 - The comparison of the routed netlist with the RTL leaves 1,125 of 26,890
   compare points to 20,000 cycles of random simulation.
-- The DRC deck runs on 54 of the die's 270 windows, and the kit has no LVS
-  deck, so sign-off traces metal and vias to the cell pins without extracting
+- The DRC deck runs on 54 of the die's 270 windows (on the 1.2 layout twelve
+  draws read 190 windows, all clean; ``runs/013-drc-windows.txt`` lists the
+  other 80), and the kit has no LVS deck, so sign-off traces metal and vias to the cell pins without extracting
   devices.

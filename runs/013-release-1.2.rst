@@ -239,6 +239,31 @@ Behind an encoder core's clock tree (``make core-clock`` on the 1.2 views and
 netlist), the worst hold over the signed-off range of clock pins is
 +6.72 ps, flop to flop at point x4, FF, ``func``; CORE CLOCK PASS.
 
+DRC beyond the sample, continued
+--------------------------------
+
+After this run, and on its 1.2 layout (the same as run 012's),
+``signoff run signoff/pse-spares.toml --only drc --seed N`` ran for seeds
+10 to 15, and for seeds 5 to 9 again, since their folders of run 012 were
+no longer there; each had its own ``--out`` and four threads, three at a
+time. Every draw passed with 0 violations; seeds 5 to 9 gave the marker
+counts of run 012 again, and seeds 10 to 15 gave 35,680 to 38,259 markers
+in 14 to 16 rules that stock blocks break too, which are not judged.
+``make spares-drc-windows`` on the default draw of this run and seeds 5 to
+15 (output kept in ``runs/013-drc-windows.txt``):
+
+::
+
+   build/signoff/drc12-seed10/drc: 54 windows, 4 not read before
+   ...
+   build/signoff/drc12-seed15/drc: 54 windows, 4 not read before
+   different windows read: 190 of 270
+   unread windows: 80, 22 with logic cells, 61 mostly macro, 4 with neither
+
+Seeds 10 to 15 added only 4 to 6 new windows each, so further draws read
+little more. The 80 windows that none read are not checked; the most logic
+in one of them is 236 cells (column 17, row 2, at the core's east edge).
+
 Open
 ----
 

@@ -164,8 +164,7 @@ spares-image: doc/img/spares.png
 # DRC windows that none of the 1.2 runs read, and what lies in each. A DEF
 # whose COMPONENTS section stops after 1000 cells must fail. Neither target
 # names the DEF as a prerequisite, so that neither can start the layout.
-DRC_SPARES_RUNS ?= build/signoff/pse-spares build/signoff/drc12-seed5 build/signoff/drc12-seed6 \
-	build/signoff/drc12-seed7 build/signoff/drc12-seed8 build/signoff/drc12-seed9
+DRC_SPARES_RUNS ?= build/signoff/pse-spares $(foreach seed,5 6 7 8 9 10 11 12 13 14 15,build/signoff/drc12-seed$(seed))
 DRC_SPARES_LAYOUT = --lef $(CELL_LEFS) $(MACRO_LEFS)
 DRC_SPARES_BAD = $(SPARES_CHECKS)/drc-windows-bad
 

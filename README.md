@@ -63,7 +63,7 @@ the 1.1 routed database before fill:
 | merge latency at the bank pins | at most 11 cycles | 10 | 10 | 10 | latency check |
 | static IR drop per rail | at most 3% | 2.03% (`VDD`), 1.94% (`VSS`) | 2.03%, 1.94% | 2.03%, 1.94% | sign-off |
 | SLVT share of cells | at most 28% | 11.8% | 11.8% | 11.7% | Vt mix check |
-| DRC and router violations | 0 | 0 and 0 | 0 and 0 | 0 and 0; seeds 5 to 9 clean | sign-off |
+| DRC and router violations | 0 | 0 and 0 | 0 and 0 | 0 and 0; seeds 5 to 15 clean | sign-off |
 | coverage of the RTL by the bench | 90% of lines and branches | 100% and 100% | 100% and 100% | 100% and 100% (the 1.1 bench) | sign-off |
 | mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | sign-off |
 | `core_clk` skew at the flops, SS | 1.2: at most 30 ps | 27.2 ps | 49.5 ps | 27.4 ps | clock check |
@@ -132,8 +132,9 @@ Also open, and listed because no check fails on them:
   pins, the macro power and the IR drop are estimates.
 - The RTL to netlist comparison leaves 1,119 of 27,034 compare points (1.2)
   to random simulation. Each DRC run reads 54 of 270 windows: on the 1.2
-  layout six draws read 161 windows, all clean, and the 109 that none read
-  are listed with what lies in them (`runs/012-drc-windows.txt`). The kit has
+  layout twelve draws (the default and seeds 5 to 15) read 190 windows, all
+  clean, and the 80 that none read are listed with what lies in them
+  (`runs/013-drc-windows.txt`); 22 of them hold logic cells. The kit has
   no LVS deck (sign-off traces metal and vias to the cell pins) and its LEFs
   hold no antenna rules.
 - The block is timed for clock pins driven by an encoder core's tree over a
