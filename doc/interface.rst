@@ -472,8 +472,9 @@ Register map
      - CLEAR
      - write
      - 
-     - any write clears the sticky bits, the dropped-beat count and the
-       count of completed superblocks (release 1.1); reads as 0
+     - any write clears the sticky bits, with the decision stall of release
+       1.3, the dropped-beat count and the count of completed superblocks
+       (release 1.1); reads as 0
    * - others
      - 
      - 
@@ -481,9 +482,10 @@ Register map
      - read as 0, writes ignored
 
 Unused bits read as 0. With a write, ``reg_rdata`` returns the addressed
-register's value from before the write. An error event in the same cycle as
-a CLEAR write is kept, and so is a superblock completed in that cycle, so
-the count of completed superblocks then reads 1. STATUS holds:
+register's value from before the write. An error event or a decision stall
+in the same cycle as a CLEAR write is kept, and so is a superblock completed
+in that cycle, so the count of completed superblocks then reads 1. STATUS
+holds:
 
 .. list-table::
    :header-rows: 1
@@ -498,16 +500,23 @@ the count of completed superblocks then reads 1. STATUS holds:
      - sticky shape error
    * - 4
      - sticky framing error (a superblock was aborted)
+   * - 5
+     - sticky decision stall (release 1.3; 0 in releases 1.0 to 1.2)
    * - 15:8
      - dropped record beats, saturating at 255
    * - 31:16
      - completed superblocks, modulo 65,536 (release 1.1; 0 in release 1.0)
-   * - 7:5
+   * - 7:6
      - 0
 
 A superblock is complete when the decision port transfers its last item
 (``dec_valid`` and ``dec_ready`` high with bit 87 of ``dec_data`` set). An
 aborted superblock is not counted.
+
+The decision stall is set at the end of any ``core_clk`` cycle in which
+``dec_valid`` is high and ``dec_ready`` is low. A STATUS read returns it as
+it stood in one core cycle between the rise of ``reg_req`` and the rise of
+``reg_ack``.
 
 Reads and writes other than RATE and MASK writes are served at once. A RATE
 or MASK write is held, without acknowledge, while any superblock lies between
@@ -533,14 +542,16 @@ Core reset alone
   Every superblock in flight and any held header are dropped, and no further
   item of them is emitted. ``cand_ready`` and ``dec_valid`` are low from the
   edge where the reset acts until after it is left. STATUS clears, with the
-  count of completed superblocks of release 1.1, and the masks return to
-  0x3FF. The RATE table keeps its contents and is never
-  written by a reset. The first header after the reset starts a new stream.
+  count of completed superblocks of release 1.1 and the decision stall of
+  release 1.3, and the masks return to 0x3FF. The RATE table keeps its
+  contents and is never written by a reset. The first header after the reset
+  starts a new stream.
 
 Cfg reset alone
   The register handshake returns to idle and ``reg_ack`` is low while in
   reset. Superblocks, the table, the masks and STATUS, with the count of
-  completed superblocks of release 1.1, are not disturbed.
+  completed superblocks of release 1.1 and the decision stall of release 1.3,
+  are not disturbed.
 
 Requests across a reset
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -582,6 +593,8 @@ Conflicts
      - served at once with the current state
    * - superblock completed in the cycle of a CLEAR write (release 1.1)
      - the count of completed superblocks reads 1 after the clear
+   * - decision stall in the cycle of a CLEAR write (release 1.3)
+     - the decision stall reads 1 after the clear
    * - RATE read while lanes read the table
      - served at once
    * - early header during a superblock's records

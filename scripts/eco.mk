@@ -69,3 +69,5 @@ include scripts/eco_views.mk
 include scripts/spares.mk
 include scripts/spares_views.mk
 include scripts/spare_checks.mk
+include scripts/stall.mk
+include scripts/stall_bench.mk
