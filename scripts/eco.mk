@@ -71,3 +71,4 @@ include scripts/spares_views.mk
 include scripts/spare_checks.mk
 include scripts/stall.mk
 include scripts/stall_bench.mk
+include scripts/stall_layout.mk
