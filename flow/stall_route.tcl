@@ -60,6 +60,71 @@ dict for {name record} $named {
 }
 puts "routing [llength $routed] nets"
 
+# a cut above the change's layers would change one more mask for a single
+# via, so the cut layer above them is blocked, all but small windows around
+# the released nets' own vias there
+proc block_cut_layer {cut names} {
+    set block [ord::get_db_block]
+    set layer [[ord::get_db_tech] findLayer $cut]
+    set margin 300
+    set windows {}
+    foreach name $names {
+        set wire [[$block findNet $name] getWire]
+        if {$wire eq "NULL"} continue
+        set shapes [odb::dbWireShapeItr]
+        set shape [odb::dbShape]
+        $shapes begin $wire
+        while {[$shapes next $shape]} {
+            if {![$shape isVia]} continue
+            set via [$shape getTechVia]
+            if {$via eq "NULL"} { set via [$shape getVia] }
+            foreach box [$via getBoxes] {
+                if {[$box getTechLayer] eq $layer} {
+                    lappend windows [list [expr {[$shape xMin] - $margin}] [expr {[$shape yMin] - $margin}] \
+                        [expr {[$shape xMax] + $margin}] [expr {[$shape yMax] + $margin}]]
+                    break
+                }
+            }
+        }
+    }
+    set die [$block getDieArea]
+    set blocked 0
+    foreach {size} {5000} {
+        for {set x [$die xMin]} {$x < [$die xMax]} {incr x $size} {
+            for {set y [$die yMin]} {$y < [$die yMax]} {incr y $size} {
+                set tiles [list [list $x $y [expr {min($x + $size, [$die xMax])}] [expr {min($y + $size, [$die yMax])}]]]
+                foreach window $windows {
+                    set next {}
+                    foreach tile $tiles { lappend next {*}[cut_out $tile $window] }
+                    set tiles $next
+                }
+                foreach tile $tiles {
+                    odb::dbObstruction_create $block $layer {*}$tile
+                    incr blocked
+                }
+            }
+        }
+    }
+    puts "$cut blocked by $blocked rectangles, [llength $windows] windows left open"
+}
+
+# a rectangle less a window, as up to four rectangles
+proc cut_out {tile window} {
+    lassign $tile x1 y1 x2 y2
+    lassign $window a1 b1 a2 b2
+    if {$a2 <= $x1 || $a1 >= $x2 || $b2 <= $y1 || $b1 >= $y2} { return [list $tile] }
+    set parts {}
+    if {$b1 > $y1} { lappend parts [list $x1 $y1 $x2 $b1] }
+    if {$b2 < $y2} { lappend parts [list $x1 $b2 $x2 $y2] }
+    set low [expr {max($b1, $y1)}]
+    set high [expr {min($b2, $y2)}]
+    if {$a1 > $x1} { lappend parts [list $x1 $low $a1 $high] }
+    if {$a2 < $x2} { lappend parts [list $a2 $low $x2 $high] }
+    return $parts
+}
+
+block_cut_layer $::env(STALL_BLOCKED_CUT) $released
+
 set_routing_layers -signal $layers -clock $layers
 global_route -verbose
 route_change_nets $routed $released $layers $::env(STALL_TOP_LAYER) $::env(STALL_DRC_REPORT)

@@ -10,6 +10,7 @@ STALL_LEAF = clkfix_clk_3
 STALL_REGISTER = spare_g06_sdf_0
 STALL_LAYERS ?= M2-M4
 STALL_TOP_LAYER = M7
+STALL_BLOCKED_CUT = V4
 STALL_ALL_LEFS = $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
 
 .PHONY: stall-base-check stall-start stall-layout
@@ -74,13 +75,13 @@ $(STALL_FLOW)/3_prune.def: $(STALL_FLOW)/3_prune.sum
 
 # the new wires, routed in a scratch session with every other net held
 $(STALL_FLOW)/4_route.sum: $(STALL_FLOW)/3_prune.def $(STALL_FLOW)/change_nets.tcl flow/stall_route.tcl tools/layout_hooks.tcl FORCE
-	$(call stamp,$(STALL_LAYERS) $(STALL_TOP_LAYER))
+	$(call stamp,$(STALL_LAYERS) $(STALL_TOP_LAYER) $(STALL_BLOCKED_CUT))
 
 $(STALL_FLOW)/4_route.def: $(STALL_FLOW)/4_route.sum
 	@mkdir -p $(STALL_FLOW)/logs $(STALL_FLOW)/reports
 	STALL_LEFS="$(STALL_ALL_LEFS)" STALL_INPUT=$(STALL_FLOW)/3_prune.def STALL_OUTPUT=$@ \
 		STALL_CHANGE_NETS=$(STALL_FLOW)/change_nets.tcl STALL_LAYERS=$(STALL_LAYERS) STALL_TOP_LAYER=$(STALL_TOP_LAYER) \
-		STALL_DRC_REPORT=$(STALL_FLOW)/reports/stall_route_drc.rpt \
+		STALL_BLOCKED_CUT=$(STALL_BLOCKED_CUT) STALL_DRC_REPORT=$(STALL_FLOW)/reports/stall_route_drc.rpt \
 		$(call layout,flow/stall_route.tcl,$(STALL_FLOW)/logs/4_route.log)
 
 # the new branches added to the pruned DEF; a released net keeps its wires,

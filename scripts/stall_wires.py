@@ -171,6 +171,7 @@ def entry_pins(head):
 
 
 def join_entry(head, status, pieces):
+    head = "    " + re.sub(r"\s+", " ", head).strip()
     if not pieces:
         return [f"{head} ;"]
     lines = [head, f"      + {status or 'ROUTED'} {pieces[0]}"]
@@ -416,7 +417,7 @@ def prune_net(design, net, lost, layers, via_layers, macros):
     for cell, pin in pins:
         if [cell.replace("\\", ""), pin] in lost:
             new_head = new_head.replace(f"( {cell} {pin} )", "", 1)
-    return "    " + re.sub(r"\s+", " ", new_head).strip(), status, kept, removed_layers, len(elements) - sum(alive)
+    return new_head, status, kept, removed_layers, len(elements) - sum(alive)
 
 
 def replace_entries(design, replacements, out):
