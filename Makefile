@@ -315,10 +315,12 @@ OWN_CHECKS = reset-x reset-x-bad sim-start sim-start-bad scan-sim scan-sim-bad l
 	check-floorplan clock-skew clock-skew-bad views-sdc-check views-sdc-bad model-check model-check-bad \
 	core-clock core-clock-bad hold-classes
 
-# releases 1.1 and 1.2, changes on the layout before them, follow 1.0 with
+# releases 1.1, 1.2 and 1.3, changes on the layout before them, follow 1.0 with
 # their own configurations, one whole sign-off run at a time
 SPARES_CHECK_TARGETS = spares-own-checks spare-cells spare-cells-bad spares-cells spares-clock-skew-bad drop-spares-cases fold-clones-cases \
 	spares-equivalence spares-liberty-compare spares-arc-targets spares-arc-targets-bad
+STALL_CHECK_TARGETS = stall-lef-check stall-liberty-compare stall-arc-targets stall-arc-targets-bad \
+	stall-masks stall-masks-bad
 
 signoff: gds views
 	signoff run signoff/pse.toml -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS); status=$$?; \
@@ -330,6 +332,14 @@ signoff: gds views
 		if $(MAKE) spares-start spares-layout spares-views; then \
 			signoff run signoff/pse-spares.toml -j $(THREADS) --out $(SIGNOFF_SPARES_OUT) $(SIGNOFF_FLAGS) || status=1; \
 			$(MAKE) $(SPARES_CHECK_TARGETS) SIGNOFF_SPARES_OUT=$(SIGNOFF_SPARES_OUT) || status=1; \
+			$(MAKE) stall-base-check || status=1; \
+			if $(MAKE) stall-src stall-synth stall-start stall-layout stall-views; then \
+				signoff run signoff/pse-stall.toml -j $(THREADS) --out $(SIGNOFF_STALL_OUT) $(SIGNOFF_FLAGS) || status=1; \
+				$(MAKE) $(STALL_CHECK_TARGETS) SIGNOFF_STALL_OUT=$(SIGNOFF_STALL_OUT) || status=1; \
+				$(MAKE) stall-config-check || status=1; \
+			else \
+				status=1; \
+			fi; \
 		else \
 			status=1; \
 		fi; \
@@ -341,6 +351,6 @@ signoff: gds views
 # the release: the same from a clean checkout, with the release bars
 release:
 	$(MAKE) signoff SIGNOFF_FLAGS=--release SIGNOFF_OUT=build/signoff/release SIGNOFF_STATUS_OUT=build/signoff/release-status \
-		SIGNOFF_SPARES_OUT=build/signoff/release-spares
+		SIGNOFF_SPARES_OUT=build/signoff/release-spares SIGNOFF_STALL_OUT=build/signoff/release-stall
 
 .PHONY: readme-image test signoff release

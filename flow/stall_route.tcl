@@ -123,7 +123,7 @@ proc cut_out {tile window} {
     return $parts
 }
 
-block_cut_layer $::env(STALL_BLOCKED_CUT) $released
+if {$::env(STALL_BLOCKED_CUT) ne ""} { block_cut_layer $::env(STALL_BLOCKED_CUT) $released }
 
 set_routing_layers -signal $layers -clock $layers
 global_route -verbose

@@ -420,7 +420,27 @@ def prune_net(design, net, lost, layers, via_layers, macros):
     return new_head, status, kept, removed_layers, len(elements) - sum(alive)
 
 
-def replace_entries(design, replacements, out):
+def supply_pins_last(lines):
+    # the layout is read again from this DEF, and the abstract lists pins in
+    # the database's order, in which the released layout has its supply pins
+    # last
+    start = next(index for index, line in enumerate(lines) if line.startswith("PINS "))
+    end = next(index for index, line in enumerate(lines) if line.startswith("END PINS"))
+    statements = []
+    for line in lines[start + 1:end]:
+        if line.startswith("    - "):
+            statements.append([line])
+        elif statements:
+            statements[-1].append(line)
+        else:
+            raise Failure(f"unparsed line in PINS: {line.strip()}")
+    supply = [statement for statement in statements
+              if re.search(r"\+ USE (POWER|GROUND)", " ".join(statement))]
+    signal = [statement for statement in statements if statement not in supply]
+    return lines[:start + 1] + [line for statement in signal + supply for line in statement] + lines[end:]
+
+
+def replace_entries(design, replacements, out, reorder=False):
     lines = []
     index = 0
     spans = {design.entries[net][0]: (design.entries[net][1], text) for net, text in replacements.items()}
@@ -432,6 +452,8 @@ def replace_entries(design, replacements, out):
         else:
             lines.append(design.lines[index])
             index += 1
+    if reorder:
+        lines = supply_pins_last(lines)
     open(out, "w").write("\n".join(lines))
 
 
@@ -602,7 +624,7 @@ def splice(args):
                 added_layers[layer] += 1
         replacements[net] = join_entry(base_head, base_status or status, final)
         report.append(text)
-    replace_entries(base, replacements, args.output)
+    replace_entries(base, replacements, args.output, reorder=True)
     print("\n".join(report))
     print("layers of the new pieces: " + ", ".join(f"{layer} {count}" for layer, count in sorted(added_layers.items())))
     print(f"splice: {len(replacements)} nets")
