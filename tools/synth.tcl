@@ -43,8 +43,13 @@ set_dont_touch [get_cells -hierarchical -filter {ref_name =~ ICG*}]
 set_dont_touch [get_cells -hierarchical -filter {ref_name =~ AO22x1_ASAP7_75t_R}]
 set_dont_touch [get_cells -hierarchical -filter {ref_name =~ INVx1_ASAP7_75t_R}]
 
-synthesize -effort $::env(SYNTH_EFFORT) -stages $out_dir/stages
+# a later release built like an earlier run keeps that run's operators, so
+# its netlist can be proved against the earlier layout
+set like {}
+if {[info exists ::env(SYNTH_LIKE)]} { set like [list -like $::env(SYNTH_LIKE)] }
+synthesize -effort $::env(SYNTH_EFFORT) -stages $out_dir/stages {*}$like
 write_netlist $out_dir/pse.v
+if {[info exists ::env(SYNTH_CHOICES)]} { report_choices > $::env(SYNTH_CHOICES) }
 
 report_results > $out_dir/results.txt
 report_cell_usage -flat > $out_dir/cell_usage.txt
