@@ -26,12 +26,23 @@ stall-src: $(STALL_SRC)/.patched
 # the patched RTL, synthesized as the reference of the change
 $(STALL_RTL_FILES): $(STALL_SRC)/.patched ;
 
-$(STALL)/synth.sum: $(STALL_RTL_FILES) $(SDC_ALL) tools/synth.tcl tools/tools.mk FORCE
+# the 1.0 synthesis again, writing how it built its operators; it must give
+# the 1.0 netlist that the layout started from
+$(STALL)/like/choices.txt: $(FLOW)/synth/pse.v tools/synth.tcl
+	@mkdir -p $(STALL)/like
+	SYNTH_CHOICES=$(CURDIR)/$@.part $(call synthesize,$(STALL)/like,$(SDC_FUNC),$(RTL_FILES))
+	cmp $(STALL)/like/pse.v $(FLOW)/synth/pse.v || { echo "the 1.0 synthesis did not repeat"; exit 1; }
+	mv $@.part $@
+
+# the 1.3 RTL is built like the 1.0 run, so that the lanes, which the
+# layout keeps from 1.0, come out as 1.0 has them and the proof against the
+# layout can close
+$(STALL)/synth.sum: $(STALL_RTL_FILES) $(STALL)/like/choices.txt $(SDC_ALL) tools/synth.tcl tools/tools.mk FORCE
 	$(call stamp,$(SYNTH_SETTINGS))
 
 $(STALL)/synth/pse.v: $(STALL)/synth.sum
 	@mkdir -p $(STALL)/synth
-	$(call synthesize,$(STALL)/synth,$(SDC_FUNC),$(STALL_RTL_FILES))
+	SYNTH_LIKE=$(CURDIR)/$(STALL)/like/choices.txt $(call synthesize,$(STALL)/synth,$(SDC_FUNC),$(STALL_RTL_FILES))
 	@grep -E '^(cells|vt):' $(STALL)/synth/synth.log
 
 stall-synth: $(STALL)/synth/pse.v
