@@ -4,8 +4,10 @@ Design review
 Each row is a fault shown by working a concrete case through the plan. Rows
 DR-01 to DR-14 were found in the first plan, rows R2-1 to R2-6 in the plan
 as revised after them, rows ECO-1 to ECO-7 in the plan of the release 1.1
-change, the count of completed superblocks made as an ECO, and rows SP-1 to
-SP-8 in the plan of release 1.2, the spare cells and the clock repair. Every
+change, the count of completed superblocks made as an ECO, rows SP-1 to
+SP-8 in the plan of release 1.2, the spare cells and the clock repair, and
+rows MO-1 to MO-9 in the plan of release 1.3, the decision-stall bit made in
+metal and vias alone. Every
 fix is part of the specification, and a row that changes nothing gives the
 reason. Runs named ``+test=NAME`` are testbench runs.
 
@@ -350,3 +352,97 @@ reason. Runs named ``+test=NAME`` are testbench runs.
      - minor
      - The 1.2 checks point it at the 1.2 sign-off run.
      - ``make spares-own-checks`` (``HOLD_RUN`` of the 1.2 run)
+   * - MO-1
+     - The routing stage of 1.1 and 1.2 destroys and routes again the whole
+       wire of every net it touches and moves neighbours (399 nets rerouted
+       against 239 asked for in 1.1, 143 against 67 in 1.2). Routed that way,
+       a metal-only change routes the ``dec_ready`` tap, the reset net, the
+       clock leaf and the scan links again in full, so the held layers fail
+       ``frozen`` or nearly every mask changes.
+     - serious
+     - The change is routed in a scratch session from the 1.2 DEF with every
+       net that the change file does not name held as special wiring, and
+       its wires are spliced into the 1.2 DEF. A released net that gains a
+       pin keeps its 1.2 wires and gains the branch; one that loses a pin
+       loses only the branch.
+     - ``frozen`` of ``signoff/pse-stall.toml`` (23 nets rerouted, as the
+       change file names), ``make stall-masks``
+   * - MO-2
+     - Taking the nearest leaf and a free reset tap repeats the fault of 1.1,
+       which hung its flops on the core reset stage's leaf and tapped the
+       reset at the first inverter and so put about 8 and 10 ps into
+       ``cand_ready``. Skew at the flops was 27.4 ps against 30, and a
+       metal-only change cannot resize anything to win it back.
+     - serious
+     - The register's leaf arrives inside the spread of the flops, the reset
+       stage's leaf and branch are not used, and the reset comes from the
+       inverter that the 1.2 repair chose for the count. The arrival and the
+       leaf's shift are estimated in the apply stage before the route. No
+       leaf within reach has flops that touch no port at all, and the leaf
+       used captures ``dec_ready`` only through the count, as the register
+       itself does; this is stated in the plan.
+     - ``make stall-own-checks`` (clock check), insertion and arcs of
+       ``make stall-arc-targets``
+   * - MO-3
+     - Sign-off counted 624 added cells in 1.2 where the project counts 665.
+       If sign-off passes over unconnected cells, a tie-high that the change
+       wires into use shows as added and the goal of 0 added cells fails.
+     - serious
+     - Settled from the 1.2 frozen check's own netlist: the 41 tie-high
+       cells have no connection, and 665 less 41 is 624. No input moves to a
+       tie-high output, and every input of a used spare is used.
+     - 1.3 run record, ``cells_added`` of ``signoff/pse-stall.toml``
+   * - MO-4
+     - A partly used group breaks the spare check and the proof's count: a
+       group that lends one NAND2 fails a mix rule judged on unused cells,
+       and a tie-low cell that still ties a used spare stays in the proof's
+       copy, so "656 less those in use" fails on a correct layout.
+     - serious
+     - A tie cell that drives a used spare counts as in use; the mix is
+       judged on every cell of a group and the tie, fixed and halo rules on
+       its unused cells; the proof's count is the spare check's count of
+       unused cells.
+     - ``make stall-spare-cells`` and its bad case, ``make stall-equivalence``
+   * - MO-5
+     - Reads at random times under random ``dec_ready`` can be served before
+       or after the first stall, and the interface said only that a read is
+       served at once, so an exact cycle-by-cycle reference would fail at
+       random.
+     - serious
+     - A read returns the bit as it stood in one core cycle between the rise
+       of ``reg_req`` and of ``reg_ack`` (``interface.rst``); a read whose
+       window holds the change accepts either value and is counted; the stall
+       in the cycle of a CLEAR is tested with the phase-locked trials of 1.1.
+     - the twelve bench runs of ``eco/stall/design.json`` on RTL and
+       netlists, each printing its count of windowed reads
+   * - MO-6
+     - The bad cases can fail for the wrong reason: the 1.2 netlist run with
+       the 1.3 count stops at the count, and a swap of like pins stays equal.
+     - minor
+     - The 1.2 netlist runs with its own count of 656, and the mutated copy
+       moves an input to a net of another function.
+     - ``make stall-equivalence`` bad cases
+   * - MO-7
+     - A scan link broken across two leaves adds their skew to shift-mode
+       hold (worst +6.2 ps at FF), and the scan flop's inverting output flips
+       the chain's ``scan_out``.
+     - minor
+     - The link is broken between ``done_count[8]`` and ``done_count[15]``,
+       both on the register's own leaf; chain 2 grows to 585 flops and its
+       ``scan_out`` becomes inverted, as ``integration.rst`` states.
+     - ``make scan-sim`` on the 1.3 netlist, ``shift`` hold of the 1.3 run
+   * - MO-8
+     - The 80 DRC windows that no 1.2 draw read lie at the core edges and in
+       the macro channels, where a route from the east-edge ``dec_ready`` to
+       the register port in the lower left would run.
+     - minor
+     - The route runs along the rows below the register files, and the
+       changed-wiring windows that no draw reads are listed.
+     - DRC draws of the 1.3 run record
+   * - MO-9
+     - Checking the base "as for 1.1" would check the 1.0 database, while
+       1.3 starts from 1.2.
+     - minor
+     - The change checks the rebuilt 1.2 DEF and netlist against release
+       run 013's checksums, with a bad case.
+     - ``make stall-base-check``

@@ -967,3 +967,161 @@ The following weaknesses are known and listed:
   draws read 190 windows, all clean; ``runs/013-drc-windows.txt`` lists the
   other 80), and the kit has no LVS deck, so sign-off traces metal and vias to the cell pins without extracting
   devices.
+
+Release 1.3
+-----------
+
+Release 1.3 adds the sticky decision-stall bit at STATUS bit 5
+(``interface.rst``). It is made in metal and vias alone on the 1.2 spare
+cells: no cell is added, removed, moved or resized, filler included, and the
+pins, outline and abstract are those of 1.0. ``views/pse.lef`` serves all
+four releases, and ``make stall-lef-check`` holds the 1.3 abstract to it
+byte for byte.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Release 1.2
+     - Release 1.3
+   * - Liberty, SS
+     - ``views/pse_ss_1.2.lib``
+     - ``views/pse_ss_1.3.lib``
+   * - Liberty, FF
+     - ``views/pse_ff_1.2.lib``
+     - ``views/pse_ff_1.3.lib``
+
+``make stall-views`` writes the views of 1.3 into ``build/stall/views/``
+from ``build/stall/flow/6_2_final.odb``, one corner a session, and the
+Liberty views in ``views/`` are copies of those files.
+
+Masks
+~~~~~
+
+``make stall-masks`` compares the 1.2 and 1.3 GDS layer by layer. The
+change's wires lie on M1 to M4 and V1 to V3:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Shapes, 1.2 / 1.3
+     - Mask
+   * - M1
+     - 1,362,923 / 1,362,934
+     - unchanged: the 11 new shapes lie inside existing M1
+   * - V1
+     - 1,952,584 / 1,952,595
+     - new
+   * - M2
+     - 773,036 / 773,255
+     - new
+   * - V2
+     - 273,874 / 274,004
+     - new
+   * - M3
+     - 554,457 / 554,904
+     - new
+   * - V3
+     - 105,168 / 105,334
+     - new
+   * - M4
+     - 239,889 / 240,142
+     - new
+
+V0 and every layer from V4 up are unchanged, so the masks made again are V1,
+M2, V2, M3, V3 and M4.
+
+Scan
+~~~~
+
+The new register is the spare flop ``spare_g06_sdf_0`` in chain 2, between
+``done_count[8]`` and ``done_count[15]``. Chain 2 holds 585 flops (584 in
+1.1 and 1.2); the other chains keep their lengths (chain 14 545, chain 15
+60, the others 552). The scan flop's output inverts, so ``scan_out[2]`` now
+gives the inverse of the bit shifted in at ``scan_in[2]``, where 1.2 gave it
+true. 81 spare flops stay off the chains.
+
+Spare cells
+~~~~~~~~~~~
+
+The change uses 11 spares in four groups, and every input of each is used:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Used
+     - Left
+   * - g02
+     - INVx4 (2), NAND2x1 (2)
+     - 12, with both flops, the gate, AOI22, OAI22, XOR2, both NOR2 and both
+       BUFx4
+   * - g06
+     - SDFHx1, OAI22x1, INVx4
+     - 13, with one flop, one INVx4 and the gate
+   * - g08
+     - BUFx4 (2)
+     - 14
+   * - g19
+     - BUFx4 (2)
+     - 14
+   * - the other 37 groups
+     - none
+     - 16 each
+
+645 spares stay unused, each group with its own tie-low cell and unused
+tie-high cell. Group g02 has no INVx4 or NAND2x1 left, and groups g08 and
+g19 no BUFx4; the spare check gives the sites that then lie more than 25 um
+from a group with an unused cell of every kind.
+
+Liberty arcs
+~~~~~~~~~~~~
+
+``make stall-liberty-compare`` compares the 1.3 views with those of 1.2 and
+of 1.0 and writes the reports to
+``build/stall/views/liberty_changes_CORNER_RELEASE.txt``. No pin, arc or pin
+capacitance changes against 1.2. The arcs that moved by more than 1 ps
+against 1.2, as the largest change among their tables, are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Arc
+     - SS (ps)
+     - FF (ps)
+   * - ``core_clk``
+     - insertion, max
+     - +1.6
+     - +1.2
+   * - ``dec_ready``
+     - setup / hold to ``core_clk``
+     - within 1 / -2.3
+     - +1.6 / -1.2
+   * - ``dec_valid``
+     - ``core_clk`` to output
+     - +3.9
+     - +2.7
+   * - ``reg_ack``
+     - ``cfg_clk`` to output
+     - +2.3
+     - within 1
+   * - ``reg_rdata[11]``, ``[12]``
+     - output transition
+     - +1.1, +1.8
+     - within 1
+   * - ``reg_rdata[19]``
+     - ``cfg_clk`` to output
+     - +1.2
+     - within 1
+   * - ``scan_out[2]``
+     - ``core_clk`` to output
+     - +4.5
+     - +2.2
+
+Every arc of the 1.3 views lies within 5 ps of 1.2's (``make
+stall-arc-targets``). ``dec_valid`` moves with the buffer that takes the
+valid level ahead of its port buffer, and ``scan_out[2]`` with the leaf
+``clkfix_clk_3``, which clocks the last flop of chain 2 and gains the new
+register. The latest ``core_clk`` insertion of the SS view grows by 1.6 ps.

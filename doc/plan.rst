@@ -746,6 +746,138 @@ by the logic key. The clock tree is not held, because the 1.1 flops move to
 the clones. At most 900 cells may be added apart from filler, and only
 ``eco_clkbuf_0`` may be removed.
 
+Release 1.3
+-----------
+
+Release 1.3 adds the sticky decision-stall bit at STATUS bit 5
+(``interface.rst``). It is made in metal and vias alone on the 1.2 spare
+cells, so every cell of release 1.2, filler included, keeps its master and
+place. The change starts from the 1.2 final routed database with its fill,
+as ``make`` rebuilds it, after the rebuilt 1.2 DEF and netlist have been
+checked against the checksums of release run 013 (``eco/release-1.2.sha256``).
+The RTL, model and bench changes are patches in ``eco/stall/``, applied
+after the 1.1 patches, with the design file ``eco/stall/design.json``.
+
+Function in gates
+~~~~~~~~~~~~~~~~~
+
+The register stores the bit, and its inverting output is
+``stall_sticky_n``:
+
+.. code-block:: none
+
+   stall_next = ~((dec_ready | ~dec_valid) & (stall_sticky_n | eco_net_013742))
+
+``dec_valid`` already carries the core reset (``out_valid & rst_n``), and
+``eco_net_013742`` is the count's net of clear or reset, whose reset comes
+from ``net1493``, the inverter that the 1.2 repair chose for the count and
+whose fanout reaches no port. A stall in the cycle of a CLEAR therefore sets
+the bit, and the core reset clears it, exactly as the RTL's synchronous reset
+does. ``dec_ready`` enters the OAI22 without inversion, since its path to the
+register is as long as the count's, which sets the port's setup arc; the
+inversion falls on ``dec_valid``, whose source is a register.
+
+Read data bit 5 is the inverse of the OA211 ``_084747_``, whose input C
+carries the rate table's path with no slack to spare at SS. The bit enters
+at input B, which had 178 ps of slack in 1.2: B becomes
+``B & ~(is_status & stall_sticky)``, where ``eco_tap_net13144`` is the
+STATUS decode. The register's D input and the read data register are not
+touched.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 20 55
+
+   * - Spare
+     - Function
+     - Pins
+   * - spare_g19_buf_1, spare_g08_buf_1
+     - repeaters
+     - ``port_net7278`` (``dec_valid`` ahead of its port buffer) to
+       ``stall_valid_2``
+   * - spare_g19_buf_0, spare_g08_buf_0
+     - repeaters
+     - ``eco_tap_net13150`` (the 1.1 tap buffer on ``dec_ready``) to
+       ``stall_ready_2``
+   * - spare_g06_inv_0
+     - ``dec_valid`` inverted
+     - ``stall_valid_2`` to ``stall_valid_n``
+   * - spare_g06_oai22_0
+     - next state
+     - ``stall_ready_2``, ``stall_valid_n``, ``stall_sticky_n``,
+       ``eco_net_013742`` to ``stall_next``
+   * - spare_g06_sdf_0
+     - the register
+     - CLK ``clkfix_clk_3``, D ``stall_next``, SE ``net494``, SI
+       ``eco_net13161``, QN ``stall_sticky_n``
+   * - spare_g02_inv_0
+     - the bit
+     - ``stall_sticky_n`` to ``stall_sticky``
+   * - spare_g02_nand2_0
+     - STATUS read of the bit, inverted
+     - ``eco_tap_net13144``, ``stall_sticky`` to ``stall_read_n``
+   * - spare_g02_nand2_1, spare_g02_inv_1
+     - the new B input of ``_084747_``
+     - ``_030968_``, ``stall_read_n`` to ``rdata5_term``
+
+No input moves to a tie-high output. Sign-off counts an added cell only when
+one of its pins is connected, which is why it counted 624 added cells in 1.2
+where the project counts 665: the 41 tie-high cells have no connection at
+all. A tie-high wired into use would count as added, against the goal of 0.
+Every input of the used spares is used, so no tie-low cell drives a used
+spare. The change file ``eco/stall/change.txt`` names each pin with the net
+it leaves and the net it joins; ``scripts/stall_change.py`` checks it against
+the 1.2 netlist and writes the database commands.
+
+Clock, scan and reset
+~~~~~~~~~~~~~~~~~~~~~
+
+The register is on ``clkfix_clk_3``, the leaf copy of 1.2 that clocks six
+count flops. Its flops arrive at 244.2 ps at SS, inside the spread of the
+flops (219.1 to 246.5 ps), and the leaf and branch of the core reset stage
+(``clknet_leaf_51_core_clk``, ``clknet_leaf_25_core_clk``) are not used. No
+ungated leaf within reach of the register port has flops that launch or
+capture no port at all: the count flops capture ``dec_ready`` through the
+count, as the new register itself must, and the other leaves there serve the
+candidate port or the reset stage. The placement estimate of the apply stage
+puts the leaf 2.7 ps later and the new register 1.2 ps after the latest flop
+of the estimate, with the skew at 26.9 ps.
+
+The register joins scan chain 2 between ``done_count[8]`` and
+``done_count[15]``, both on its own leaf: its scan input takes
+``eco_net13161``, the buffered output of ``done_count[8]``, its output drives
+the scan input of ``done_count[15]``, and its scan enable is that flop's
+``net494``. Chain 2 grows from 584 to 585 flops. Since the scan flop's output
+inverts, the chain's ``scan_out[2]`` turns from true to inverted against
+``scan_in[2]``.
+
+Wires and masks
+~~~~~~~~~~~~~~~
+
+The router of the 1.1 and 1.2 stages destroys and routes again the whole
+wire of every net it touches, so the change is routed differently. The
+branches to the pins that nets lose are cut from the 1.2 wires
+(``scripts/stall_wires.py prune``). A scratch session reads that DEF, holds
+every net that the change file does not name as special wiring, and routes
+the named nets on M2 to M4 with the cut layer V4 blocked, except at the
+released nets' own vias. Released nets keep their pins and wires, so the
+router adds only the branches to their new pins, and a copy of a released
+wire that the router moved to make way is left out. The new wires are
+spliced into the 1.2 DEF (``scripts/stall_wires.py splice``), and the layout
+is checked for opens by metal alone and for the router's rules before it is
+read as the final database.
+
+The change touches 23 nets, the number that the change file names. Its new
+wires lie on M1 to M4 and V1 to V3. The M1 shapes that it adds lie inside
+existing M1, so the merged M1 mask is unchanged, and the masks made again
+are V1, M2, V2, M3, V3 and M4.
+
+Release 1.3 has its own sign-off configuration, ``signoff/pse-stall.toml``,
+with the same limits. Its frozen table holds ports, pins, pin order,
+outline, placement and the base layers to the 1.2 final DEF with fill, and
+every layer from V4 up, with V0. The goals allow no cell added, removed,
+moved or resized.
+
 Status
 ------
 

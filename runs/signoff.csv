@@ -27,6 +27,20 @@ pse-spares,setup_slack_ns,0.031113
 pse-spares,synth_cells,44022
 pse-spares,timed_endpoints,37546
 pse-spares,wire_length_um,550689
+pse-stall,bench_superblock_cycles,342
+pse-stall,cell_area_um2,8258.02
+pse-stall,core_area_um2,25666.8
+pse-stall,die_area_um2,26366.6
+pse-stall,excepted_endpoints,248
+pse-stall,exceptions,10
+pse-stall,hold_slack_ns,0.006152
+pse-stall,max_delays_ns,10.941
+pse-stall,period_ns,0.941
+pse-stall,power_mw,101.74
+pse-stall,setup_slack_ns,0.031103
+pse-stall,synth_cells,44286
+pse-stall,timed_endpoints,37550
+pse-stall,wire_length_um,551251
 pse-status,bench_superblock_cycles,342
 pse-status,cell_area_um2,8161.91
 pse-status,core_area_um2,25666.8

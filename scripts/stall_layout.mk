@@ -119,3 +119,14 @@ $(STALL_FLOW)/final.gds: $(STALL_FLOW)/6_2_final.odb flow/gds.py
 	@cat $(STALL_FLOW)/logs/gds.log
 
 stall-layout: $(STALL_FLOW)/final.gds $(STALL)/start.def
+
+# picture of the change: its nets and the spares that it uses
+doc/img/stall.png: $(STALL_FLOW)/6_2_final.odb $(STALL_FLOW)/change_nets.tcl flow/image_stall.tcl
+	@mkdir -p doc/img $(STALL_FLOW)/logs
+	QT_QPA_PLATFORM=offscreen ROUTED_DEF=$(STALL_FLOW)/final.def STALL_CHANGE_NETS=$(STALL_FLOW)/change_nets.tcl IMAGE=$(abspath $@) \
+		taskset -c $(CPUS) $(OPENROAD) -threads $(THREADS) -gui -exit flow/image_stall.tcl > $(STALL_FLOW)/logs/image_stall.log 2>&1 \
+		|| { tail $(STALL_FLOW)/logs/image_stall.log; exit 1; }
+
+stall-image: doc/img/stall.png
+
+.PHONY: stall-image
