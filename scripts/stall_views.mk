@@ -169,3 +169,59 @@ stall-config-check: signoff/pse-stall.toml
 	@! $(call layers_agree,$(STALL_VIEW_CHECKS)/layers-bad.toml,$(STALL_REPORTS)/masks.txt) \
 		|| { echo "bad case: a layer list with M4 changed matched"; exit 1; }
 	@echo "bad case: the layer list with M4 changed differed as expected"
+
+# DRC draws of the 1.3 layout over the windows whose metal or vias differ
+# from 1.2. Neither GDS is a prerequisite, so that the target cannot start a
+# layout.
+DRC_STALL_RUNS ?= $(SIGNOFF_STALL_OUT) $(foreach seed,1 2 3 4 5 6 7,build/signoff/drc13-seed$(seed))
+DRC_STALL = taskset -c $(CPUS) $(DRC_WINDOWS)
+DRC_STALL_LAYOUT = --threads $(THREADS) --tech $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
+	--def $(STALL_FLOW)/final.def $(DRC_SPARES_LAYOUT)
+DRC_STALL_BAD = $(STALL_VIEW_CHECKS)/drc-windows-bad
+DRC_STALL_BAD_RUN ?= $(firstword $(DRC_STALL_RUNS))
+
+.PHONY: stall-drc-windows stall-drc-windows-bad
+
+stall-drc-windows: scripts/drc_windows.py scripts/compare_masks.py
+	$(DRC_STALL) $(addsuffix /drc,$(DRC_STALL_RUNS)) --changed $(SPARES_FLOW)/final.gds $(STALL_FLOW)/final.gds $(DRC_STALL_LAYOUT)
+
+# a copy of the 1.3 GDS must differ nowhere. A draw without window GDS must
+# fail, and so must a 1.3 draw given as one of the 1.2 GDS, and a draw that
+# read changed windows once its report holds a judged rule, here with one
+# marker over the whole die.
+stall-drc-windows-bad: scripts/drc_windows.py scripts/compare_masks.py
+	@test -f $(DRC_STALL_BAD_RUN)/report.json || { echo "$(DRC_STALL_BAD_RUN)/report.json is missing"; exit 1; }
+	@rm -rf $(DRC_STALL_BAD) && mkdir -p $(DRC_STALL_BAD)/empty/drc $(DRC_STALL_BAD)/violation/drc
+	cp $(STALL_FLOW)/final.gds $(DRC_STALL_BAD)/copy.gds
+	@$(DRC_STALL) $(DRC_STALL_BAD_RUN)/drc --changed $(STALL_FLOW)/final.gds $(DRC_STALL_BAD)/copy.gds $(DRC_STALL_LAYOUT) \
+		> $(DRC_STALL_BAD)/copy.txt 2>&1 || { cat $(DRC_STALL_BAD)/copy.txt; echo "the copy failed"; exit 1; }
+	@grep -q '^changed windows: 0, ' $(DRC_STALL_BAD)/copy.txt && grep -qx 'CHANGED WIRING DRC PASS' $(DRC_STALL_BAD)/copy.txt \
+		|| { cat $(DRC_STALL_BAD)/copy.txt; echo "bad case: the copy of the 1.3 GDS shows changed windows"; exit 1; }
+	@echo "the copy of the 1.3 GDS showed no changed window"
+
+	@cp $(DRC_STALL_BAD_RUN)/report.json $(DRC_STALL_BAD)/empty/report.json
+	@! $(DRC_STALL) $(DRC_STALL_BAD)/empty/drc --changed $(SPARES_FLOW)/final.gds $(STALL_FLOW)/final.gds $(DRC_STALL_LAYOUT) \
+		> $(DRC_STALL_BAD)/empty.txt 2>&1 || { cat $(DRC_STALL_BAD)/empty.txt; echo "bad case: a draw without window GDS passed"; exit 1; }
+	@grep -q '^FAIL .*/empty/drc: no window GDS$$' $(DRC_STALL_BAD)/empty.txt \
+		|| { cat $(DRC_STALL_BAD)/empty.txt; echo "bad case: no 'no window GDS'"; exit 1; }
+	@echo "bad case: the draw without window GDS failed as expected"
+
+	@! $(DRC_STALL) $(DRC_STALL_BAD_RUN)/drc --changed $(STALL_FLOW)/final.gds $(SPARES_FLOW)/final.gds $(DRC_STALL_LAYOUT) \
+		> $(DRC_STALL_BAD)/other.txt 2>&1 || { cat $(DRC_STALL_BAD)/other.txt; echo "bad case: a draw of 1.3 passed as one of 1.2"; exit 1; }
+	@grep -q '^FAIL .*: its run read no GDS with the contents of $(SPARES_FLOW)/final.gds$$' $(DRC_STALL_BAD)/other.txt \
+		|| { cat $(DRC_STALL_BAD)/other.txt; echo "bad case: no 'read no GDS with the contents of'"; exit 1; }
+	@echo "bad case: the 1.3 draw taken for a draw of the 1.2 GDS failed as expected"
+
+	@ln -s $(abspath $(wildcard $(DRC_STALL_BAD_RUN)/drc/window*.gds)) $(DRC_STALL_BAD)/violation/drc/
+	@$(PYTHON_EXE) -c 'import json, sys; report = json.load(open(sys.argv[1])); check = report["checks"]["drc"]; \
+		check["status"] = "fail"; check["items"].append({"name": "rule/M3.S.1", "status": "fail", "text": "1 marker"}); \
+		check["figures"]["drc_violations"]["value"] = 1; json.dump(report, open(sys.argv[2], "w"), indent=1)' \
+		$(DRC_STALL_BAD_RUN)/report.json $(DRC_STALL_BAD)/violation/report.json
+	@{ cat $(DRC_STALL_BAD_RUN)/drc/violations.txt; echo "M3.S.1 0 0 177.876 148.23"; } > $(DRC_STALL_BAD)/violation/drc/violations.txt
+	@$(DRC_STALL) $(DRC_STALL_BAD)/violation/drc --changed $(SPARES_FLOW)/final.gds $(STALL_FLOW)/final.gds $(DRC_STALL_LAYOUT) \
+		> $(DRC_STALL_BAD)/violation.txt 2>&1; test $$? -eq 1 \
+		|| { cat $(DRC_STALL_BAD)/violation.txt; echo "bad case: a draw with a judged rule passed"; exit 1; }
+	@grep '^FAIL .*/violation/drc: read the changed windows .*rule/M3.S.1' $(DRC_STALL_BAD)/violation.txt \
+		&& grep -q '(drc fail, 1 judged and [0-9]* unjudged markers)' $(DRC_STALL_BAD)/violation.txt \
+		|| { cat $(DRC_STALL_BAD)/violation.txt; echo "bad case: no 'FAIL ... rule/M3.S.1'"; exit 1; }
+	@echo "bad case: the draw with a judged rule in changed windows failed as expected"
