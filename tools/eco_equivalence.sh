@@ -1,5 +1,6 @@
 #!/usr/bin/env bash
-# usage: tools/eco_equivalence.sh [--spares COUNT [--clones COUNT]] NETLIST RUN_DIR STAGES RTL_FILES...
+# usage: tools/eco_equivalence.sh [--spares COUNT [--clones COUNT] [--names REFERENCE] [--unequal HELD]]
+#        NETLIST RUN_DIR STAGES RTL_FILES...
 set -uo pipefail
 
 fail() {
@@ -7,9 +8,11 @@ fail() {
     exit 1
 }
 
-# spare cells and clock gate clones
+# spare cells, clock gate clones, spare flops in use and the verdict wanted
 spares=
 clones=
+names=
+unequal=
 if [ "${1:-}" = --spares ]; then
     spares=${2:-}
     shift 2
@@ -25,8 +28,34 @@ if [ "${1:-}" = --clones ]; then
     clone_prefix=${CLONE_PREFIX:-}
     [ -n "$clone_prefix" ] || fail "CLONE_PREFIX names no prefix for the clock gate clones"
 fi
+if [ "${1:-}" = --names ]; then
+    [ -n "$spares" ] || fail "--names needs --spares"
+    names=$(realpath -e "${2:-}") || fail "no reference netlist ${2:-}"
+    shift 2
+fi
+if [ "${1:-}" = --unequal ]; then
+    [ -n "$spares" ] || fail "--unequal needs --spares"
+    unequal=1
+    # inputs held in the run, each NAME=VALUE or NAME[HIGH:LOW]=VALUE
+    held="scan_en: 0"
+    read -ra items <<< "${2:-}"
+    for item in "${items[@]}"; do
+        [[ $item =~ ^([A-Za-z_][A-Za-z0-9_]*)(\[([0-9]+):([0-9]+)\])?=(0x[0-9a-fA-F]+|[0-9]+)$ ]] \
+            || fail "unparsed held input '$item'"
+        name=${BASH_REMATCH[1]}
+        value=$((BASH_REMATCH[5]))
+        if [ -n "${BASH_REMATCH[2]}" ]; then
+            for ((bit = BASH_REMATCH[4]; bit <= BASH_REMATCH[3]; bit++)); do
+                held+=", '$name[$bit]': $(((value >> (bit - BASH_REMATCH[4])) & 1))"
+            done
+        else
+            held+=", $name: $value"
+        fi
+    done
+    shift 2
+fi
 
-[ $# -ge 4 ] || fail "usage: tools/eco_equivalence.sh [--spares COUNT [--clones COUNT]] NETLIST RUN_DIR STAGES RTL_FILES..."
+[ $# -ge 4 ] || fail "usage: tools/eco_equivalence.sh [--spares COUNT [--clones COUNT] [--names REFERENCE] [--unequal HELD]] NETLIST RUN_DIR STAGES RTL_FILES..."
 
 # eqcheck refuses paths through symbolic links, so every path is resolved
 netlist=$(realpath -e "$1") || fail "no netlist $1"
@@ -129,12 +158,35 @@ sed -i -E 's/^(\s*SDF\S+\s+\\?)eco_/\1/' "$run_dir/in/pse.v"
 left=$(grep -cE '^\s*SDF\S+\s+\\?eco_' "$run_dir/in/pse.v")
 [ "$left" -eq 0 ] || fail "$left new flops keep the prefix in the copy"
 echo "new flops paired by register name: $flops"
+
+# a spare flop in use keeps its spare name, which pairs with no register of
+# the reference, and eqcheck then gave no answer (exit 2); the copy gives it
+# the name of the one register of the reference that no flop carries
+if [ -n "$names" ]; then
+    mv "$run_dir/in/pse.v" "$run_dir/unnamed.v"
+    taskset -c "$cpus" python3 scripts/name_spare_flops.py "$run_dir/unnamed.v" "$run_dir/in/pse.v" --reference "$names" \
+        || fail "the spare flops in use are not paired with the new registers"
+fi
 cp -r "$stages" "$run_dir/in/stages"
 
 # proof
 write_job "$run_dir"
+
+# a difference that reaches a port only through a register read across the
+# clock crossing gave no answer (exit 2) from any power-up, with the search's
+# budget spent; a run from reset with the register port held reaches the
+# port, and a difference under held inputs is still a difference
+if [ -n "$unequal" ]; then
+    sed -i "s/^constants: .*/constants: {$held}/" "$run_dir/job.yaml"
+    printf 'reset: {core_rst_n: 0, cfg_rst_n: 0}\nreset_cycles: 8\nsettle_on: each_clock\n' >> "$run_dir/job.yaml"
+fi
 run_check "$run_dir"
 status=$?
+if [ -n "$unequal" ]; then
+    [ $status -eq 1 ] || fail "$netlist was not found unequal to the RTL (exit $status, see $run_dir/eqcheck.log)"
+    echo "eco equivalence: $netlist was found unequal to the RTL with $spares spare cells left out, as it must be"
+    exit 0
+fi
 [ $status -eq 0 ] || fail "$netlist is not proved equal to the RTL (exit $status, see $run_dir/eqcheck.log)"
 
 # mutant
@@ -171,6 +223,12 @@ if [ -n "$spares" ]; then
             || { cat "$spliced_dir/fold.log"; fail "the spliced copy's clones are not the $clones counted"; }
     fi
     sed -i -E 's/^(\s*SDF\S+\s+\\?)eco_/\1/' "$spliced_dir/in/pse.v"
+    if [ -n "$names" ]; then
+        mv "$spliced_dir/in/pse.v" "$spliced_dir/unnamed.v"
+        taskset -c "$cpus" python3 scripts/name_spare_flops.py "$spliced_dir/unnamed.v" "$spliced_dir/in/pse.v" \
+            --reference "$names" > "$spliced_dir/names.log" \
+            || { cat "$spliced_dir/names.log"; fail "the spliced copy's spare flops are not paired"; }
+    fi
     write_job "$spliced_dir"
     run_check "$spliced_dir"
     status=$?
