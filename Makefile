@@ -320,7 +320,8 @@ OWN_CHECKS = reset-x reset-x-bad sim-start sim-start-bad scan-sim scan-sim-bad l
 SPARES_CHECK_TARGETS = spares-own-checks spare-cells spare-cells-bad spares-cells spares-clock-skew-bad drop-spares-cases fold-clones-cases \
 	spares-equivalence spares-liberty-compare spares-arc-targets spares-arc-targets-bad
 STALL_CHECK_TARGETS = stall-lef-check stall-liberty-compare stall-arc-targets stall-arc-targets-bad \
-	stall-masks stall-masks-bad
+	stall-masks stall-masks-bad stall-spare-cells stall-spare-cells-bad stall-scan-chains stall-scan-chains-bad \
+	stall-equivalence stall-own-checks
 
 signoff: gds views
 	signoff run signoff/pse.toml -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS); status=$$?; \

@@ -72,4 +72,5 @@ include scripts/spare_checks.mk
 include scripts/stall.mk
 include scripts/stall_bench.mk
 include scripts/stall_layout.mk
+include scripts/stall_checks.mk
 include scripts/stall_views.mk

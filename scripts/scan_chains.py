@@ -332,6 +332,67 @@ def write_cut(path, netlist_path, graph, chains, where):
     print(f"cut: scan input of {inst} (chain {chain}, flop {position}) moved from {old} to {new}")
 
 
+# bad case: a stitched flop taken off its chain, with the link around it
+# closed again and its scan input and enable put back on its group's tie net
+def write_left_off(path, netlist_path, graph, chains, inst):
+    netlist = graph.netlist
+    place = [(chain, flops.index(inst)) for chain, (flops, _) in chains.items() if inst in flops]
+    if not place:
+        raise ValueError(f"{inst} is on no chain")
+    chain, position = place[0]
+    flops = chains[chain][0]
+    if position + 1 >= len(flops):
+        raise ValueError(f"{inst} is the last flop of chain {chain}")
+    after = flops[position + 1]
+    group = re.match(r"spare_g\d+_", inst)
+    ties = [pins.get("L", [None])[0] for name, pins in netlist.pins.items()
+            if group and name.startswith(group.group(0)) and netlist.cells[name].startswith("TIELO")]
+    if len(ties) != 1 or ties[0] is None:
+        raise ValueError(f"{inst} has no tie-low net of its own group")
+    with open(netlist_path) as handle:
+        text = handle.read()
+    for name, moves in ((after, {"SI": netlist.pins[inst]["SI"][0]}), (inst, {"SI": ties[0], "SE": ties[0]})):
+        found = re.search(r"[\s;]" + re.escape(name) + r"\s*\(", text)
+        if not found:
+            raise ValueError(f"cannot find {name} in {netlist_path}")
+        start = found.start()
+        end = text.find(";", start)
+        block = text[start:end]
+        for pin, net in moves.items():
+            written = net + " " if net.startswith("\\") else net
+            block, count = re.subn(r"\." + pin + r"\(\s*[^()]*?\s*\)", lambda _: f".{pin}({written})", block)
+            if count != 1:
+                raise ValueError(f"cannot move pin {pin} of {name}")
+        text = text[:start] + block + text[end:]
+    with open(path, "w") as handle:
+        handle.write(text)
+    print(f"left off: {inst} (chain {chain}, flop {position}) taken off, {after} takes its scan input, "
+          f"its scan input and enable on {ties[0]}")
+
+
+def compare(chains, base_chains, added, problems):
+    found = 0
+    for chain in sorted(set(chains) | set(base_chains)):
+        flops = chains.get(chain, ([], 0))[0]
+        base = base_chains.get(chain, ([], 0))[0]
+        in_base = set(base)
+        extra = [inst for inst in flops if inst not in in_base]
+        kept = [inst for inst in flops if inst in in_base]
+        if kept != base:
+            here = set(flops)
+            missing = [inst for inst in base if inst not in here]
+            problems.append(f"chain {chain}: the base's flops are not all kept in order"
+                            + (f", {len(missing)} missing, first {missing[0]}" if missing else ""))
+        where = ", ".join(f"{inst} after {flops[flops.index(inst) - 1] if flops.index(inst) else 'the chain input'}"
+                          for inst in extra)
+        print(f"chain {chain:2d}: {len(base):5d} flops in the base, {len(flops):5d} here"
+              + (f", added {where}" if extra else ""))
+        found += len(extra)
+    print(f"flops added to the chains: {found}, {added} expected")
+    if found != added:
+        problems.append(f"{found} flops added to the chains, {added} expected")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("netlist")
@@ -340,13 +401,21 @@ def main():
     parser.add_argument("--out", help="chain lengths and inversions for the scan bench")
     parser.add_argument("--cut", help="CHAIN:FLOP, write a copy whose flop skips its predecessor")
     parser.add_argument("--cut-out")
+    parser.add_argument("--leave-off", metavar="FLOP", help="write a copy with this flop taken off its chain")
+    parser.add_argument("--leave-off-out")
+    parser.add_argument("--base", help="netlist whose chains these must keep, in order")
+    parser.add_argument("--added", type=int, default=0, help="flops added to the base's chains")
     args = parser.parse_args()
 
-    try:
-        graph = Graph(read_netlist(args.netlist, args.top))
-    except (OSError, ValueError) as error:
-        print(f"scan chains: cannot read {args.netlist}: {error}")
-        return 1
+    graphs = []
+    for path in [args.netlist] + ([args.base] if args.base else []):
+        try:
+            graphs.append(Graph(read_netlist(path, args.top)))
+        except (OSError, ValueError) as error:
+            print(f"scan chains: cannot read {path}: {error}")
+            return 1
+    graph = graphs[0]
+    base_graph = graphs[1] if args.base else None
 
     problems = []
     chains = {}
@@ -370,6 +439,32 @@ def main():
               f"scan_out {'inverted' if parity % 2 else 'true'}")
     print(f"scan flops: {len(scan_flops)}, on chains: {len(stitched)}")
     print(f"scan flops passed over (tied, no load): {len(spares)}")
+    stitched_spares = sorted(inst for inst in stitched if inst.startswith("spare_"))
+    if stitched_spares:
+        print(f"spare flops on chains: {' '.join(stitched_spares)}")
+
+    if base_graph:
+        base_problems = []
+        base_chains = {}
+        for chain in range(args.chains):
+            found = trace(base_graph, chain, base_problems)
+            if found:
+                base_chains[chain] = found
+        for problem in base_problems:
+            problems.append(f"base: {problem}")
+        if not base_problems:
+            compare(chains, base_chains, args.added, problems)
+
+    if args.leave_off:
+        if args.leave_off_out is None or problems:
+            print("scan chains: a copy without a flop needs --leave-off-out and an intact netlist")
+            return 1
+        try:
+            write_left_off(args.leave_off_out, args.netlist, graph, chains, args.leave_off)
+        except (OSError, ValueError, KeyError) as error:
+            print(f"scan chains: {error}")
+            return 1
+        return 0
 
     if args.cut:
         if args.cut_out is None or problems:

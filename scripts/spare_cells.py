@@ -2,6 +2,7 @@
 import argparse
 import math
 import re
+import shlex
 import sys
 
 SPARE = re.compile(r"spare_g(\d\d)_")
@@ -30,6 +31,8 @@ MIX = [
     ("TIELO", 1, re.compile(r"TIELO")),
 ]
 TIELO = re.compile(r"TIELO")
+TIE = re.compile(r"TIE(HI|LO)")
+CHANGE_PIN = re.compile(r"(\w+)=([^>\s]*)>(\S+)")
 
 
 class Failure(Exception):
@@ -251,6 +254,48 @@ class Layout:
         return True
 
 
+def plain(name):
+    return name.replace("\\", "")
+
+
+# a metal-only change, one entry a line: 'use CELL FUNCTION PIN=FROM>TO ...'
+# for a spare brought into use and 'move CELL PIN=FROM>TO ...' for another
+# cell, with the function quoted where it has spaces and # comments
+def read_change(path):
+    cells = {}
+    with open(path) as text:
+        for number, line in enumerate(text, 1):
+            try:
+                words = shlex.split(line.split("#", 1)[0])
+            except ValueError as error:
+                raise Failure(f"{path}:{number}: {error}") from None
+            if not words:
+                continue
+            if words[0] == "use" and len(words) >= 4 and not CHANGE_PIN.fullmatch(words[2]):
+                name, function, pins = words[1], words[2], words[3:]
+            elif words[0] == "move" and len(words) >= 3:
+                name, function, pins = words[1], "", words[2:]
+            else:
+                raise Failure(f"{path}:{number}: unparsed line, expected 'use CELL FUNCTION PIN=FROM>TO ...' "
+                              f"or 'move CELL PIN=FROM>TO ...'")
+            name = plain(name)
+            if name in cells:
+                raise Failure(f"{path}:{number}: {name} is listed twice")
+            targets = {}
+            for word in pins:
+                match = CHANGE_PIN.fullmatch(word)
+                if not match:
+                    raise Failure(f"{path}:{number}: unparsed pin {word}")
+                pin, _, net = match.groups()
+                if pin in targets:
+                    raise Failure(f"{path}:{number}: pin {pin} of {name} is listed twice")
+                targets[pin] = plain(net)
+            cells[name] = (words[0], function, targets, number)
+    if not cells:
+        raise Failure(f"{path} names no cell")
+    return cells
+
+
 def box(place, size, units):
     _, x, y, orientation = place
     width, height = (round(value * units) for value in size)
@@ -312,6 +357,33 @@ def farthest_site(rows, sites, centres):
     return distance / 2, (x / 2, y / 2), name, group
 
 
+def beyond(rows, sites, centres, radius):
+    doubled = [(round(2 * x), round(2 * y)) for _, x, y in centres]
+    reach = 2 * radius
+    runs = []
+    total = 0
+    for name, site, x, y, columns, lines, step_x, step_y in rows:
+        width, height = sites[site]
+        for line in range(lines):
+            middle_y = 2 * (y + line * step_y) + height
+            first = 2 * x + width
+            step = max(2 * step_x, 1)
+            covered = []
+            for cx, cy in doubled:
+                left = reach - abs(middle_y - cy)
+                low = max(0, math.ceil((cx - left - first) / step))
+                high = min(columns - 1, math.floor((cx + left - first) / step))
+                if left >= 0 and low <= high:
+                    covered.append((low, high))
+            column = 0
+            for low, high in sorted(covered) + [(columns, columns)]:
+                if low > column:
+                    runs.append((name, (first + column * step) / 2, (first + (low - 1) * step) / 2, low - column))
+                    total += low - column
+                column = max(column, high + 1)
+    return total, runs
+
+
 def main():
     parser = argparse.ArgumentParser(description="spare cells of a final DEF: mix, ties, placement, count and spread")
     parser.add_argument("def_file", metavar="DEF")
@@ -322,6 +394,8 @@ def main():
                         help="largest Manhattan distance in um from a site to a group centre")
     parser.add_argument("--halo", type=float, required=True, help="keep-out around each macro in um")
     parser.add_argument("--map", help="spare-cell map to write")
+    parser.add_argument("--change", help="change file of a metal-only change; spares in use are then allowed and "
+                        "held to it pin by pin")
     args = parser.parse_args()
 
     try:
@@ -338,6 +412,7 @@ def main():
             if row[1] not in library.sites:
                 raise Failure(f"row {row[0]} is on site {row[1]}, which no LEF describes")
         sites = {name: tuple(round(value * layout.units) for value in size) for name, size in library.sites.items()}
+        change = read_change(args.change) if args.change else None
     except (OSError, UnicodeDecodeError, ValueError, Failure) as error:
         print(f"FAIL  input: {error}")
         print("FAIL  spare cells: the input could not be read")
@@ -387,6 +462,8 @@ def main():
     # ties
     faults = []
     pins_of = {name: {} for name in group_of}
+    if change:
+        pins_of.update({name: {} for name in change if name not in group_of})
     for net, connections in layout.nets.items():
         for inst, pin in connections:
             if inst in pins_of:
@@ -395,16 +472,46 @@ def main():
                 pins_of[inst][pin] = net
     tie_nets = {group: set() for group in groups}
     drivers = {}
+    tied_by = {}
     for name, group in group_of.items():
         master = components[name][0]
-        if TIELO.match(master):
+        if TIE.match(master):
             for pin, direction in library.pins[master].items():
                 net = pins_of[name].get(pin)
                 if direction == "OUTPUT" and net:
-                    tie_nets[group].add(net)
-                    drivers[(name, pin)] = group
+                    tied_by[net] = group
+                    if TIELO.match(master):
+                        tie_nets[group].add(net)
+                        drivers[(name, pin)] = group
+
+    def loads(name, pin, net):
+        return [(inst, other) for inst, other in layout.nets[net] if (inst, other) != (name, pin)] if net else []
+
+    # use
+    # a spare is in use when an input leaves the tie nets or an output drives
+    # a load, and a tie cell when its net reaches a spare in use or any other
+    # cell, so that the count of unused cells is the one the proof leaves out
+    used = set()
+    if change:
+        for name in group_of:
+            master = components[name][0]
+            if TIE.match(master):
+                continue
+            for pin, direction in library.pins[master].items():
+                net = pins_of[name].get(pin)
+                if (direction == "INPUT" and net is not None and net not in tied_by) or \
+                        (direction == "OUTPUT" and loads(name, pin, net)):
+                    used.add(name)
+        for name in group_of:
+            master = components[name][0]
+            if TIE.match(master):
+                for pin, direction in library.pins[master].items():
+                    net = pins_of[name].get(pin)
+                    if direction == "OUTPUT" and any(inst in used or inst not in group_of
+                                                     for inst, _ in loads(name, pin, net)):
+                        used.add(name)
     inputs = 0
-    for name in sorted(group_of):
+    for name in sorted(set(group_of) - used):
         group = group_of[name]
         master = components[name][0]
         directions = library.pins[master]
@@ -430,7 +537,84 @@ def main():
                     faults.append(f"tie net {net} of g{group} reaches port {pin}")
                 elif group_of.get(inst) != group:
                     faults.append(f"tie net {net} of g{group} reaches {inst} {pin}")
-    report("ties", faults, f"{inputs} inputs on their own group's TIELO net, other outputs open")
+    report("ties", faults, f"{inputs} inputs{' of unused spares' if change else ''} on their own group's TIELO net, "
+           f"other outputs open")
+
+    if change:
+        # spares in use
+        faults = []
+        for name in sorted(used):
+            master = components[name][0]
+            group = group_of[name]
+            if TIE.match(master):
+                # the TIELO nets are held to their group by the tie rule
+                for pin, direction in library.pins[master].items():
+                    net = pins_of[name].get(pin)
+                    if direction == "OUTPUT" and not TIELO.match(master):
+                        for inst, other in loads(name, pin, net):
+                            if group_of.get(inst) != group:
+                                faults.append(f"tie net {net} of g{group} reaches "
+                                              f"{'port ' + other if inst == 'PIN' else inst + ' ' + other}")
+                continue
+            listed = change.get(name, (None, None, {}, 0))[2]
+            driving = False
+            for pin, direction in sorted(library.pins[master].items()):
+                net = pins_of[name].get(pin)
+                if direction == "INPUT":
+                    if net is None:
+                        faults.append(f"{name} {pin} is floating")
+                    elif net in tied_by and tied_by[net] != group:
+                        faults.append(f"{name} {pin} is on {net}, a tie net of g{tied_by[net]}")
+                    elif net in tied_by and listed.get(pin) != net:
+                        faults.append(f"{name} {pin} is still tied to {net}")
+                elif direction == "OUTPUT" and loads(name, pin, net):
+                    driving = True
+            if not driving:
+                faults.append(f"{name} is in use, but no output of it drives a load")
+        wired = sum(1 for name in used if not TIE.match(components[name][0]))
+        ties = len(used) - wired
+        report("use", faults, f"{wired} spares in use and {ties} tie cell{'' if ties == 1 else 's'} driving them, "
+               f"each input on a live net or tied where the change gives it")
+
+        # the change file against the layout, pin by pin
+        faults = []
+        for name, (kind, function, pins, number) in sorted(change.items(), key=lambda item: item[1][3]):
+            where = f"{args.change}:{number}"
+            if name not in components:
+                faults.append(f"{where}: {name} is not in the layout")
+                continue
+            if (kind == "use") != (name in group_of):
+                faults.append(f"{where}: {name} is {'not ' if kind == 'use' else ''}a spare, but has a '{kind}' entry")
+            if name in group_of:
+                if name not in used:
+                    faults.append(f"{where}: {name} is named, but the layout leaves it unused")
+                directions = {pin for pin, direction in library.pins[components[name][0]].items()
+                              if direction in ("INPUT", "OUTPUT")}
+                left = sorted(directions - set(pins))
+                if left:
+                    faults.append(f"{where}: {name} gives no net for {', '.join(left)}")
+                for pin in sorted(set(pins) - set(directions)):
+                    faults.append(f"{where}: {name} has no pin {pin}")
+            for pin, net in sorted(pins.items()):
+                found = pins_of[name].get(pin)
+                if found != net and (name not in group_of or pin in library.pins[components[name][0]]):
+                    faults.append(f"{where}: {name} {pin} is on {found or 'no net'}, the change file gives {net}")
+        for name in sorted(used - set(change)):
+            if not TIE.match(components[name][0]):
+                faults.append(f"{name} is in use, but {args.change} does not name it")
+        report("change", faults, f"the {len(change)} cells of {args.change} match the layout pin by pin")
+
+        for name in sorted(used):
+            function = f'"{change[name][1]}"' if name in change else "not in the change file"
+            pins = " ".join(f"{pin}={pins_of[name][pin]}" for pin in sorted(pins_of[name]))
+            print(f"in use: {name} ({components[name][0]}) {function}: {pins}")
+        print(f"unused spare cells: {total - len(used)} of {total}, tie cells included")
+        for group in sorted(groups):
+            unused = [name for name in groups[group] if name not in used]
+            missing = [kind for kind, _, pattern in MIX
+                       if not any(pattern.match(components[name][0]) for name in unused)]
+            print(f"g{group}: {len(unused)} of {len(groups[group])} unused"
+                  + (f", none unused of {', '.join(missing)}" if missing else ""))
 
     # placement
     faults = []
@@ -450,16 +634,19 @@ def main():
         if place is None:
             faults.append(f"{name} is not placed")
             continue
+        boxes[name] = cell = box(place, library.size[master], units)
+        if name in used:
+            continue
         if place[0] != "FIXED":
             faults.append(f"{name} is {place[0]}, not FIXED")
-        boxes[name] = cell = box(place, library.size[master], units)
         if cell[0] < core[0] or cell[1] < core[1] or cell[2] > core[2] or cell[3] > core[3]:
             faults.append(f"{name} at ({um(cell[0])}, {um(cell[1])}) lies outside the core")
         for macro, keepout in keepouts:
             if overlaps(cell, keepout):
                 faults.append(f"{name} at ({um(cell[0])}, {um(cell[1])}) lies in the {args.halo} um halo of {macro}")
-    report("placement", faults, f"every spare FIXED in the core, clear of the {args.halo} um halo of "
-           f"{'each of ' if len(keepouts) != 1 else ''}{len(keepouts)} macro{'s' if len(keepouts) != 1 else ''}")
+    report("placement", faults, f"every {'unused ' if change else ''}spare FIXED in the core, clear of the "
+           f"{args.halo} um halo of {'each of ' if len(keepouts) != 1 else ''}{len(keepouts)} "
+           f"macro{'s' if len(keepouts) != 1 else ''}")
 
     # count
     faults = []
@@ -491,6 +678,27 @@ def main():
                           f"above {args.radius} um")
     report("spread", faults, f"every site within {args.radius} um of a group centre")
 
+    # reach of the groups that still hold an unused cell of every kind
+    runs = []
+    if change and centres:
+        full = [(group, x, y) for group, x, y in centres
+                if all(any(pattern.match(components[name][0]) for name in groups[group] if name not in used)
+                       for _, _, pattern in MIX)]
+        short = sorted(set(groups) - {group for group, _, _ in full})
+        sites_in_rows = sum(row[4] * row[5] for row in rows)
+        count, runs = beyond(rows, sites, full, args.radius * units)
+        lacking = f"g{', g'.join(short)} lack{'s' if len(short) == 1 else ''} a kind" if short else "none lacks a kind"
+        if count:
+            line = f"NOTE  reach: {count} of {sites_in_rows} sites lie more than {args.radius} um from every group " \
+                   f"with an unused cell of each kind ({lacking})"
+            if full:
+                distance, (x, y), row, group = farthest_site(rows, sites, full)
+                line += f", farthest ({um(x)}, {um(y)}) of {row}, {distance / units:.3f} um from g{group}"
+            print(line)
+        else:
+            print(f"PASS  reach: every site within {args.radius} um of a group with an unused cell of each kind "
+                  f"({lacking})")
+
     # map
     if args.map:
         lines = []
@@ -499,6 +707,8 @@ def main():
             cells = " ".join(f"{name}={components[name][0]}" for name in groups[group])
             lines.append(f"g{group} centre {um(x)} {um(y)} box {um(b[0])} {um(b[1])} {um(b[2])} {um(b[3])} "
                          f"cells {cells}")
+        for row, start, end, count in runs:
+            lines.append(f"beyond {row} {um(start)} to {um(end)} ({count} sites)")
         lines.append(f"groups {len(groups)}")
         lines.append(f"cells {total}")
         if worst:

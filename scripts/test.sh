@@ -74,7 +74,7 @@ step eco-function 50 "make eco-src $settings && signoff_partial signoff/pse-stat
 step spares-design 20 "make eco-src spares-config-check $settings && signoff_partial signoff/pse-spares.toml build/ci/signoff-spares-design --only lock,design"
 step spare-checks 10 "make spare-cells-bad drop-spares-cases fold-clones-cases scan-chains-spare-bad eco-cells-bad spares-arc-targets-bad $settings"
 step stall-function 50 "make stall-src $settings && signoff_partial signoff/pse-stall.toml build/ci/signoff-stall-function --only lock,design,bench,coverage,mutants"
-step stall-checks 10 "make stall-arc-targets-bad stall-masks-bad $settings"
+step stall-checks 10 "make stall-arc-targets-bad stall-masks-bad stall-spare-cells-bad stall-scan-cases $settings"
 step flow 25 "make ci-flow $settings"
 step equivalence 25 "make equivalence $settings"
 step early 15 "make stitched $settings && signoff_partial signoff/pse.toml build/ci/signoff-early --early build/flow/pse_stitched.def"

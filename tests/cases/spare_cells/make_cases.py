@@ -61,6 +61,16 @@ def design():
     return cells
 
 
+def used_design():
+    cells = design()
+    cells["spare_g00_inv_0"].update(net={"A": "n_live"}, outputs={"Y": "n_stall_a"})
+    cells["spare_g00_oai22_0"].update(net={"A1": "n_stall_a", "A2": "spare_g00_lo", "B1": "n_stall_q",
+                                           "B2": "spare_g00_hi"}, outputs={"Y": "n_stall_next"})
+    cells["spare_g00_sdf_0"].update(net={"CLK": "clk", "D": "n_stall_next"}, outputs={"QN": "n_stall_q"})
+    cells["spare_g00_tiehi_0"]["outputs"] = {"H": "spare_g00_hi"}
+    return cells
+
+
 def live_cells():
     return [
         ("PHY_EDGE_ROW_0_Left_0", "TAPCELL_ASAP7_75t_L", "FIXED", 1080, 1080, "N", " + SOURCE DIST"),
@@ -115,7 +125,7 @@ def write(name, cells, cut=None):
         for pin in cell["inputs"]:
             nets.setdefault(cell.get("net", {}).get(pin, tie_net(cell)), []).append((cell["name"], pin))
         for pin, net in cell.get("outputs", {}).items():
-            nets[net].append((cell["name"], pin))
+            nets.setdefault(net, []).append((cell["name"], pin))
 
     # long connection lists go on continuation lines, as the router writes them
     lines.append(f"NETS {len(nets)} ;")
@@ -171,6 +181,14 @@ def main():
     cells = design()
     cells["spare_g03_icg_0"]["status"] = "PLACED"
     write("placed", cells)
+
+    # a metal-only change on g00: a flop, an inverter and an OAI22 in use, with
+    # the group's tie cells on the inputs that the change holds constant
+    cells = used_design()
+    write("used", cells)
+    cells = used_design()
+    cells["spare_g00_inv_0"]["net"] = {}
+    write("used_tied", cells)
 
     # no spares at all, and a layout cut short inside NETS
     write("none", {})
