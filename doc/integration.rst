@@ -1071,9 +1071,11 @@ The change uses 11 spares in four groups, and every input of each is used:
      - 16 each
 
 645 spares stay unused, each group with its own tie-low cell and unused
-tie-high cell. Group g02 has no INVx4 or NAND2x1 left, and groups g08 and
-g19 no BUFx4; the spare check gives the sites that then lie more than 25 um
-from a group with an unused cell of every kind.
+tie-high cell. Group g02 has no INVx4 or NAND2x1 left, g06 no OAI22x1, and
+g08 and g19 no BUFx4. 61,593 of the 1,047,160 sites (5.9%) then lie more
+than 25 um from a group with an unused cell of every kind, at most 44.3 um
+(``make stall-spare-cells``); each of them still has a group within 25 um
+with every kind but the one used up.
 
 Liberty arcs
 ~~~~~~~~~~~~

@@ -9,13 +9,18 @@ blocks, to the entropy coder. The block is hardened flat in ASAP7 at
 and two `fakeram7_256x256` mode-record buffers. The RTL is frozen with the
 outline below.
 
-**Release 1.2** is commit 7efc0bb, release run 013
-(`runs/013-release-1.2.rst`), which rebuilt releases 1.0, 1.1 and 1.2 from a
-clean checkout with the release bars on all three configurations,
-`signoff/pse.toml` (1.0), `signoff/pse-status.toml` (1.1) and
-`signoff/pse-spares.toml` (1.2). Every figure below comes from that run
-unless another run is named. **Release 1.1** is commit 904758c (release run
-011) and **release 1.0** is commit a8f1680 (release run 009).
+**Release 1.3** adds the sticky decision-stall bit at STATUS bit 5, made in
+metal and vias alone on the 1.2 spare cells. Its layout passes the whole
+sign-off run of `signoff/pse-stall.toml` (run 014,
+`runs/014-stall-1.3.rst`, SIGNOFF PASS with 30 checks); the 1.3 figures
+below come from that run. The release run that rebuilds 1.0 to 1.3 from a
+clean checkout has not been made yet. **Release 1.2** is commit 7efc0bb,
+release run 013 (`runs/013-release-1.2.rst`), which rebuilt releases 1.0,
+1.1 and 1.2 from a clean checkout with the release bars on all three
+configurations, `signoff/pse.toml` (1.0), `signoff/pse-status.toml` (1.1)
+and `signoff/pse-spares.toml` (1.2); the 1.0 to 1.2 figures come from that
+run unless another run is named. **Release 1.1** is commit 904758c (release
+run 011) and **release 1.0** is commit a8f1680 (release run 009).
 
 Release 1.1 added the count of completed superblocks to STATUS bits 31:16
 (`doc/interface.rst`) as an ECO on the routed 1.0 database: the RTL, model
@@ -42,7 +47,28 @@ the 1.1 routed database before fill:
   `views/pse_ss_1.2.lib` and `views/pse_ff_1.2.lib`
   (`doc/integration.rst` lists every arc that moved against 1.0 and 1.1).
 
+Release 1.3 starts from the 1.2 final database with its fill, once the
+rebuilt 1.2 DEF and netlist match release run 013's checksums:
+
+- 11 spares in four groups form the bit (`eco/stall/change.txt`): the
+  register, a spare scan flop on the count's leaf `clkfix_clk_3`, takes
+  `dec_valid` and `dec_ready` from the east edge through spare buffers, its
+  reset and clear from the count's net, and joins read data bit 5 at the
+  OA211 input with slack;
+- no cell added, removed, moved or resized, filler included; 23 nets touched,
+  the number the change file names, routed in a scratch session with every
+  other net held and spliced into the 1.2 DEF;
+- the masks made again are V1, M2, V2, M3, V3 and M4; M1 and every layer
+  from V4 up are unchanged;
+- scan chain 2 grows from 584 to 585 flops and its `scan_out` becomes
+  inverted;
+- the LEF abstract is unchanged; the 1.3 Liberty views are
+  `views/pse_ss_1.3.lib` and `views/pse_ff_1.3.lib`, every arc within 5 ps
+  of 1.2's (`doc/integration.rst`).
+
 ![floorplan: mode buffers 0 and 1 at the sides, cost banks 0 to 7 in the middle, placed cells in grey, signal pins in red, M7 wiring](doc/img/pse.png)
+
+![release 1.3: the 23 nets of the change in green, whole, and the 11 spares in use; the new wires run down the east edge and along the rows below the lower cost banks to the register port](doc/img/stall.png)
 
 ![release 1.2: the 41 spare groups in cyan and the clock repair's cells in green among the placed cells](doc/img/spares.png)
 
@@ -50,28 +76,28 @@ the 1.1 routed database before fill:
 
 ## Targets and results
 
-| Target | Limit | Release 1.0 | Release 1.1 | Release 1.2 | From |
-|---|---|---|---|---|---|
-| clock `core_clk`, setup at SS, 5% OCV, 28 ps uncertainty | 941 ps, slack at least 0 | +31.4 ps (`func`), +3,371.7 ps (`shift`) | +31.4 ps, +3,356.2 ps | +31.1 ps, +3,367.4 ps | sign-off |
-| setup at TT / FF, `func` | slack at least 0 | +178.7 / +236.3 ps | +177.0 / +234.7 ps | +177.0 / +234.0 ps | sign-off |
-| hold, SS / TT / FF, both modes | slack at least 0 | +15.0 / +10.6 / +6.1 ps | +15.0 / +10.6 / +6.1 ps | +15.0 / +10.6 / +6.2 ps | sign-off |
-| cells | about 50,000, ceiling 100,000 | 44,252 synthesised, 54,082 routed | 54,289 routed | 54,953 placed with the spares | synthesis and sign-off |
-| cells added by a change | 1.1: at most 440; 1.2: at most 900, none moved, only `eco_clkbuf_0` removed | | 207 added | 624 added, 1 removed, 0 moved or resized | sign-off (`frozen`, goals) |
-| spare cells | 443 to 850, every site within 25 um of a group | | | 656 in 41 groups, 22.4 um | `make spare-cells` |
-| outline | 1.2:1, die area at most 26,366.6 um2 | 177.876 x 148.230 um | unchanged | unchanged | sign-off goal |
-| throughput (`superblock_cycles`) | at most 384 cycles | 342 | 342 | 342 | bench workload run |
-| merge latency at the bank pins | at most 11 cycles | 10 | 10 | 10 | latency check |
-| static IR drop per rail | at most 3% | 2.03% (`VDD`), 1.94% (`VSS`) | 2.03%, 1.94% | 2.03%, 1.94% | sign-off |
-| SLVT share of cells | at most 28% | 11.8% | 11.8% | 11.7% | Vt mix check |
-| DRC and router violations | 0 | 0 and 0 | 0 and 0 | 0 and 0; seeds 5 to 15 clean | sign-off |
-| coverage of the RTL by the bench | 90% of lines and branches | 100% and 100% | 100% and 100% | 100% and 100% (the 1.1 bench) | sign-off |
-| mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | sign-off |
-| `core_clk` skew at the flops, SS | 1.2: at most 30 ps | 27.2 ps | 49.5 ps | 27.4 ps | clock check |
-| `core_clk` insertion in the SS view, min / max | 1.2: within 5 ps of 1.0 | 187.5 / 230.0 ps | 187.5 / 253.2 ps | 187.6 / 230.0 ps | `make spares-arc-targets` |
-| `cand_ready` clock-to-output, SS, late | 1.2: within 5 ps of 1.0 | 586.5 ps | 611.3 ps (+24.7) | 593.4 ps (+6.9), **missed** | same |
-| other arcs that 1.1 moved by over 5 ps | 1.2: within 5 ps of 1.0, `scan_out` aside | | | 5 pins missed, listed below | same |
-| port registers from the mean, SS | within 47 ps | 11.2 ps | 14.8 ps | 14.0 ps | sign-off |
-| power at TT, workload activity | (no limit) | 101.7 mW | 101.7 mW | 101.7 mW | sign-off |
+| Target | Limit | Release 1.0 | Release 1.1 | Release 1.2 | Release 1.3 | From |
+|---|---|---|---|---|---|---|
+| clock `core_clk`, setup at SS, 5% OCV, 28 ps uncertainty | 941 ps, slack at least 0 | +31.4 ps (`func`), +3,371.7 ps (`shift`) | +31.4 ps, +3,356.2 ps | +31.1 ps, +3,367.4 ps | +31.1 ps, +3,367.0 ps | sign-off |
+| setup at TT / FF, `func` | slack at least 0 | +178.7 / +236.3 ps | +177.0 / +234.7 ps | +177.0 / +234.0 ps | +176.7 / +233.6 ps | sign-off |
+| hold, SS / TT / FF, both modes | slack at least 0 | +15.0 / +10.6 / +6.1 ps | +15.0 / +10.6 / +6.1 ps | +15.0 / +10.6 / +6.2 ps | +15.0 / +10.6 / +6.2 ps | sign-off |
+| cells | about 50,000, ceiling 100,000 | 44,252 synthesised, 54,082 routed | 54,289 routed | 54,953 placed with the spares | 54,953 placed, as 1.2 | synthesis and sign-off |
+| cells added by a change | 1.1: at most 440; 1.2: at most 900, none moved, only `eco_clkbuf_0` removed | | 207 added | 624 added, 1 removed, 0 moved or resized | 0 added, removed, moved or resized (1.3: all at most 0) | sign-off (`frozen`, goals) |
+| spare cells | 443 to 850, every site within 25 um of a group | | | 656 in 41 groups, 22.4 um | 11 in use, 645 unused, 22.4 um | `make spare-cells`, `make stall-spare-cells` |
+| outline | 1.2:1, die area at most 26,366.6 um2 | 177.876 x 148.230 um | unchanged | unchanged | unchanged | sign-off goal |
+| throughput (`superblock_cycles`) | at most 384 cycles | 342 | 342 | 342 | 342 | bench workload run |
+| merge latency at the bank pins | at most 11 cycles | 10 | 10 | 10 | 10 | latency check |
+| static IR drop per rail | at most 3% | 2.03% (`VDD`), 1.94% (`VSS`) | 2.03%, 1.94% | 2.03%, 1.94% | 2.03%, 1.94% | sign-off |
+| SLVT share of cells | at most 28% | 11.8% | 11.8% | 11.7% | 11.7% | Vt mix check |
+| DRC and router violations | 0 | 0 and 0 | 0 and 0 | 0 and 0; seeds 5 to 15 clean | 0 and 0; eight draws clean | sign-off |
+| coverage of the RTL by the bench | 90% of lines and branches | 100% and 100% | 100% and 100% | 100% and 100% (the 1.1 bench) | 100% and 100% (the 1.3 bench) | sign-off |
+| mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | sign-off |
+| `core_clk` skew at the flops, SS | 1.2: at most 30 ps | 27.2 ps | 49.5 ps | 27.4 ps | 29.1 ps (1.3: at most 30) | clock check |
+| `core_clk` insertion in the SS view, min / max | 1.2: within 5 ps of 1.0 | 187.5 / 230.0 ps | 187.5 / 253.2 ps | 187.6 / 230.0 ps | within 1 ps of 1.2 / 231.7 ps (1.3: within 2 ps of 1.2) | `make spares-arc-targets` |
+| `cand_ready` clock-to-output, SS, late | 1.2: within 5 ps of 1.0 | 586.5 ps | 611.3 ps (+24.7) | 593.4 ps (+6.9), **missed** | within 1 ps of 1.2 | same |
+| other arcs that 1.1 moved by over 5 ps | 1.2: within 5 ps of 1.0, `scan_out` aside | | | 5 pins missed, listed below | every arc within 5 ps of 1.2 (1.3 target) | same |
+| port registers from the mean, SS | within 47 ps | 11.2 ps | 14.8 ps | 14.0 ps | 15.7 ps | sign-off |
+| power at TT, workload activity | (no limit) | 101.7 mW | 101.7 mW | 101.7 mW | 101.7 mW | sign-off |
 
 Worst hold slack by class of path end in release 1.2 (`make hold-classes`
 on the 1.2 sign-off run, run 012; release 1.0's figures, run 009, in
@@ -88,11 +114,23 @@ brackets where they differ):
 | synchronisers | 36.4 | 23.6 (23.5) | 14.7 |
 
 The two modes give the same figures, but for port inputs at FF in `shift`
-(29.5 ps, at `cfg_rst_n`). Behind an encoder core's clock tree
+(29.5 ps, at `cfg_rst_n`). On the 1.3 layout (`make hold-classes` on the run
+014 sign-off) the figures are those of 1.2 but port inputs 68.0 ps at SS
+(29.7 ps at FF in `shift`) and port outputs 84.9 ps at SS and 41.3 ps at FF,
+and the encoder-core clock range again gives +6.72 ps. Behind an encoder core's clock tree
 (`make core-clock` on the 1.2 views) the worst hold over the signed-off range
 of clock pins is +6.72 ps (flop to flop, FF), as in 1.0.
 
 ## What is closed and what is open
+
+Closed for release 1.3 (run 014): the change in metal and vias alone with
+0 cells added, removed, moved or resized; the whole sign-off run of
+`signoff/pse-stall.toml` (SIGNOFF PASS, 30 checks); the spare check with
+every spare in use held to the change file; the equivalence proof of the
+routed 1.3 netlist with the 645 unused spares left out; scan shift through
+all 16 chains; the clock check at 29.1 ps against 30; every 1.3 Liberty arc
+within 5 ps of 1.2's; the mask comparison; and the project's other checks
+on the 1.3 layout.
 
 Closed: the full-size RTL with `LANES` = 2 and its frozen outline, the bench
 and reference model, constraints for `func` and `shift`, the layout through
@@ -115,6 +153,23 @@ on any other:
 | `dec_valid` | clock-to-output early / late, SS | +14.8 / +9.4 ps | +6.8 / +5.7 ps | the count's tap on `out_valid`, and the reset stage's clock and nets as for `cand_ready` |
 | `reg_rdata[0]`, `[8]` | clock-to-output and transition, SS | up to +14.7 ps | up to +6.6 ps | 0.43 fF of coupling to the `reg_rdata[31:16]` port nets that 1.1 routed beside them |
 | `scan_in[2]` | setup / hold, SS | +13.6 / -12.5 ps | +14.1 / -13.0 ps | 3.3 fF of coupling on the port's long net to 1.1 nets routed along the south edge |
+
+Open in release 1.3, listed because no check fails on them:
+
+- The release run that rebuilds 1.0 to 1.3 from a clean checkout has not
+  been made.
+- Eight DRC draws, all clean, read 22 of the 24 windows that hold changed
+  wiring; column 5 row 2 (the register port, with 13 of the 39 new V1 vias)
+  and column 17 row 2 (east edge) were read by none (`runs/014-drc-windows.txt`).
+- No ungated leaf within reach of the register port has flops that touch no
+  port, so the register takes the count's leaf `clkfix_clk_3`, whose flops
+  capture `dec_ready` through the count. The leaf moved 2.9 ps later and the
+  register, at 248.3 ps, is the latest flop, 1.8 ps after 1.2's latest:
+  skew 29.1 ps against 30. `scan_out[2]` (+4.5 ps at SS) and `dec_valid`
+  (+3.9 ps) are the arcs nearest the 5 ps target.
+- No STATUS read of the bench fell in a window in which bit 5 changed, so
+  the branch that accepts either value was run only in a trial copy of the
+  bench.
 
 Also open, and listed because no check fails on them:
 
@@ -157,19 +212,23 @@ committed.
 | `make gds views` | release 1.0 from RTL to GDS and the hand-off views in `build/views/` |
 | `make eco-layout eco-views` | release 1.1: the patched copy, its reference netlist, the ECO on the 1.0 database through GDS, and the 1.1 views in `build/eco/views/` |
 | `make spares-layout spares-views` | release 1.2: the clock repair and the spare groups on the 1.1 database through GDS, and the 1.2 views in `build/spares/views/` |
-| `make signoff` | the three releases built, each one's whole sign-off run and the project's own checks, with the checks that 1.0 and 1.1 rebuild to their released layouts |
-| `make release` | the same with the release bars, into `build/signoff/release`, `release-status` and `release-spares` |
+| `make stall-layout stall-views` | release 1.3: the change file on the 1.2 database with fill, checked against release run 013's checksums, through GDS, and the 1.3 views in `build/stall/views/` |
+| `make signoff` | the four releases built, each one's whole sign-off run and the project's own checks, with the checks that 1.0, 1.1 and 1.2 rebuild to their released layouts |
+| `make release` | the same with the release bars, into `build/signoff/release`, `release-status`, `release-spares` and `release-stall` |
+| `make stall-equivalence-bad`, `make stall-drc-windows` | release 1.3: the proof's two bad cases, and the DRC windows with changed wiring that the draws read |
 | `make eco-sim` | the patched bench on the patched RTL in the simulator |
 | `make sim` | the bench in the simulator, four states, one run per entry of `design.json` |
 | `make sim-verilator` | the bench in Verilator, as the sign-off runs it |
 | `make lanes` | trial synthesis at `LANES` = 1, 2 and 3 |
 
 `CPUS` and `THREADS` pin a run to a set of cores (default `0-7` and 8). The
-released LEF abstract and the Liberty views of the three releases are kept
+released LEF abstract and the Liberty views of the four releases are kept
 in `views/`. The 1.1 patches are in `eco/`, its layout stages in
 `flow/eco_*.tcl` and its make rules in `scripts/eco*.mk`; the 1.2 stages are
 `flow/spares_*.tcl`, with make rules in `scripts/spares*.mk` and
-`scripts/spare_checks.mk`.
+`scripts/spare_checks.mk`. The 1.3 patches, design file and change file are
+in `eco/stall/`, its stages in `flow/stall_*.tcl` and its make rules in
+`scripts/stall*.mk`.
 
 ## Documents
 
