@@ -172,10 +172,10 @@ cp -r "$stages" "$run_dir/in/stages"
 # proof
 write_job "$run_dir"
 
-# a difference that reaches a port only through a register read across the
-# clock crossing gave no answer (exit 2) from any power-up, with the search's
-# budget spent; a run from reset with the register port held reaches the
-# port, and a difference under held inputs is still a difference
+# for a difference that shows only through a register read across the
+# clock crossing, the search found no trace to a port and gave no answer
+# (exit 2); from reset, with the register port held on one address, it
+# reaches the port, and a difference under held inputs is still one
 if [ -n "$unequal" ]; then
     sed -i "s/^constants: .*/constants: {$held}/" "$run_dir/job.yaml"
     printf 'reset: {core_rst_n: 0, cfg_rst_n: 0}\nreset_cycles: 8\nsettle_on: each_clock\n' >> "$run_dir/job.yaml"
