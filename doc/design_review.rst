@@ -420,8 +420,12 @@ reason. Runs named ``+test=NAME`` are testbench runs.
        the 1.3 count stops at the count, and a swap of like pins stays equal.
      - minor
      - The 1.2 netlist runs with its own count of 656, and the mutated copy
-       moves an input to a net of another function.
-     - ``make stall-equivalence`` bad cases
+       moves the register's data input to the net on its scan input. The
+       copy is found NOT-EQUIVALENT at ``reg_rdata[5]``; the 1.2 netlist
+       ends without a verdict (exit 2), since the 1.3 register has no
+       partner in it and from reset the two differ only after a stall, and
+       stands open.
+     - ``make stall-equivalence-bad``
    * - MO-7
      - A scan link broken across two leaves adds their skew to shift-mode
        hold (worst +6.2 ps at FF), and the scan flop's inverting output flips

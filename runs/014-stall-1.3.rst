@@ -155,3 +155,47 @@ synthesis, which the layout keeps (4,436 full adders against 4,673). The
 reference is now built like the 1.0 run: ``make stall-synth`` runs the 1.0
 synthesis again, which must repeat the 1.0 netlist, writes how it built its
 operators, and builds the 1.3 RTL like it. ``equiv`` then passed in 57 s.
+
+The project's checks on the 1.3 layout
+--------------------------------------
+
+- ``make stall-spare-cells``: 656 spares in 41 groups, 11 in use and matched
+  pin by pin to the 13 entries of the change file, no tie cell in use, 645
+  unused. The mix holds in every group; 61,593 of 1,047,160 sites lie more
+  than 25 um from a group with an unused cell of every kind (g02 has no
+  INVx4 or NAND2x1 left, g06 no OAI22x1, g08 and g19 no BUFx4), at most
+  44.3 um. Its bad cases (a used spare with an input still tied, a change
+  file that names another spare, one unparsed, one absent) fail.
+- ``make stall-scan-chains``: every 1.2 chain kept in order and one flop
+  added, chain 2 from 584 to 585; 81 spare flops passed over, the spare
+  check's 82 less the one in use. The 1.3 netlist with the register taken
+  off its chain fails. ``make scan-sim`` shifts all 16 chains with no
+  mismatch.
+- ``make stall-equivalence``: EQUIVALENT, the routed 1.3 netlist against the
+  patched 1.3 RTL, with 645 spares left out (the spare check's count), the
+  two gate clones folded and ``spare_g06_sdf_0`` named as
+  ``u_reg_port.stall_sticky``; the 1.1 mutant and a spliced spare are
+  NOT-EQUIVALENT. Of ``make stall-equivalence-bad``, the copy whose register
+  takes its data from its scan input is NOT-EQUIVALENT at ``reg_rdata[5]``,
+  while the 1.2 netlist with its count of 656 ends without a verdict
+  (exit 2), so the target fails and stays open.
+- ``make stall-own-checks`` (13 checks): reset from X, scan shift, latency
+  (at most 10 cycles), the clock check, Vt mix (11.7% SLVT), the delivered
+  SDC and model checks with their bad cases, the encoder-core clock range
+  (worst hold +6.72 ps, CORE CLOCK PASS) and hold by class all pass. The
+  clock check gives ``core_clk`` skew at the flops of 29.1 ps at SS (limit
+  30) and 20.8 ps at FF. The leaf ``clkfix_clk_3`` moved from 244.2 to
+  247.0 to 247.2 ps, and the new register arrives at 248.3 ps, 1.8 ps after
+  the latest flop of 1.2 (246.5 ps).
+
+DRC on the changed wiring
+-------------------------
+
+``make stall-drc-windows`` lists the 24 DRC windows that hold changed wiring
+and which draws read them (``runs/014-drc-windows.txt``). The default draw
+of the first whole run and seeds 1 to 7, eight draws, all passed with 0
+violations (35,186 to 38,184 markers in unjudged stock rules) and read 172
+of the 270 windows, 22 of the 24 changed ones. Column 5 row 2 (the register
+port: 385 logic cells, 15 spares, 13 of the 39 new V1 vias) and column 17
+row 2 (east edge: 236 logic cells, 16 spares, M3 to M4 only) were read by
+none, and are not checked.

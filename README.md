@@ -167,6 +167,14 @@ Open in release 1.3, listed because no check fails on them:
   register, at 248.3 ps, is the latest flop, 1.8 ps after 1.2's latest:
   skew 29.1 ps against 30. `scan_out[2]` (+4.5 ps at SS) and `dec_valid`
   (+3.9 ps) are the arcs nearest the 5 ps target.
+- Of the two bad cases of the 1.3 equivalence proof (`make
+  stall-equivalence-bad`), the copy whose register takes its data from its
+  scan input is found NOT-EQUIVALENT, but the 1.2 netlist against the 1.3
+  RTL, with its own count of 656 spares, ends without a verdict (exit 2), so
+  the target fails: the 1.3 register has no partner in the 1.2 netlist, and
+  from reset the two differ only after a decision stall. `make signoff`
+  runs the proof with its own bad cases (a mutant and a spliced spare), not
+  this target.
 - No STATUS read of the bench fell in a window in which bit 5 changed, so
   the branch that accepts either value was run only in a trial copy of the
   bench.
@@ -215,7 +223,7 @@ committed.
 | `make stall-layout stall-views` | release 1.3: the change file on the 1.2 database with fill, checked against release run 013's checksums, through GDS, and the 1.3 views in `build/stall/views/` |
 | `make signoff` | the four releases built, each one's whole sign-off run and the project's own checks, with the checks that 1.0, 1.1 and 1.2 rebuild to their released layouts |
 | `make release` | the same with the release bars, into `build/signoff/release`, `release-status`, `release-spares` and `release-stall` |
-| `make stall-equivalence-bad`, `make stall-drc-windows` | release 1.3: the proof's two bad cases, and the DRC windows with changed wiring that the draws read |
+| `make stall-equivalence-bad`, `make stall-drc-windows` | release 1.3: the proof's two bad cases (the first ends without a verdict, see above), and the DRC windows with changed wiring that the draws read |
 | `make eco-sim` | the patched bench on the patched RTL in the simulator |
 | `make sim` | the bench in the simulator, four states, one run per entry of `design.json` |
 | `make sim-verilator` | the bench in Verilator, as the sign-off runs it |
