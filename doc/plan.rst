@@ -890,4 +890,7 @@ with the frozen check judged (run 011). Release 1.2 passes its own sign-off
 run with the frozen check judged against the 1.1 database (run 012), and the
 three releases are rebuilt and judged from one clean checkout in run 013.
 Six pins of the 1.2 Liberty views miss the clock repair's arc targets and
-stand in ``signoff/pending`` with their cause.
+stand in ``signoff/pending`` with their cause. Release 1.3 passes its own
+sign-off run with the frozen check judged against the 1.2 final DEF with
+fill (run 014), and the four releases are rebuilt and judged from one clean
+checkout in run 015.

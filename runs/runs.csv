@@ -18,3 +18,5 @@ run,netlist_cells,stage_reached,setup_wns_ss_ps,setup_tns_ss_ps,hold_wns_ff_ps,o
 011,44022,final,23.6,0,6.8,0,0,8161.9,release 1.1: clean checkout of 904758c through make release; SIGNOFF PASS with the release bars on pse and pse-status
 012,44022,final,23.7,0,6.8,0,0,8258.0,release 1.2 on the 1.1 database: 656 spare cells and the clock repair; 624 cells added and eco_clkbuf_0 removed; record run of signoff/pse-spares.toml (sign-off setup +31.1 ps and hold +6.2 ps)
 013,44022,final,23.7,0,6.8,0,0,8258.0,release 1.2: clean checkout of 7efc0bb through make release; SIGNOFF PASS with the release bars on pse and pse-status and pse-spares
+014,44286,final,23.7,0,6.8,0,0,8258.0,release 1.3 on the 1.2 database with fill: 11 spares wired in metal and vias alone; 0 cells added and 23 nets rerouted; record run of signoff/pse-stall.toml (sign-off setup +31.1 ps and hold +6.2 ps)
+015,44286,final,23.7,0,6.8,0,0,8258.0,release 1.3: clean checkout of 9bf06d1 through make release; SIGNOFF PASS with the release bars on pse and pse-status and pse-spares and pse-stall

@@ -9,18 +9,17 @@ blocks, to the entropy coder. The block is hardened flat in ASAP7 at
 and two `fakeram7_256x256` mode-record buffers. The RTL is frozen with the
 outline below.
 
-**Release 1.3** adds the sticky decision-stall bit at STATUS bit 5, made in
-metal and vias alone on the 1.2 spare cells. Its layout passes the whole
-sign-off run of `signoff/pse-stall.toml` (run 014,
-`runs/014-stall-1.3.rst`, SIGNOFF PASS with 30 checks); the 1.3 figures
-below come from that run. The release run that rebuilds 1.0 to 1.3 from a
-clean checkout has not been made yet. **Release 1.2** is commit 7efc0bb,
-release run 013 (`runs/013-release-1.2.rst`), which rebuilt releases 1.0,
-1.1 and 1.2 from a clean checkout with the release bars on all three
-configurations, `signoff/pse.toml` (1.0), `signoff/pse-status.toml` (1.1)
-and `signoff/pse-spares.toml` (1.2); the 1.0 to 1.2 figures come from that
-run unless another run is named. **Release 1.1** is commit 904758c (release
-run 011) and **release 1.0** is commit a8f1680 (release run 009).
+**Release 1.3** is commit 9bf06d1, release run 015
+(`runs/015-release-1.3.rst`), which rebuilt releases 1.0, 1.1, 1.2 and 1.3
+from a clean checkout with the release bars on all four configurations,
+`signoff/pse.toml` (1.0), `signoff/pse-status.toml` (1.1),
+`signoff/pse-spares.toml` (1.2) and `signoff/pse-stall.toml` (1.3); every
+figure below comes from that run unless another run is named. Release 1.3
+adds the sticky decision-stall bit at STATUS bit 5, made in metal and vias
+alone on the 1.2 spare cells (run 014, `runs/014-stall-1.3.rst`).
+**Release 1.2** is commit 7efc0bb (release run 013), **release 1.1** is
+commit 904758c (release run 011) and **release 1.0** is commit a8f1680
+(release run 009).
 
 Release 1.1 added the count of completed superblocks to STATUS bits 31:16
 (`doc/interface.rst`) as an ECO on the routed 1.0 database: the RTL, model
@@ -93,7 +92,7 @@ rebuilt 1.2 DEF and netlist match release run 013's checksums:
 | coverage of the RTL by the bench | 90% of lines and branches | 100% and 100% | 100% and 100% | 100% and 100% (the 1.1 bench) | 100% and 100% (the 1.3 bench) | sign-off |
 | mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | sign-off |
 | `core_clk` skew at the flops, SS | 1.2: at most 30 ps | 27.2 ps | 49.5 ps | 27.4 ps | 29.1 ps (1.3: at most 30) | clock check |
-| `core_clk` insertion in the SS view, min / max | 1.2: within 5 ps of 1.0 | 187.5 / 230.0 ps | 187.5 / 253.2 ps | 187.6 / 230.0 ps | within 1 ps of 1.2 / 231.7 ps (1.3: within 2 ps of 1.2) | `make spares-arc-targets` |
+| `core_clk` insertion in the SS view, min / max | 1.2: within 5 ps of 1.0 | 187.5 / 230.0 ps | 187.5 / 253.2 ps | 187.6 / 230.0 ps | 187.6 / 231.7 ps (1.3: within 2 ps of 1.2) | `make spares-arc-targets` |
 | `cand_ready` clock-to-output, SS, late | 1.2: within 5 ps of 1.0 | 586.5 ps | 611.3 ps (+24.7) | 593.4 ps (+6.9), **missed** | within 1 ps of 1.2 | same |
 | other arcs that 1.1 moved by over 5 ps | 1.2: within 5 ps of 1.0, `scan_out` aside | | | 5 pins missed, listed below | every arc within 5 ps of 1.2 (1.3 target) | same |
 | port registers from the mean, SS | within 47 ps | 11.2 ps | 14.8 ps | 14.0 ps | 15.7 ps | sign-off |
@@ -114,8 +113,8 @@ brackets where they differ):
 | synchronisers | 36.4 | 23.6 (23.5) | 14.7 |
 
 The two modes give the same figures, but for port inputs at FF in `shift`
-(29.5 ps, at `cfg_rst_n`). On the 1.3 layout (`make hold-classes` on the run
-014 sign-off) the figures are those of 1.2 but port inputs 68.0 ps at SS
+(29.5 ps, at `cfg_rst_n`). On the 1.3 layout (`make hold-classes` on its
+sign-off run) the figures are those of 1.2 but port inputs 68.0 ps at SS
 (29.7 ps at FF in `shift`) and port outputs 84.9 ps at SS and 41.3 ps at FF,
 and the encoder-core clock range again gives +6.72 ps. Behind an encoder core's clock tree
 (`make core-clock` on the 1.2 views) the worst hold over the signed-off range
@@ -123,9 +122,9 @@ of clock pins is +6.72 ps (flop to flop, FF), as in 1.0.
 
 ## What is closed and what is open
 
-Closed for release 1.3 (run 014): the change in metal and vias alone with
+Closed for release 1.3 (release run 015): the change in metal and vias alone with
 0 cells added, removed, moved or resized; the whole sign-off run of
-`signoff/pse-stall.toml` (SIGNOFF PASS, 30 checks); the spare check with
+`signoff/pse-stall.toml` with the release bars (SIGNOFF PASS, 31 checks); the spare check with
 every spare in use held to the change file; the equivalence proof of the
 routed 1.3 netlist with the 645 unused spares left out; scan shift through
 all 16 chains; the clock check at 29.1 ps against 30; every 1.3 Liberty arc
@@ -156,8 +155,6 @@ on any other:
 
 Open in release 1.3, listed because no check fails on them:
 
-- The release run that rebuilds 1.0 to 1.3 from a clean checkout has not
-  been made.
 - Eight DRC draws, all clean, read 22 of the 24 windows that hold changed
   wiring; column 5 row 2 (the register port, with 13 of the 39 new V1 vias)
   and column 17 row 2 (east edge) were read by none (`runs/014-drc-windows.txt`).
@@ -216,7 +213,7 @@ committed.
 
 | Command | Does |
 |---|---|
-| `make test` | the project's test, as CI runs it (`.ci/run`): model and cases, the bench with coverage and mutants of 1.0 and of the 1.1 function, the lock and design checks of 1.2, the bad cases of the spare checks, reset from X, the flow through placement with its checks, equivalence, early sign-off, floorplan and Vt mix checks; 12 of 12 steps passed at 3670cef in 743 s on eight cores, with an empty environment (run 013) |
+| `make test` | the project's test, as CI runs it (`.ci/run`): model and cases, the bench with coverage and mutants of 1.0, of the 1.1 function and of the 1.3 function, the lock and design checks of 1.2, the bad cases of the spare checks and of the 1.3 view, mask, spare and scan checks, reset from X, the flow through placement with its checks, equivalence, early sign-off, floorplan and Vt mix checks; 14 of 14 steps passed at 9bf06d1 in 1,676 s of step time (28 minutes in all) on three cores beside the release run, with an empty HOME (`env -i` with only `PATH` and the cores set) |
 | `make gds views` | release 1.0 from RTL to GDS and the hand-off views in `build/views/` |
 | `make eco-layout eco-views` | release 1.1: the patched copy, its reference netlist, the ECO on the 1.0 database through GDS, and the 1.1 views in `build/eco/views/` |
 | `make spares-layout spares-views` | release 1.2: the clock repair and the spare groups on the 1.1 database through GDS, and the 1.2 views in `build/spares/views/` |
