@@ -138,3 +138,7 @@ only ``PATH`` and the cores set to 12 to 14, beside this run) passed 14 of
 14 steps in 1,676 s of step time, 28 minutes in all. The new steps are the
 bench, coverage and mutants of the 1.3 function (379 s) and the cheap bad
 cases of the 1.3 checks (6 s).
+
+On the commit that adds this record, ee659c6, a clean clone with ``env -i``
+(only ``PATH`` set) and the default eight cores passed 14 of 14 steps in
+945 s of step time, 15.8 minutes in all with the package installation.

@@ -213,7 +213,7 @@ committed.
 
 | Command | Does |
 |---|---|
-| `make test` | the project's test, as CI runs it (`.ci/run`): model and cases, the bench with coverage and mutants of 1.0, of the 1.1 function and of the 1.3 function, the lock and design checks of 1.2, the bad cases of the spare checks and of the 1.3 view, mask, spare and scan checks, reset from X, the flow through placement with its checks, equivalence, early sign-off, floorplan and Vt mix checks; 14 of 14 steps passed at 9bf06d1 in 1,676 s of step time (28 minutes in all) on three cores beside the release run, with an empty HOME (`env -i` with only `PATH` and the cores set) |
+| `make test` | the project's test, as CI runs it (`.ci/run`): model and cases, the bench with coverage and mutants of 1.0, of the 1.1 function and of the 1.3 function, the lock and design checks of 1.2, the bad cases of the spare checks and of the 1.3 view, mask, spare and scan checks, reset from X, the flow through placement with its checks, equivalence, early sign-off, floorplan and Vt mix checks; 14 of 14 steps passed at ee659c6 in 945 s of step time (15.8 minutes in all) on eight cores, with an empty HOME (`env -i` with only `PATH` set; run 015) |
 | `make gds views` | release 1.0 from RTL to GDS and the hand-off views in `build/views/` |
 | `make eco-layout eco-views` | release 1.1: the patched copy, its reference netlist, the ECO on the 1.0 database through GDS, and the 1.1 views in `build/eco/views/` |
 | `make spares-layout spares-views` | release 1.2: the clock repair and the spare groups on the 1.1 database through GDS, and the 1.2 views in `build/spares/views/` |
