@@ -47,7 +47,12 @@ set_dont_touch [get_cells -hierarchical -filter {ref_name =~ INVx1_ASAP7_75t_R}]
 # its netlist can be proved against the earlier layout
 set like {}
 if {[info exists ::env(SYNTH_LIKE)]} { set like [list -like $::env(SYNTH_LIKE)] }
-synthesize -effort $::env(SYNTH_EFFORT) -stages $out_dir/stages {*}$like
+
+# a grade whose logic must fit an outline sized for another may ask for area
+# first, paying less for the estimate of a missed clock
+set goal {}
+if {[info exists ::env(SYNTH_GOAL)] && $::env(SYNTH_GOAL) ne ""} { set goal [list -goal $::env(SYNTH_GOAL)] }
+synthesize -effort $::env(SYNTH_EFFORT) -stages $out_dir/stages {*}$like {*}$goal
 write_netlist $out_dir/pse.v
 if {[info exists ::env(SYNTH_CHOICES)]} { report_choices > $::env(SYNTH_CHOICES) }
 

@@ -1,10 +1,11 @@
 CPUS ?= 0-7
 THREADS ?= 8
 SYNTH_EFFORT ?= high
-SYNTH_SETTINGS = effort $(SYNTH_EFFORT)
+SYNTH_GOAL ?=
+SYNTH_SETTINGS = effort $(SYNTH_EFFORT)$(if $(SYNTH_GOAL), goal $(SYNTH_GOAL))
 
 # $(call synthesize,OUT_DIR,SDC,RTL_FILES)
-synthesize = SYNTH_THREADS=$(THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) \
+synthesize = SYNTH_THREADS=$(THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_GOAL=$(SYNTH_GOAL) \
 	taskset -c $(CPUS) gatesyn tools/synth.tcl $(1) $(2) $(3) > $(1)/synth.log 2>&1 \
 	|| { tail -20 $(1)/synth.log; exit 1; }
 
