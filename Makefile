@@ -2,7 +2,9 @@ DESIGN ?= design.json
 FLOW ?= build/flow
 SDC_FUNC = constraints/pse_func.sdc
 SDC_SHIFT = constraints/pse_shift.sdc
-SDC_ALL = $(SDC_FUNC) $(SDC_SHIFT) constraints/pse_common.sdc
+# $(call mode_sdc,MODE): the constraints file of a mode
+mode_sdc = $(if $(filter func,$(1)),$(SDC_FUNC),$(SDC_SHIFT))
+SDC_ALL = $(sort $(SDC_FUNC) $(SDC_SHIFT) constraints/pse_func.sdc constraints/pse_common.sdc)
 
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
@@ -71,7 +73,12 @@ endef
 $(eval $(call stage,2_1_floorplan,outline.tcl,floorplan))
 $(FLOW)/2_1_floorplan.sum: $(NETLIST)
 $(eval $(call stage,2_2_macros,2_1_floorplan.odb,macros))
-$(eval $(call stage,2_3_pins,2_2_macros.odb,pins))
+# a later layout of the released block takes its pins from the released
+# abstract (PINS_LEF)
+PINS_LEF ?=
+$(eval $(call stage,2_3_pins,2_2_macros.odb,$(if $(PINS_LEF),pins_released,pins)))
+$(FLOW)/2_3_pins.sum: $(PINS_LEF)
+$(FLOW)/2_3_pins.odb: export PINS_LEF := $(PINS_LEF)
 $(eval $(call stage,2_4_taps,2_3_pins.odb,taps))
 $(eval $(call stage,2_5_pdn,2_4_taps.odb,pdn))
 $(eval $(call stage,2_6_scan_swap,2_5_pdn.odb,scan_swap))
@@ -79,8 +86,23 @@ $(eval $(call stage,3_1_place_global,2_6_scan_swap.odb,place_global))
 $(eval $(call stage,3_2_scan_stitch,3_1_place_global.odb,scan_stitch))
 $(eval $(call stage,3_3_place_detail,3_2_scan_stitch.odb,place_detail))
 
+# spare groups by the 1.2 rules, for a layout that takes them with the
+# design (PLACE_SPARES=1): placed among the legal cells and fixed, off the
+# scan chains
+ifeq ($(PLACE_SPARES),1)
+$(eval $(call stage,3_4_spares,3_3_place_detail.odb,spares_place))
+$(FLOW)/3_4_spares.sum: flow/eco_common.tcl
+$(FLOW)/3_4_spares.odb: export SPARES_FROM = 3_3_place_detail
+$(FLOW)/3_4_spares.odb: export SPARES_TO = 3_4_spares
+$(FLOW)/3_4_spares.odb: export SPARES_HOLD = 1
+CTS_FROM = 3_4_spares
+else
+CTS_FROM = 3_3_place_detail
+endif
+
 # clock tree, routing and fill, timed at SS and FF
-$(eval $(call stage,4_1_cts,3_3_place_detail.odb,cts))
+$(eval $(call stage,4_1_cts,$(CTS_FROM).odb,cts))
+$(FLOW)/4_1_cts.odb: export CTS_FROM := $(CTS_FROM)
 $(eval $(call stage,4_2_cts_repair,4_1_cts.odb,cts_repair))
 $(eval $(call stage,5_1_groute,4_2_cts_repair.odb,groute))
 $(eval $(call stage,5_2_droute,5_1_groute.odb,droute))
@@ -144,7 +166,8 @@ $(VIEWS)/pse.gds: $(FLOW)/final.gds
 $(VIEWS)/pse_%.sdc: $(FLOW)/6_2_final.odb $(VIEWS)/pse_ss.spef $(VIEWS)/pse_ff.spef \
 		scripts/write_view_sdc.tcl flow/common.tcl flow/corners.tcl $(SDC_ALL)
 	@mkdir -p $(VIEW_LOGS)
-	VIEW_MODE=$* VIEW_DIR=$(VIEWS) VIEW_SDC=$@ $(call layout,scripts/write_view_sdc.tcl,$(VIEW_LOGS)/views_sdc_$*.log)
+	VIEW_MODE=$* VIEW_SOURCE=$(call mode_sdc,$*) VIEW_DIR=$(VIEWS) VIEW_SDC=$@ \
+		$(call layout,scripts/write_view_sdc.tcl,$(VIEW_LOGS)/views_sdc_$*.log)
 
 views: $(addprefix $(VIEWS)/,pse_ss.lib pse_ff.lib pse_ss.spef pse_ff.spef pse.lef pse.v pse.gds pse_func.sdc pse_shift.sdc)
 

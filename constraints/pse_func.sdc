@@ -1,5 +1,8 @@
 # core_clk
-create_clock -name core_clk -period 941 [get_ports core_clk]
+# 941 ps in the base grade; a speed grade's file sets its period and then
+# reads this one
+if {![info exists core_clk_period]} { set core_clk_period 941 }
+create_clock -name core_clk -period $core_clk_period [get_ports core_clk]
 
 # cfg_clk
 create_clock -name cfg_clk -period 4000 [get_ports cfg_clk]

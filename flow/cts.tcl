@@ -1,7 +1,9 @@
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] corners.tcl]
 read_corners
-read_db $flow_dir/3_3_place_detail.odb
+# a layout with spare groups builds its tree on the stage that placed them
+set cts_from [expr {[info exists ::env(CTS_FROM)] ? $::env(CTS_FROM) : "3_3_place_detail"}]
+read_db $flow_dir/$cts_from.odb
 set_estimate_rc
 read_sdc $sdc_file
 

@@ -1,6 +1,10 @@
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] eco_common.tcl]
-read_db $flow_dir/2_clock.odb
+# the 1.2 change places the groups on its routed database; a layout that
+# takes them with the design places them after its own detailed placement
+set spares_from [expr {[info exists ::env(SPARES_FROM)] ? $::env(SPARES_FROM) : "2_clock"}]
+set spares_to [expr {[info exists ::env(SPARES_TO)] ? $::env(SPARES_TO) : "3_spares"}]
+read_db $flow_dir/$spares_from.odb
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -220,4 +224,16 @@ puts $out [format "groups %d, cells %d, worst sample distance %.2f um" $group [l
 close $out
 if {$worst > 24 * $dbu} { error "a sample lies [expr {$worst / $dbu_um}] um from every group" }
 
-write_db $flow_dir/3_spares.odb
+# spares that come before the tree and repair are kept from both, so that
+# they stay as placed, with inputs tied and outputs open
+if {[info exists ::env(SPARES_HOLD)] && $::env(SPARES_HOLD)} {
+    foreach inst $spares {
+        $inst setDoNotTouch 1
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![is_supply $net]} { $net setDoNotTouch 1 }
+        }
+    }
+}
+
+write_db $flow_dir/$spares_to.odb

@@ -20,7 +20,8 @@ read_spef $view_dir/pse_$suffix.spef
 # would be counted twice in every arc
 set model_sdc_dir $view_dir/model_sdc
 file mkdir $model_sdc_dir
-foreach source [list $sdc_file [file join [file dirname $sdc_file] pse_common.sdc]] {
+# every file of the folder, since a grade's file reads the base grade's
+foreach source [glob [file join [file dirname $sdc_file] *.sdc]] {
     set text [open $source]
     set out [open $model_sdc_dir/[file tail $source] w]
     while {[gets $text line] >= 0} {

@@ -32,7 +32,7 @@ $(CORE_CLOCK)/%/wrapper.done: $(CORE_CLOCK)/views.sum scripts/core_clock_wrapper
 $(CORE_CLOCK)/%.tsv: scripts/core_clock.tcl
 	@mkdir -p $(@D)
 	CORE_CLOCK_CORNER=$(word 1,$(subst _, ,$(notdir $*))) CORE_CLOCK_MODE=$(word 2,$(subst _, ,$(notdir $*))) \
-		CORE_CLOCK_POINT=$(notdir $(@D)) CORE_CLOCK_WRAPPER=$(patsubst %/,%,$(dir $(@D))) \
+		CORE_CLOCK_SDC=$(call mode_sdc,$(word 2,$(subst _, ,$(notdir $*)))) CORE_CLOCK_POINT=$(notdir $(@D)) CORE_CLOCK_WRAPPER=$(patsubst %/,%,$(dir $(@D))) \
 		CORE_CLOCK_NETLIST=$(CORE_CLOCK_NETLIST) CORE_CLOCK_REPORT=$@.new \
 		$(call layout,scripts/core_clock.tcl,$(basename $@).log)
 	@! grep -E 'STA-(1654|3192|3366)' $(basename $@).log || { echo "$@: parasitics incomplete"; exit 1; }

@@ -29,7 +29,7 @@ read_spef -corner $corner $wrapper_dir/ports_$spef_tag.spef
 read_spef -corner $corner $wrapper_dir/$point/tree_$spef_tag.spef
 
 set ::clock_tree_built 1
-read_sdc constraints/pse_$mode.sdc
+read_sdc $::env(CORE_CLOCK_SDC)
 foreach clock {core_clk cfg_clk} {
     create_clock -name ${clock}_probe -period [get_property [get_clocks $clock] period] [get_ports ${clock}_probe]
 }

@@ -71,6 +71,7 @@ include scripts/spares_views.mk
 include scripts/spare_checks.mk
 include scripts/stall.mk
 include scripts/stall_bench.mk
+include scripts/fast.mk
 include scripts/stall_layout.mk
 include scripts/stall_checks.mk
 include scripts/stall_views.mk

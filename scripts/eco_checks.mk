@@ -36,7 +36,7 @@ $(ECO_VIEWS)/pse.gds: $(ECO_FLOW)/final.gds
 $(ECO_VIEWS)/pse_%.sdc: $(ECO_FLOW)/6_2_final.odb $(ECO_VIEWS)/pse_ss.spef $(ECO_VIEWS)/pse_ff.spef \
 		scripts/write_view_sdc.tcl flow/common.tcl flow/corners.tcl $(SDC_ALL)
 	@mkdir -p $(ECO)/logs
-	VIEW_MODE=$* VIEW_SDC=$@ $(ECO_VIEW_ENV) $(call layout,scripts/write_view_sdc.tcl,$(ECO)/logs/views_sdc_$*.log)
+	VIEW_MODE=$* VIEW_SOURCE=$(call mode_sdc,$*) VIEW_SDC=$@ $(ECO_VIEW_ENV) $(call layout,scripts/write_view_sdc.tcl,$(ECO)/logs/views_sdc_$*.log)
 endif
 
 eco-views: $(ECO_VIEW_FILES)

@@ -35,7 +35,7 @@ $(SPARES_VIEWS)/pse.gds: $(SPARES_FLOW)/final.gds
 $(SPARES_VIEWS)/pse_%.sdc: $(SPARES_FLOW)/6_2_final.odb $(SPARES_VIEWS)/pse_ss.spef $(SPARES_VIEWS)/pse_ff.spef \
 		scripts/write_view_sdc.tcl flow/common.tcl flow/corners.tcl $(SDC_ALL)
 	@mkdir -p $(SPARES)/logs
-	VIEW_MODE=$* VIEW_SDC=$@ $(SPARES_VIEW_ENV) $(call layout,scripts/write_view_sdc.tcl,$(SPARES)/logs/views_sdc_$*.log)
+	VIEW_MODE=$* VIEW_SOURCE=$(call mode_sdc,$*) VIEW_SDC=$@ $(SPARES_VIEW_ENV) $(call layout,scripts/write_view_sdc.tcl,$(SPARES)/logs/views_sdc_$*.log)
 endif
 
 spares-views: $(SPARES_VIEW_FILES)

@@ -38,7 +38,7 @@ $(STALL_VIEWS)/pse.gds: $(STALL_FLOW)/final.gds
 $(STALL_VIEWS)/pse_%.sdc: $(STALL_FLOW)/6_2_final.odb $(STALL_VIEWS)/pse_ss.spef $(STALL_VIEWS)/pse_ff.spef \
 		scripts/write_view_sdc.tcl flow/common.tcl flow/corners.tcl $(SDC_ALL)
 	@mkdir -p $(STALL)/logs
-	VIEW_MODE=$* VIEW_SDC=$@ $(STALL_VIEW_ENV) $(call layout,scripts/write_view_sdc.tcl,$(STALL)/logs/views_sdc_$*.log)
+	VIEW_MODE=$* VIEW_SOURCE=$(call mode_sdc,$*) VIEW_SDC=$@ $(STALL_VIEW_ENV) $(call layout,scripts/write_view_sdc.tcl,$(STALL)/logs/views_sdc_$*.log)
 endif
 
 stall-views: $(STALL_VIEW_FILES)

@@ -15,7 +15,7 @@ MODEL_BAD = $(VIEW_CHECKS)/model-bad
 # $(call view_sdc_project,MODE,OUT) reads the project's constraints on the
 # routed netlist with both corners loaded, as the flow does behind the tree
 view_sdc_project = CHECK_CORNERS="slow fast" CHECK_SPEFS="$(VIEWS)/pse_ss.spef $(VIEWS)/pse_ff.spef" \
-	CHECK_NETLIST=$(VIEWS)/pse.v CHECK_SDC=constraints/pse_$(1).sdc CHECK_PROJECT=1 \
+	CHECK_NETLIST=$(VIEWS)/pse.v CHECK_SDC=$$(test $(1) = func && echo $(SDC_FUNC) || echo $(SDC_SHIFT)) CHECK_PROJECT=1 \
 	CHECK_RESULTS="$(2)-ss.txt $(2)-ff.txt" CHECK_WRITTEN=$(2).sdc $(call layout,scripts/view_sdc_check.tcl,$(2).log)
 
 # $(call view_sdc_run,CORNER,SDC,OUT) reads a delivered file alone at one

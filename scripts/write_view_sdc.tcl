@@ -15,7 +15,7 @@ read_spef -corner slow $view_dir/pse_ss.spef
 read_spef -corner fast $view_dir/pse_ff.spef
 
 set ::clock_tree_built 1
-read_sdc [file join [file dirname [info script]] .. constraints pse_$mode.sdc]
+read_sdc $::env(VIEW_SOURCE)
 set_propagated_clock [all_clocks]
 
 # with both corners loaded the writer names the slow library of the port
