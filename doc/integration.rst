@@ -770,7 +770,9 @@ Supply
    * - supply
      - 0.7 V nominal at TT, 0.63 V at SS, 0.77 V at FF
    * - power at TT with workload activity
-     - 101.7 mW, of which 94.9 mW is the macros' stated figures
+     - 101.7 mW, of which 6.9 mW is drawn by the standard cells and 94.9 mW
+       by the macros (52.9 mW by their typical views and the 42.0 mW of
+       stated figures that sign-off adds to them)
    * - mean current at TT
      - 145 mA
    * - static IR drop inside the block, from the M9 pins
@@ -951,10 +953,13 @@ Estimates and open items
 The SRAM macros (``fakeregfile_128x64`` and ``fakeram7_256x256``) have a
 typical Liberty view only (0.7 V, 25 C). They are timed at every corner with
 that view and a 10% derate, so every path through a macro pin is an estimate,
-and the block's SS and FF views inherit this. The macro power is the
-specification's figure for each macro, not a characterised one, and the IR
-drop rests on it. The kit's LEFs hold no antenna rules, so no antenna check or
-repair has run. The outline is frozen with the RTL and does not grow.
+and the block's SS and FF views inherit this. The macro power is what each
+macro's typical view draws at the workload's activity, with the
+specification's figure for that macro added by sign-off. Every macro is
+therefore counted twice over and neither part is characterised, so the power
+and the IR drop that rests on it are upper estimates. The kit's LEFs hold no
+antenna rules, so no antenna check or repair has run. The outline is frozen
+with the RTL and does not grow.
 
 The following weaknesses are known and listed:
 

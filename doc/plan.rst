@@ -199,7 +199,7 @@ Macros
      - Size (um)
      - Area (um2)
      - Area with 2 um halos (um2)
-     - Power (mW)
+     - Stated power (mW)
    * - ``fakeregfile_128x64``
      - cost banks B0 to B7
      - 8
@@ -452,13 +452,43 @@ Power and IR drop
 -----------------
 
 The static IR drop inside the block may be at most 3% per rail, which is
-21 mV on each of ``VDD`` and ``VSS`` at the nominal 0.7 V. The macros are
-counted at 9 mW per ``fakeram7_256x256`` and 3 mW per
-``fakeregfile_128x64``, 42 mW in all, or 60 mA at 0.7 V. The power of the
-standard cells comes from the activity of the workload run on the final
-netlist at sign-off. The routed block drew 101.6 mW at TT over the workload
-run, 94.9 mW of it the macros' stated figures, and its static drop was
-2.03% on ``VDD`` and 1.94% on ``VSS`` (run 006).
+21 mV on each of ``VDD`` and ``VSS`` at the nominal 0.7 V. The specification
+states the macros' power as 9 mW per ``fakeram7_256x256`` and 3 mW per
+``fakeregfile_128x64``, 42 mW in all, or 60 mA at 0.7 V. Sign-off adds each
+stated figure to the power that the macro's own typical view gives at the
+workload's activity, so every macro is counted twice over and the total and
+the IR drop that rests on it are upper estimates. The power of the standard
+cells comes from the activity of the workload run on the final netlist at
+sign-off. The routed block drew 101.6 mW at TT over the workload run, and its
+static drop was 2.03% on ``VDD`` and 1.94% on ``VSS`` (run 006). Releases 1.0
+to 1.3 draw 101.7 mW, which in release 1.3 is made up as follows (run 015):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Power at TT (mW)
+   * - standard cells, internal
+     - 3.74
+   * - standard cells, switching
+     - 3.01
+   * - standard cells, leakage
+     - 0.11
+   * - cost banks' typical views (8)
+     - 46.87
+   * - mode-record buffers' typical views (2)
+     - 6.01
+   * - stated macro power added by sign-off
+     - 42.00
+   * - total
+     - 101.74
+
+The macros' views draw 51.50 mW internal, 0.10 mW switching and 1.29 mW
+leakage, so sign-off's internal, switching and leakage figures (55.24, 3.10
+and 1.40 mW) hold the standard cells and the views, and its macro figure of
+94.88 mW holds the views and the stated 42 mW. Of the standard cells'
+6.86 mW the clock tree and clock gates draw 2.38 mW, the flops 2.25 mW and
+the logic 2.22 mW.
 
 Power grid
 ----------
@@ -877,6 +907,433 @@ with the same limits. Its frozen table holds ports, pins, pin order,
 outline, placement and the base layers to the 1.2 final DEF with fill, and
 every layer from V4 up, with V0. The goals allow no cell added, removed,
 moved or resized.
+
+Release 2.0
+-----------
+
+Release 2.0 lays out the 1.3 function again for ``core_clk`` at 842 ps, the
+1.1875 GHz grade, in the released outline and with the released pins, so that
+it takes the same place on the die. Every other target stands: setup at SS
+with the 5% derate and 28 ps of setup uncertainty, hold at SS and FF with
+8 ps, ``cfg_clk`` at 4 ns, at most 28% SLVT cells, at most 3% static IR drop
+per rail, signals on M1 to M7 and at most 384 cycles per superblock. The port
+budgets stay in time, because the neighbours' delays and the wire across the
+core do not shrink with the clock. The sources are the 1.3 copy with the
+patches of ``eco/fast/`` applied last (none so far), with the design file
+``eco/fast/design.json``. ``constraints/pse_fast_func.sdc`` sets the period
+and reads the base grade's constraints. ``make fast-src fast-synth fast-place
+fast-final fast-views`` runs the 1.0 stages on them into a build folder of
+their own, with the spare groups placed after detailed placement, and the
+grade has its own sign-off configuration, ``signoff/pse-fast.toml``.
+
+With the terms of Port budgets and Macros, the shorter period leaves these
+times inside the block:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Left at 941 ps
+     - Left at 842 ps
+   * - ``cand_valid``, ``cand_header``, ``cand_data`` to the first register
+     - 458 ps
+     - 359 ps
+   * - ``cand_ready``
+     - 453 ps
+     - 354 ps
+   * - ``dec_ready`` to the first register
+     - 363 ps
+     - 264 ps
+   * - ``dec_valid``, ``dec_data``
+     - 358 ps
+     - 259 ps
+   * - register port, both directions
+     - 2.09 ns
+     - 2.09 ns
+   * - bank read to the lanes' operand registers
+     - 633 ps
+     - 534 ps
+   * - write register to the bank pins
+     - 773 ps
+     - 674 ps
+
+Path groups
+~~~~~~~~~~~
+
+``make path-groups`` times a routed layout at SS in one session
+(``scripts/path_groups.tcl``). It reads the SS libraries and the macros'
+typical views as the flow's stages do, and takes the database, the SPEF, the
+constraints and the report file from ``PATH_GROUPS_DB``,
+``PATH_GROUPS_SPEF``, ``PATH_GROUPS_SDC`` and ``PATH_GROUPS_REPORT``. The
+worst path of every timed end is grouped by the register bus that launches it
+and the bus that captures it, so a group is one pipeline step of a unit or
+one crossing between units. For the worst path of each of the 30 worst groups
+the session then measures three changes on that path alone, undoing each:
+every cell in SLVT, each cell one drive up where the path gains (from the
+cells the flow may use), and both. It also gives the worst slack of the paths
+that the capturing register launches (room after) and of those that the
+launching register captures (room before), which bounds what a later or
+earlier clock at one of them could give, for setup only.
+``scripts/path_groups.py`` writes the tables, and
+``scripts/path_crossings.txt`` names the crossings of the budget table below.
+
+In the tables, Start is the clock to output of the launching register or
+macro, or for an input port its arrival with the external delay. Cell delay
+and net delay split the rest of the path, and the wire share of load gives
+the wire capacitance over the total on the nets that the path drives, since a
+wire also slows the cell that drives it. Depth counts the path's cells, with
+its buffers and inverters in brackets, and L/SL/R counts them by threshold,
+the launching and capturing registers left out. Launch clock and capture
+clock are the late and early arrivals at the two clock pins.
+
+Release 1.3 at 842 ps
+~~~~~~~~~~~~~~~~~~~~~
+
+The 1.3 layout, timed with its views' SPEF and ``constraints/pse_func.sdc`` at
+941 ps, has 18,779 timed ends in 1,094 groups (run 016). Its worst slack is
++23.7 ps (lane 1 ``rate[2]`` to ``symbol[18]``), 7.4 ps below the +31.1 ps of
+the release sign-off of 1.3 (run 015), whose worst path (lane 1
+``descriptor_lambda[0]`` to ``symbol[142]``) the session gives at +29.9 ps.
+With sign-off's own SS parasitics of that run, the session gives +31.1 ps at
+sign-off's end. The gap therefore lies in the extraction of the views' SPEF,
+and the session's slacks are about 7 ps pessimistic against sign-off.
+
+The 30 worst groups of the 1.3 layout (run 016):
+
+.. csv-table::
+   :header-rows: 1
+
+   "", "Launch", "Capture", "Ends", "Slack (ps)", "Depth (buffers)", "Start (ps)", "Cell delay (ps)", "Net delay (ps)", "Launch clock (ps)", "Capture clock (ps)", "L/SL/R"
+   "1", "lane 1 ``rate``", "lane 1 ``symbol``", "113", "23.7", "21 (6)", "78.5", "771.2", "4.8", "249.7", "212.8", "10/8/3"
+   "2", "lane 1 ``child_rate``", "lane 1 ``child_none_cost``", "53", "27.7", "19 (2)", "79.2", "777.4", "3.7", "245.6", "215.9", "14/5/0"
+   "3", "lane 1 ``descriptor_lambda``", "lane 1 ``symbol``", "85", "29.9", "25 (5)", "64.9", "771.8", "4.2", "254.6", "215.6", "15/8/2"
+   "4", "lane 0 ``child_rate``", "lane 0 ``child_none_cost``", "60", "34.7", "20 (4)", "57.8", "770.0", "4.6", "247.5", "215.7", "6/14/0"
+   "5", "lane 0 ``rate``", "lane 0 ``symbol``", "139", "36.7", "20 (2)", "79.9", "751.5", "4.3", "244.4", "213.1", "9/11/0"
+   "6", "lane 0 ``descriptor_lambda``", "lane 0 ``symbol``", "62", "38.0", "19 (5)", "62.1", "754.0", "9.5", "253.3", "213.5", "9/10/0"
+   "7", "lane 1 ``child_none_cost``", "lane 1 ``term``", "61", "38.0", "24 (3)", "73.6", "763.9", "4.7", "250.8", "219.3", "13/11/0"
+   "8", "input stage ``header``", "cost formation ``scaled_rate``", "78", "41.5", "22 (2)", "95.0", "724.0", "3.5", "248.0", "208.2", "6/10/6"
+   "9", "lane 0 ``descriptor_lambda``", "lane 0 ``child_none_cost``", "19", "43.2", "23 (6)", "64.4", "730.0", "18.0", "254.3", "215.3", "8/12/3"
+   "10", "input stage ``records``", "cost formation ``scaled_rate``", "30", "46.3", "23 (2)", "112.7", "701.3", "4.4", "247.2", "209.4", "10/11/2"
+   "11", "lane 0 ``record_front``", "lane 0 ``sum``", "131", "46.6", "20 (2)", "87.6", "711.8", "8.1", "259.6", "215.8", "5/15/0"
+   "12", "lane 0 ``square_last``", "lane 0 ``sum``", "39", "47.5", "22 (2)", "88.1", "724.7", "6.9", "249.4", "215.5", "7/15/0"
+   "13", "lane 1 ``descriptor_lambda``", "lane 1 ``child_none_cost``", "36", "47.8", "26 (7)", "64.4", "738.3", "10.0", "254.6", "214.1", "9/17/0"
+   "14", "lane 1 ``term``", "lane 1 ``sum``", "108", "48.5", "20 (3)", "71.0", "721.4", "16.3", "258.5", "211.0", "5/15/0"
+   "15", "lane 0 ``late_record``", "lane 0 ``sum``", "35", "51.1", "25 (4)", "74.9", "717.4", "6.4", "262.0", "216.0", "12/13/0"
+   "16", "lane 1 ``symbol``", "lane 1 ``term``", "29", "51.2", "24 (3)", "89.1", "737.5", "3.6", "250.3", "219.6", "14/10/0"
+   "17", "lane 1 ``late_record``", "lane 1 ``sum``", "72", "52.8", "21 (3)", "75.8", "711.6", "9.4", "267.0", "211.2", "7/13/1"
+   "18", "lane 1 ``pair_cost``", "lane 1 ``group_part``", "5", "56.7", "23 (4)", "71.3", "734.6", "6.8", "253.7", "217.3", "4/15/4"
+   "19", "``dec_ready``", "output ``out_valid``", "1", "57.3", "10 (7)", "725.6", "324.0", "3.0", "-", "215.2", "0/3/7"
+   "20", "lane 0 ``child_none_cost``", "lane 0 ``term``", "37", "60.9", "22 (2)", "92.3", "714.1", "4.7", "248.8", "215.6", "10/12/0"
+   "21", "lane 1 ``symbol``", "lane 1 ``sum``", "86", "62.1", "20 (2)", "94.5", "682.7", "7.4", "257.0", "210.8", "5/15/0"
+   "22", "lane 1 ``square_front``", "lane 1 ``sum``", "45", "68.3", "18 (3)", "105.7", "685.3", "2.7", "260.5", "210.6", "6/7/5"
+   "23", "lane 0 ``symbol``", "lane 0 ``sum``", "131", "69.7", "23 (5)", "99.9", "691.3", "6.8", "257.8", "214.3", "6/17/0"
+   "24", "lane 1 ``pair_cost``", "lane 1 ``group_cost``", "109", "72.9", "22 (4)", "71.3", "725.9", "6.3", "253.7", "217.1", "3/16/3"
+   "25", "``dec_ready``", "output ``credits``", "3", "74.1", "9 (3)", "725.9", "295.4", "14.3", "-", "219.5", "4/5/0"
+   "26", "register port ``copy``", "register port ``core_rdata``", "18", "74.8", "13 (3)", "97.3", "656.0", "35.6", "258.9", "218.3", "1/7/5"
+   "27", "``dec_ready``", "register port ``done_count``", "15", "75.8", "13 (6)", "725.6", "288.7", "21.7", "-", "224.5", "0/13/0"
+   "28", "lane 0 ``term``", "lane 0 ``sum``", "19", "76.5", "17 (3)", "67.4", "712.8", "9.4", "253.2", "215.4", "4/13/0"
+   "29", "traceback ``walking``", "traceback ``read_node``", "7", "85.1", "18 (5)", "70.1", "714.8", "13.4", "250.0", "219.7", "6/10/2"
+   "30", "lane 1 ``sum``", "lane 1 ``pair_cost``", "198", "85.4", "22 (4)", "78.8", "691.0", "21.6", "250.3", "215.5", "2/18/2"
+
+At 842 ps every ``core_clk`` path of the 1.3 layout loses exactly 99 ps,
+since the derates act on delays and not on the period, and the rooms shrink by
+as much. A group is closed by Vt and sizing when the gain of both on its worst
+path covers its shortfall, by Vt, sizing and clock when the room at one of its
+registers covers the rest, and needs the RTL otherwise. The gains in ps
+(run 016):
+
+.. csv-table::
+   :header-rows: 1
+
+   "", "SLVT (ps)", "Sizing (ps)", "Both (ps)", "Wire share of load", "Room after (ps)", "Room before (ps)", "Slack at 842 ps", "Closed by"
+   "1", "137.3", "29.6", "171.2", "14 %", "461.1", "174.8", "-75.3", "Vt and sizing"
+   "2", "113.3", "26.5", "136.5", "15 %", "370.9", "305.8", "-71.3", "Vt and sizing"
+   "3", "116.8", "11.8", "128.8", "31 %", "327.8", "413.8", "-69.1", "Vt and sizing"
+   "4", "59.5", "8.4", "69.3", "13 %", "476.5", "315.5", "-64.3", "Vt and sizing"
+   "5", "92.3", "16.8", "110.5", "14 %", "278.0", "217.8", "-62.3", "Vt and sizing"
+   "6", "80.4", "0.0", "80.4", "28 %", "375.9", "354.5", "-61.0", "Vt and sizing"
+   "7", "79.3", "11.0", "92.5", "16 %", "128.2", "298.8", "-61.0", "Vt and sizing"
+   "8", "146.5", "26.7", "161.2", "21 %", "281.7", "295.6", "-57.5", "Vt and sizing"
+   "9", "114.4", "24.1", "140.4", "34 %", "308.0", "328.7", "-55.8", "Vt and sizing"
+   "10", "91.7", "26.1", "117.7", "19 %", "369.3", "319.4", "-52.7", "Vt and sizing"
+   "11", "45.2", "3.4", "49.3", "21 %", "518.6", "263.5", "-52.4", "Vt, sizing and clock"
+   "12", "51.2", "6.5", "61.4", "20 %", "493.1", "289.8", "-51.5", "Vt and sizing"
+   "13", "58.8", "21.7", "83.6", "27 %", "483.3", "413.8", "-51.2", "Vt and sizing"
+   "14", "44.2", "21.2", "64.1", "38 %", "495.0", "544.7", "-50.5", "Vt and sizing"
+   "15", "67.3", "17.9", "87.2", "21 %", "521.8", "330.5", "-47.9", "Vt and sizing"
+   "16", "81.0", "7.9", "92.6", "11 %", "101.5", "274.8", "-47.8", "Vt and sizing"
+   "17", "78.4", "3.6", "83.1", "27 %", "539.5", "326.9", "-46.2", "Vt and sizing"
+   "18", "70.1", "25.2", "88.9", "33 %", "735.7", "116.9", "-42.3", "Vt and sizing"
+   "19", "91.6", "38.8", "109.3", "47 %", "239.8", "-", "-41.7", "Vt and sizing"
+   "20", "60.8", "4.2", "67.0", "14 %", "100.4", "282.3", "-38.1", "Vt and sizing"
+   "21", "42.2", "6.7", "48.9", "27 %", "464.1", "67.8", "-36.9", "Vt and sizing"
+   "22", "159.5", "3.0", "164.0", "13 %", "271.7", "327.3", "-30.7", "Vt and sizing"
+   "23", "43.0", "1.8", "48.4", "21 %", "548.5", "263.7", "-29.3", "Vt and sizing"
+   "24", "64.9", "43.8", "98.3", "35 %", "399.5", "116.9", "-26.1", "Vt and sizing"
+   "25", "30.8", "6.7", "37.0", "62 %", "488.4", "-", "-24.9", "Vt and sizing"
+   "26", "154.9", "82.8", "209.4", "62 %", "827.6", "822.8", "-24.2", "Vt and sizing"
+   "27", "0.0", "22.5", "22.5", "60 %", "539.5", "-", "-23.2", "Vt, sizing and clock"
+   "28", "61.0", "10.8", "71.9", "37 %", "495.0", "331.6", "-22.5", "Vt and sizing"
+   "29", "89.4", "81.9", "166.7", "30 %", "91.1", "315.5", "-13.9", "Vt and sizing"
+   "30", "42.5", "9.7", "47.4", "42 %", "680.0", "566.8", "-13.6", "Vt and sizing"
+
+The 1.3 layout would miss 842 ps at 588 ends: 514 inside the two lanes, 57
+from the input stage into cost formation, 4 inside cost formation, 7 behind
+``dec_ready``, 5 in the register port and 1 in the traceback. Of the 30 worst
+groups, 23 lie inside the lanes: the symbol costs (rate times lambda), the A/B
+terms, the ten sums and the first two stages of the compare. Their paths are
+deep (17 to 26 cells) and short in wire (11 to 42% of the load), so placement
+has little to give, while SLVT on the worst path alone gains up to 160 ps
+where the path still holds LVT and RVT cells. Sizing gains less (14 ps at the
+median), because the paths were sized at 941 ps and a larger cell slows the
+stage ahead. The worst path of every group closes at 842 ps on Vt and sizing,
+two of them (lane 0 ``record_front`` to ``sum``, and ``dec_ready`` to the
+STATUS count) with a few ps of clock skew besides, and none needs a change of
+the RTL. Every end of a group within its shortfall needs the same, so the
+count of ends gives the scale of the work.
+
+Area
+~~~~
+
+The floorplan check holds the synthesised cell area, with 12% for scan, to
+48% +- 1% of the core area that the macros and their halos leave
+(``utilisation`` 0.48 and ``scan_allowance`` 0.12 in ``flow/settings.tcl``).
+In the released outline that area is fixed, and with it the largest
+synthesised area that the check passes:
+
+::
+
+   A_free  = 175.716 x 146.070 - 10,273.9 = 15,392.9 um2
+   A_synth <= 0.49 x 15,392.9 / 1.12 = 6,734.4 um2
+
+This is 139.6 um2 (2.1%) more than the 6,594.8 um2 of release 1.0, which sat
+at 47.98%. The 41 spare groups add 656 cells of 94.4 um2 (2.30 um2 a group,
+by the cell LEFs), 0.6% of the free area. They are placed after detailed
+placement and are not in the synthesised netlist, so neither the outline nor
+the check counts them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial at 842 ps
+     - Cells
+     - Cell area (um2)
+     - Utilisation
+     - Placed setup, SS
+     - SLVT at placement
+   * - T1, balanced mapping
+     - 45,801
+     - 6,771.7
+     - 49.27%, 37.3 um2 over the limit
+     - -13.1 ps
+     - 14.5%
+   * - T2, area first (``SYNTH_GOAL=area``)
+     - 45,247
+     - 6,712.7
+     - 48.84%, 21.7 um2 under it
+     - +15.9 ps
+     - 13.7%
+
+T1 would fail the floorplan check, so the grade synthesises for area first
+(``FAST_SYNTH_GOAL``). Through the flow, T2 ends at +19.1 ps of setup at SS,
++24.5 ps of hold at SS and +2.3 ps at FF in the flow's timing, with 9,537 SLVT
+cells of 55,967, 17.0% (run 016). The current 2.0 layout is the T2 netlist
+placed again. It placed at -8.0 ps on two read-address ends of bank 4, which
+the clock tree and the repair stages recovered, and ends at +17.4 ps of setup
+at SS, +21.9 ps of hold at SS and +5.5 ps at FF in the flow's timing, with
+9,038 SLVT cells of 54,751 (16.5%).
+
+Timing of the 2.0 layout
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The current 2.0 layout, timed with its views' SPEF and
+``constraints/pse_fast_func.sdc``, has 18,777 timed ends in 1,059 groups and a
+worst slack of +17.4 ps (lane 1 ``rate[50]`` to ``symbol[94]``). Its sign-off
+run gives +29.0 ps of setup at SS (lane 0 ``rate[27]`` to ``symbol[51]``),
++21.1 ps of hold at SS and +4.3 ps at FF. With sign-off's SS parasitics the
+session gives +28.9 ps at sign-off's worst end and +25.3 ps at its own, where
+sign-off gives +30.2 ps. That path's clock passes a clock gate, and sign-off's
+copies of the kit's sequential libraries drop the state conditions of the
+gates' clock arcs. At that end the session is therefore 12.8 ps below
+sign-off, 7.9 ps of it from the extraction and 4.9 ps from the libraries. The
+ten worst groups (run 016):
+
+.. csv-table::
+   :header-rows: 1
+
+   "", "Launch", "Capture", "Ends", "Slack (ps)", "Depth (buffers)", "Start (ps)", "Cell delay (ps)", "Net delay (ps)", "Launch clock (ps)", "Capture clock (ps)", "L/SL/R"
+   "1", "lane 1 ``rate``", "lane 1 ``symbol``", "155", "17.4", "18 (2)", "72.1", "666.5", "8.9", "227.4", "193.0", "7/11/0"
+   "2", "lane 0 ``rate``", "lane 0 ``symbol``", "150", "21.0", "20 (1)", "83.3", "667.9", "4.1", "227.3", "197.1", "6/14/0"
+   "3", "lane 1 ``child_rate``", "lane 1 ``child_none_cost``", "62", "27.3", "20 (3)", "62.9", "670.4", "4.9", "227.7", "194.1", "11/9/0"
+   "4", "lane 1 ``square_last``", "lane 1 ``sum``", "96", "29.5", "20 (2)", "79.8", "668.0", "4.4", "233.3", "200.4", "2/18/0"
+   "5", "lane 0 ``descriptor_lambda``", "lane 0 ``symbol``", "59", "30.2", "17 (5)", "54.8", "676.5", "3.4", "231.2", "195.3", "5/11/1"
+   "6", "lane 0 ``square_front``", "lane 0 ``sum``", "84", "30.3", "22 (0)", "80.8", "651.0", "6.1", "236.7", "197.8", "2/20/0"
+   "7", "input stage ``records``", "cost formation ``scaled_rate``", "49", "31.8", "18 (4)", "120.1", "622.3", "6.3", "229.8", "195.8", "2/16/0"
+   "8", "lane 1 ``descriptor_lambda``", "lane 1 ``symbol``", "48", "33.5", "18 (3)", "69.8", "650.6", "7.6", "230.6", "193.6", "8/4/6"
+   "9", "``dec_ready``", "output ``clock gate``", "1", "34.8", "5 (4)", "703.4", "123.3", "3.6", "-", "138.9", "2/2/1"
+   "10", "input stage ``header``", "cost formation ``scaled_rate``", "62", "35.4", "21 (5)", "70.1", "663.4", "5.1", "229.5", "194.6", "2/19/0"
+
+.. csv-table::
+   :header-rows: 1
+
+   "", "SLVT (ps)", "Sizing (ps)", "Both (ps)", "Wire share of load", "Room after (ps)", "Room before (ps)"
+   "1", "71.9", "11.2", "85.1", "17 %", "365.9", "184.9"
+   "2", "47.6", "49.0", "96.2", "14 %", "125.4", "185.7"
+   "3", "79.3", "39.2", "116.1", "14 %", "270.5", "130.2"
+   "4", "31.2", "3.9", "35.1", "19 %", "383.4", "211.0"
+   "5", "65.7", "35.9", "105.5", "23 %", "183.5", "264.1"
+   "6", "14.2", "3.0", "16.3", "19 %", "461.0", "247.7"
+   "7", "19.7", "36.4", "56.9", "19 %", "222.0", "195.5"
+   "8", "152.4", "19.4", "169.1", "34 %", "275.8", "247.9"
+   "9", "12.3", "8.9", "20.6", "54 %", "-", "-"
+   "10", "12.4", "14.8", "27.0", "20 %", "341.0", "215.1"
+
+The lanes' arithmetic still holds the worst groups, now with 4 to 20 of the
+cells of each worst path in SLVT, and the decision input is the worst port.
+The worst path of each of the 30 worst groups could still gain 2.1 to 171 ps
+from Vt and sizing, the least where the path is SLVT throughout already (lane
+1 ``square_front`` to ``sum``).
+
+Budgets across units and macros
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The worst path of each crossing in the current 2.0 layout at 842 ps
+(run 016). Available is the time that the path's logic and wire may take,
+that is their delay with the slack, and Left is the slack:
+
+.. csv-table::
+   :header-rows: 1
+
+   "Crossing", "Launch", "Capture", "Start (ps)", "Logic and wire (ps)", "Depth", "Available (ps)", "Left (ps)", "Wire share of load"
+   "read address to the banks", "``u_sched.read_phase[2]$_SDFF_PP0_/QN``", "``g_bank[4].u_bank.u_regfile/raddr_in[0]``", "89.6", "553.0", "11", "662.3", "109.3", "69 %"
+   "bank read through the crossbar", "``g_bank[5].u_bank.u_regfile/rdata_out[0]``", "``g_lane[1].u_lane.record_front[116]$_DFF_P_/D``", "239.8", "368.3", "5", "521.6", "153.3", "86 %"
+   "crossbar select into the lanes", "``u_cost_xbar.offset_q[1]$_DFF_P_/QN``", "``g_lane[1].u_lane.record_front[116]$_DFF_P_/D``", "98.6", "510.8", "7", "647.0", "136.2", "39 %"
+   "symbol table rows into the lanes", "``u_sym_table.g_row[0].g_entry[0].entry[3]$_DFF_P_/QN``", "``g_lane[1].u_lane.child_rate[39]$_DFF_P_/D``", "108.8", "491.9", "7", "642.3", "150.4", "78 %"
+   "symbol costs", "``g_lane[1].u_lane.rate[50]$_DFF_P_/QN``", "``g_lane[1].u_lane.symbol[94]$_DFF_P_/D``", "72.1", "675.4", "18", "692.8", "17.4", "17 %"
+   "lane sums", "``g_lane[1].u_lane.square_last[0]$_DFF_P_/QN``", "``g_lane[1].u_lane.sum[119]$_DFF_P_/D``", "79.8", "672.4", "20", "701.9", "29.5", "19 %"
+   "ten-way compare", "``g_lane[0].u_lane.sum[131]$_DFF_P_/QN``", "``g_lane[0].u_lane.pair_cost[70]$_DFF_P_/D``", "78.9", "633.4", "20", "696.7", "63.3", "30 %"
+   "write-back to the banks", "``g_lane[0].u_lane.best_node[0]$_DFF_P_/QN``", "``g_bank[0].u_bank.u_regfile/waddr_in[1]``", "97.3", "578.4", "9", "644.8", "66.4", "44 %"
+   "write-back to the decision store", "``g_lane[1].u_lane.best_node[0]$_DFF_P_/QN``", "``u_decision_store.part[660]$_DFFE_PP_/D``", "91.1", "586.8", "13", "676.4", "89.6", "31 %"
+   "cost formation", "``u_cand_in.records[171]$_DFF_P_/QN``", "``u_cost_form.scaled_rate[42]$_DFF_P_/D``", "120.1", "628.6", "18", "660.4", "31.8", "19 %"
+   "cost formation writes", "``u_cost_form.cost_valid$_SDFF_PP0_/QN``", "``g_bank[0].u_bank.u_regfile/waddr_in[1]``", "65.1", "598.0", "11", "685.3", "87.3", "41 %"
+   "traceback reads of the decision store", "``u_decision_store.part[621]$_DFFE_PP_/QN``", "``u_traceback.read_node[4]$_SDFF_PP1_/D``", "87.7", "459.2", "14", "694.8", "235.6", "36 %"
+   "traceback to the mode buffers", "``u_traceback.a_index[4]$_DFF_P_/QN``", "``g_mode[1].u_mode_buffer.u_ram/addr_in[2]``", "66.3", "281.8", "3", "666.6", "384.8", "79 %"
+   "mode buffer 0 writes", "``u_cand_in.beat_valid$_SDFF_PP0_/QN``", "``g_mode[0].u_mode_buffer.u_ram/addr_in[0]``", "81.0", "421.4", "6", "660.7", "239.3", "47 %"
+   "mode buffer 1 writes", "``u_cand_in.next_slot$_SDFFE_PP0P_/QN``", "``g_mode[1].u_mode_buffer.u_ram/addr_in[3]``", "58.9", "465.5", "6", "688.8", "223.3", "71 %"
+   "mode buffer reads", "``g_mode[0].u_mode_buffer.u_ram/rd_out[166]``", "``u_dec_out.g_entry[3].stored[38]$_DFF_P_/D``", "239.8", "287.4", "3", "511.4", "224.0", "92 %"
+   "traceback to the output", "``u_traceback.b_leaf$_DFF_P_/QN``", "``u_dec_out.g_entry[3].stored[38]$_DFF_P_/D``", "74.4", "497.0", "8", "661.8", "164.8", "64 %"
+   "candidate inputs", "``cand_valid``", "``u_cand_in.next_slot$_SDFFE_PP0P_/D``", "608.2", "339.3", "8", "380.6", "41.3", "50 %"
+   "candidate ready", "``u_core_reset.stage[1]$_DFF_P_/QN``", "``cand_ready``", "58.0", "230.7", "7", "372.7", "142.0", "54 %"
+   "decision ready", "``dec_ready``", "``u_dec_out.u_out_gate.u_icg/ENA``", "703.4", "126.9", "5", "161.7", "34.8", "54 %"
+   "decision outputs", "``u_core_reset.stage[1]$_DFF_P_/QN``", "``dec_valid``", "58.0", "189.2", "6", "277.7", "88.5", "69 %"
+   "register port inputs", "``reg_wdata[6]``", "``u_reg_port.payload[6]$_DFF_P_/D``", "1883.6", "131.8", "4", "2137.9", "2006.1", "39 %"
+   "register port outputs", "``u_cfg_reset.stage[1]$_DFF_P_/QN``", "``reg_ack``", "55.3", "135.0", "4", "2107.9", "1972.9", "11 %"
+
+The bank read leaves 153.3 ps after 368.3 ps of rotation and wire, against the
+534 ps that the derivation above gives from the macros' clock to output. The
+write-back to the banks, from a lane's ``best_node`` to a write address, has
+the least left of the macro paths (66.4 ps over 9 cells). Inside the lanes the
+symbol costs (17.4 ps) and the sums (29.5 ps) hold the least, and cost
+formation has 31.8 ps. Of the ports, ``dec_ready`` has the least, 34.8 ps, to
+the enable of the output's clock gate, which is checked against the gate's own
+clock. The register port keeps its ``cfg_clk`` budget.
+
+Threshold voltage
+~~~~~~~~~~~~~~~~~
+
+The flow keeps every flop LVT. Synthesis reads the LVT libraries first and may
+use no RVT or SLVT flop, and the scan swap takes the LVT ``SDFH``
+(``dont_use`` in ``flow/settings.tcl``). The clock tree is built of LVT
+buffers alone, and the port buffers are LVT too (``flow/cts.tcl``). The RTL
+instantiates its clock gates as ``ICGx1_ASAP7_75t_R``, which the layout's
+repair sizes and may move to SLVT. In the current 2.0 layout 181 of the 215
+gates are SLVT, against 90 in 1.3. Hold buffers are RVT. SLVT is therefore
+spent on logic and clock gates alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Release 1.0 and 1.3
+     - T2
+     - Current 2.0 layout
+   * - synthesis
+     - 8.7%
+     - 12.6%
+     - 12.6%
+   * - placement
+     - 9.6%
+     - 13.7%
+     - 16.1%
+   * - final
+     - 11.8% and 11.7%
+     - 17.0%
+     - 16.5%
+
+The plan expects the grade to stay below 20%. The flops (8,462 with the
+spares'), the tree's 385 buffers, the 485 port buffers, the 4,823 hold buffers
+and the spares' RVT cells, 27% of all cells, take no SLVT, so the limit of 28%
+would be reached only with 38% of the logic in SLVT, against 22% now. The
+worst paths of the 30 worst groups hold 171 cells that are not SLVT, 0.3% of
+all cells.
+
+Macro places
+~~~~~~~~~~~~
+
+The macros keep their places. ``flow/macros.tcl`` is unchanged, and the ten
+macros of the 2.0 layout stand where they stand in 1.3, with the same
+orientations. The paths that would move them start or end at a macro pin: the
+read addresses (109.3 ps left), the bank reads (153.3 ps), cost formation's
+writes (87.3 ps), the write-back (66.4 ps), the mode-record writes (239.3 and
+223.3 ps) and reads (224.0 ps), and the traceback's addresses (384.8 ps). Each
+has at least 66 ps left at 842 ps, so no macro needs to move.
+
+Pipeline stages
+~~~~~~~~~~~~~~~
+
+No change of the RTL has been needed so far. Trial T2 placed with +15.9 ps,
+the current layout placed at -8.0 ps and ends at +17.4 ps after the clock tree
+and repair, and the worst path of every 1.3 group closes at 842 ps on Vt and
+sizing, two with clock skew besides. Should a group need more, one pipeline
+stage may be added between the bank read and the write-back. The merge takes
+10 of the 11 cycles that the specification allows (see Latency), so one stage
+is all that fits, it changes the latency table, and the latency check must
+then measure 11 at most. No stage may go inside the ten sums or the ten-way
+compare, whose stages the table fixes.
+
+Power
+~~~~~
+
+The grade's limits scale the macros' stated power by 1.1875 / 1.0625, to
+10.1 mW per ``fakeram7_256x256`` and 3.4 mW per ``fakeregfile_128x64``,
+47.4 mW in all (``signoff/pse-fast.limits.toml``). The sign-off run of the
+current 2.0 layout gives 113.75 mW at TT over its workload run, and a static
+drop of 2.27% (15.9 mV):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Power at TT (mW)
+   * - standard cells, internal
+     - 4.08
+   * - standard cells, switching
+     - 3.22
+   * - standard cells, leakage
+     - 0.14
+   * - cost banks' typical views (8)
+     - 52.24
+   * - mode-record buffers' typical views (2)
+     - 6.69
+   * - stated macro power added by sign-off
+     - 47.40
+   * - total
+     - 113.75
+
+Of the standard cells' 7.43 mW the clock tree and clock gates draw 2.65 mW,
+the flops 2.45 mW and the logic 2.32 mW. Sign-off's macro figure is
+106.33 mW. Against 1.3 the macros' views draw 11% more at the faster clock,
+and the stated figures grow by the clock ratio.
 
 Status
 ------

@@ -76,3 +76,4 @@ include scripts/count_wrap.mk
 include scripts/stall_layout.mk
 include scripts/stall_checks.mk
 include scripts/stall_views.mk
+include scripts/path_groups.mk
