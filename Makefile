@@ -61,9 +61,14 @@ $(FLOW)/outline.tcl: $(FLOW)/outline.sum
 # layout stages: NAME, previous database, script
 STAGE_INPUTS = flow/common.tcl flow/scan.tcl flow/report.tcl flow/settings.tcl $(SDC_ALL) tools/tools.mk
 
+# the settings that a grade gives the stages count in every stamp; the
+# released layout gives none
+STAGE_SETTINGS = $(strip $(if $(PLACE_SPARES),spares $(PLACE_SPARES)) $(if $(PINS_LEF),pins $(PINS_LEF)) \
+	$(if $(HOLD_PORT_BUFFERS),hold_port_buffers $(HOLD_PORT_BUFFERS)))
+
 define stage
 $(FLOW)/$(1).sum: $(FLOW)/$(2) flow/$(3).tcl $(STAGE_INPUTS) FORCE
-	$$(stamp)
+	$$(call stamp,$$(STAGE_SETTINGS))
 
 $(FLOW)/$(1).odb: $(FLOW)/$(1).sum
 	@mkdir -p $(FLOW)/logs $(FLOW)/reports
@@ -100,9 +105,12 @@ else
 CTS_FROM = 3_3_place_detail
 endif
 
-# clock tree, routing and fill, timed at SS and FF
+# clock tree, routing and fill, timed at SS and FF; HOLD_PORT_BUFFERS=1
+# keeps the repair off the port buffers
+HOLD_PORT_BUFFERS ?=
 $(eval $(call stage,4_1_cts,$(CTS_FROM).odb,cts))
 $(FLOW)/4_1_cts.odb: export CTS_FROM := $(CTS_FROM)
+$(FLOW)/4_1_cts.odb: export HOLD_PORT_BUFFERS := $(HOLD_PORT_BUFFERS)
 $(eval $(call stage,4_2_cts_repair,4_1_cts.odb,cts_repair))
 $(eval $(call stage,5_1_groute,4_2_cts_repair.odb,groute))
 $(eval $(call stage,5_2_droute,5_1_groute.odb,droute))
@@ -370,11 +378,18 @@ signoff: gds views
 	else \
 		status=1; \
 	fi; \
+	if $(MAKE) fast-src fast-views; then \
+		signoff run signoff/pse-fast.toml -j $(THREADS) --out $(SIGNOFF_FAST_OUT) $(SIGNOFF_FAST_FLAGS) || status=1; \
+		$(MAKE) $(FAST_CHECK_TARGETS) fast-count-wrap fast-count-wrap-bad HOLD_RUN=$(SIGNOFF_FAST_OUT) || status=1; \
+	else \
+		status=1; \
+	fi; \
 	exit $$status
 
 # the release: the same from a clean checkout, with the release bars
 release:
 	$(MAKE) signoff SIGNOFF_FLAGS=--release SIGNOFF_OUT=build/signoff/release SIGNOFF_STATUS_OUT=build/signoff/release-status \
-		SIGNOFF_SPARES_OUT=build/signoff/release-spares SIGNOFF_STALL_OUT=build/signoff/release-stall
+		SIGNOFF_SPARES_OUT=build/signoff/release-spares SIGNOFF_STALL_OUT=build/signoff/release-stall \
+		SIGNOFF_FAST_FLAGS=--release SIGNOFF_FAST_OUT=build/signoff/release-fast
 
 .PHONY: readme-image test signoff release

@@ -35,6 +35,14 @@ foreach bterm [$block getBTerms] {
 }
 puts "ports buffered: $port_buffers"
 
+# at 842 ps the repair that follows takes a port buffer out of a tight input
+# path and ties the port to logic again, so a grade can hold the buffers
+if {[info exists ::env(HOLD_PORT_BUFFERS)] && $::env(HOLD_PORT_BUFFERS)} {
+    foreach inst [$block getInsts] {
+        if {[string match port_buffer* [$inst getName]]} { $inst setDoNotTouch 1 }
+    }
+}
+
 # macro clock pins
 # the builder would give the banks and buffers a tree of their own, clocked
 # apart from the flops, so their clock pins leave the net while the register

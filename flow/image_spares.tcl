@@ -20,7 +20,9 @@ foreach inst [$block getInsts] {
     incr repairs
   }
 }
-if {$spares == 0 || $repairs == 0} { error "no spare or repair cells in $::env(ROUTED_DEF)" }
+# a layout that took its spares with the design has no repair cells
+set need_repairs [expr {![info exists ::env(IMAGE_SPARES_ONLY)]}]
+if {$spares == 0 || ($need_repairs && $repairs == 0)} { error "no spare or repair cells in $::env(ROUTED_DEF)" }
 puts "spare cells: $spares, repair cells: $repairs"
 
 gui::set_display_controls "Nets/*" visible false

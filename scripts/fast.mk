@@ -14,8 +14,11 @@ FAST_VIEWS = $(FAST)/views
 FAST_SYNTH_GOAL ?= area
 FAST_RTL_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(FAST_DESIGN))
 
+SIGNOFF_FAST_OUT ?= build/signoff/pse-fast
+SIGNOFF_FAST_FLAGS ?=
+
 # the 1.0 targets, run on the grade
-FAST_MAKE = $(MAKE) DESIGN=$(FAST_DESIGN) FLOW=$(FAST_FLOW) VIEWS=$(FAST_VIEWS) SDC_FUNC=$(FAST_SDC_FUNC) PLACE_SPARES=1 PINS_LEF=views/pse.lef \
+FAST_MAKE = $(MAKE) DESIGN=$(FAST_DESIGN) FLOW=$(FAST_FLOW) VIEWS=$(FAST_VIEWS) SDC_FUNC=$(FAST_SDC_FUNC) PLACE_SPARES=1 PINS_LEF=views/pse.lef HOLD_PORT_BUFFERS=1 \
 	SYNTH_GOAL=$(FAST_SYNTH_GOAL)
 
 .PHONY: fast-src fast-synth fast-place fast-route fast-final
@@ -57,3 +60,33 @@ fast-views: fast-final
 	cmp $(FAST_VIEWS)/pse.lef views/pse.lef || { echo "the 2.0 abstract differs from views/pse.lef"; exit 1; }
 
 .PHONY: fast-views
+
+# the checked flow through placement, its stitched netlist against the 2.0
+# RTL, and the floorplan and threshold checks, as CI runs them on the grade
+fast-ci-flow: fast-src
+	$(FAST_MAKE) ci-flow
+
+fast-equivalence: fast-src
+	$(FAST_MAKE) equivalence
+
+fast-stitched: fast-src
+	$(FAST_MAKE) stitched
+
+fast-check-floorplan: fast-src
+	$(FAST_MAKE) check-floorplan
+
+fast-vt-mix: fast-src
+	$(FAST_MAKE) vt-mix
+
+.PHONY: fast-ci-flow fast-equivalence fast-stitched fast-check-floorplan fast-vt-mix
+
+# picture of the 2.0 layout: the spare groups in cyan among the placed cells
+doc/img/fast.png: $(FAST_FLOW)/6_2_final.odb flow/image_spares.tcl
+	@mkdir -p doc/img $(FAST)/logs
+	QT_QPA_PLATFORM=offscreen IMAGE_SPARES_ONLY=1 ROUTED_DEF=$(FAST_FLOW)/final.def IMAGE=$(abspath $@) \
+		taskset -c $(CPUS) $(OPENROAD) -threads $(THREADS) -gui -exit flow/image_spares.tcl > $(FAST)/logs/image_fast.log 2>&1 \
+		|| { tail $(FAST)/logs/image_fast.log; exit 1; }
+
+fast-image: doc/img/fast.png
+
+.PHONY: fast-image

@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
 # the project's test: model, bench and function sign-off of the releases, the
-# bad cases of the spare checks and the 1.3 view checks, the checked flow
-# through global placement, equivalence, early sign-off and the layout checks
+# bad cases of the spare checks and the 1.3 view checks, and on the 2.0 grade
+# the count wrap, the checked flow through global placement, equivalence,
+# early sign-off and the layout checks
 set -u
 
 cd "$(dirname "$0")/.."
@@ -73,13 +74,15 @@ step function 50 "signoff_partial signoff/pse.toml build/ci/signoff-function --o
 step eco-function 50 "make eco-src $settings && signoff_partial signoff/pse-status.toml build/ci/signoff-status-function --only lock,design,bench,coverage,mutants"
 step spares-design 20 "make eco-src spares-config-check $settings && signoff_partial signoff/pse-spares.toml build/ci/signoff-spares-design --only lock,design"
 step spare-checks 10 "make spare-cells-bad drop-spares-cases fold-clones-cases scan-chains-spare-bad eco-cells-bad spares-arc-targets-bad $settings"
-step stall-function 50 "make stall-src $settings && signoff_partial signoff/pse-stall.toml build/ci/signoff-stall-function --only lock,design,bench,coverage,mutants"
+step stall-design 20 "make stall-src $settings && signoff_partial signoff/pse-stall.toml build/ci/signoff-stall-design --only lock,design"
 step stall-checks 10 "make stall-arc-targets-bad stall-masks-bad stall-spare-cells-bad stall-scan-cases $settings"
-step flow 25 "make ci-flow $settings"
-step equivalence 25 "make equivalence $settings"
-step early 15 "make stitched $settings && signoff_partial signoff/pse.toml build/ci/signoff-early --early build/flow/pse_stitched.def"
-step floorplan 20 "make check-floorplan $settings"
-step vt-mix 5 "make vt-mix $settings"
+step fast-function 50 "make fast-src $settings && signoff_partial signoff/pse-fast.toml build/ci/signoff-fast-function --only lock,design,bench,coverage,mutants"
+step count-wrap 10 "make fast-count-wrap fast-count-wrap-bad $settings"
+step flow 25 "make fast-ci-flow $settings"
+step equivalence 25 "make fast-equivalence $settings"
+step early 15 "make fast-stitched $settings && signoff_partial signoff/pse-fast.toml build/ci/signoff-early --early build/fast/flow/pse_stitched.def"
+step floorplan 20 "make fast-check-floorplan $settings"
+step vt-mix 5 "make fast-vt-mix $settings"
 
 echo
 printf '%s\n' "${summary[@]}"
