@@ -192,10 +192,12 @@ fi
 # mutant
 # the first inverter of the ECO's own cells becomes a buffer with the same
 # pins, so the patch itself carries the fault; the check must answer 'not
-# equivalent' (exit 1)
+# equivalent' (exit 1). A layout made from RTL has no ECO cells, and names
+# the prefix of the cells to take it from in MUTANT_PREFIX.
+mutant_prefix=${MUTANT_PREFIX:-eco_}
 mkdir -p "$mutant_dir/in"
 cp -r "$run_dir/in/ref.v" "$run_dir/in/ref.v.boxes" "$run_dir/in/stages" "$mutant_dir/in/"
-sed -E '0,/^(\s*)INVx[0-9p]+_(ASAP7_75t_[A-Z]+) (\\?eco_)/s//\1BUFx2_\2 \3/' "$run_dir/in/pse.v" > "$mutant_dir/in/pse.v"
+sed -E '0,/^(\s*)INVx[0-9p]+_(ASAP7_75t_[A-Z]+) (\\?'"$mutant_prefix"')/s//\1BUFx2_\2 \3/' "$run_dir/in/pse.v" > "$mutant_dir/in/pse.v"
 changed=$(diff "$run_dir/in/pse.v" "$mutant_dir/in/pse.v" | grep -c '^>')
 [ "$changed" -eq 1 ] || fail "the mutant changes $changed lines, not one"
 diff "$run_dir/in/pse.v" "$mutant_dir/in/pse.v" | grep '^>' | sed 's/^> */mutant: /'
