@@ -73,6 +73,7 @@ include scripts/stall.mk
 include scripts/stall_bench.mk
 include scripts/fast.mk
 include scripts/count_wrap.mk
+include scripts/fast_checks.mk
 include scripts/stall_layout.mk
 include scripts/stall_checks.mk
 include scripts/stall_views.mk

@@ -90,3 +90,11 @@ doc/img/fast.png: $(FAST_FLOW)/6_2_final.odb flow/image_spares.tcl
 fast-image: doc/img/fast.png
 
 .PHONY: fast-image
+
+# DRC windows that the 2.0 draws read, and what lies in those that none read
+DRC_FAST_RUNS ?= $(SIGNOFF_FAST_OUT) $(foreach seed,1 2 3 4 5 6,build/signoff/drc20-seed$(seed))
+
+fast-drc-windows: scripts/drc_windows.py
+	$(DRC_WINDOWS) $(addsuffix /drc,$(DRC_FAST_RUNS)) --def $(FAST_FLOW)/final.def $(DRC_SPARES_LAYOUT)
+
+.PHONY: fast-drc-windows
