@@ -13,6 +13,20 @@ pse,setup_slack_ns,0.031397
 pse,synth_cells,44252
 pse,timed_endpoints,37318
 pse,wire_length_um,546750
+pse-fast,bench_superblock_cycles,342
+pse-fast,cell_area_um2,8286.08
+pse-fast,core_area_um2,25666.8
+pse-fast,die_area_um2,26366.6
+pse-fast,excepted_endpoints,248
+pse-fast,exceptions,10
+pse-fast,hold_slack_ns,0.004293
+pse-fast,max_delays_ns,10.842
+pse-fast,period_ns,0.842
+pse-fast,power_mw,113.753
+pse-fast,setup_slack_ns,0.028985
+pse-fast,synth_cells,45237
+pse-fast,timed_endpoints,37546
+pse-fast,wire_length_um,526932
 pse-spares,bench_superblock_cycles,342
 pse-spares,cell_area_um2,8258.02
 pse-spares,core_area_um2,25666.8
