@@ -37,7 +37,7 @@ puts "ports buffered: $port_buffers"
 
 # at 842 ps the repair that follows takes a port buffer out of a tight input
 # path and ties the port to logic again, so a grade can hold the buffers
-if {[info exists ::env(HOLD_PORT_BUFFERS)] && $::env(HOLD_PORT_BUFFERS)} {
+if {[info exists ::env(HOLD_PORT_BUFFERS)] && $::env(HOLD_PORT_BUFFERS) eq "1"} {
     foreach inst [$block getInsts] {
         if {[string match port_buffer* [$inst getName]]} { $inst setDoNotTouch 1 }
     }

@@ -226,7 +226,7 @@ if {$worst > 24 * $dbu} { error "a sample lies [expr {$worst / $dbu_um}] um from
 
 # spares that come before the tree and repair are kept from both, so that
 # they stay as placed, with inputs tied and outputs open
-if {[info exists ::env(SPARES_HOLD)] && $::env(SPARES_HOLD)} {
+if {[info exists ::env(SPARES_HOLD)] && $::env(SPARES_HOLD) eq "1"} {
     foreach inst $spares {
         $inst setDoNotTouch 1
         foreach iterm [$inst getITerms] {
