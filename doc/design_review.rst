@@ -7,7 +7,8 @@ as revised after them, rows ECO-1 to ECO-7 in the plan of the release 1.1
 change, the count of completed superblocks made as an ECO, rows SP-1 to
 SP-8 in the plan of release 1.2, the spare cells and the clock repair, and
 rows MO-1 to MO-9 in the plan of release 1.3, the decision-stall bit made in
-metal and vias alone. Every
+metal and vias alone, and rows FG-1 to FG-5 in the plan of release 2.0, the
+1.1875 GHz grade. Every
 fix is part of the specification, and a row that changes nothing gives the
 reason. Runs named ``+test=NAME`` are testbench runs.
 
@@ -450,3 +451,66 @@ reason. Runs named ``+test=NAME`` are testbench runs.
      - The change checks the rebuilt 1.2 DEF and netlist against release
        run 013's checksums, with a bad case.
      - ``make stall-base-check``
+   * - FG-1
+     - A bench run of 2,048 superblocks for the count does not fit. The
+       twelve timed runs carry about 150 superblocks and must stay under
+       40 s on gates, where they run at 7,650 to 8,960 cycles a second, so
+       the 440,000 cycles alone would take 44 to 65 s, and mutant 7 would
+       survive the release run again.
+     - serious
+     - The count goes into no bench run. A project test wraps the 16-bit
+       count once at the register port of the 2.0 RTL (70,198 completions,
+       38 reads, about 4 s) and fails on a copy with mutant 7's change.
+       Mutant 7 stays a listed survivor of sign-off's mutant check, with
+       that test named.
+     - ``make fast-count-wrap fast-count-wrap-bad`` in ``make signoff`` and
+       CI; the 2.0 mutant check (run 017)
+   * - FG-2
+     - CI took 945 s at 1.3, with a function step of about 200 s. A 2.0
+       function step beside 1.3's would take it to about 1,150 s, and with
+       the flow, early sign-off and floorplan steps left on 1.0 the 842 ps
+       constraints would never be checked in CI.
+     - serious
+     - The 2.0 function step takes the place of 1.3's, which keeps
+       ``lock,design``. The flow through placement with its constraint
+       checks, equivalence, early sign-off, floorplan and Vt mix steps run
+       on 2.0.
+     - CI step times in the release record (run 018)
+   * - FG-3
+     - The released outline leaves about 2% of synthesised area. The
+       floorplan check holds the starting utilisation to 48% +- 1% of the
+       15,392.9 um2 of free core, so the synthesised cell area may reach
+       6,734.4 um2 against 6,594.8 um2 in 1.0, while one register stage on
+       the ten 32-bit sums of both lanes takes about 233 um2 and a faster
+       mapping grows cells.
+     - serious
+     - The plan states the budget, and every trial is held to it before an
+       RTL or mapping change is accepted. The balanced mapping at 842 ps
+       came to 6,771.7 um2 and was rejected. The area-first mapping came to
+       6,712.7 um2 (48.84%) and placed within the 5% bar, so no register
+       stage was added.
+     - the trial table of run 016; ``make fast-check-floorplan``
+   * - FG-4
+     - A pending row cannot be released. A missed period may stand in
+       ``signoff/pending``, but ``--release`` allows nothing open, so
+       ``make release`` could never end as the release asks.
+     - serious
+     - ``pse-fast`` runs with the release bars only if it passes. The 2.0
+       layout passed the whole sign-off at 842 ps with no pending row
+       (run 017), so ``make release`` runs it with the release bars like the
+       other four.
+     - the release run's verdicts (run 018)
+   * - FG-5
+     - A pipeline stage uses the last latency cycle. The latency check gives
+       10 of 11 cycles, so one added stage anywhere between bank read and
+       write-back gives 11 and a second fails. A stage inside the sums or
+       the ten-way compare is what the specification's known risk rules
+       out, and the plan's latency table was left unchanged.
+     - serious
+     - At most one stage may be added between bank read and write-back,
+       never inside the sums or the compare, and the latency table,
+       microarchitecture and, where the ports see it, the interface change
+       with it as an architecture change. No report called for a stage:
+       every path group closed with Vt, sizing and placement, so the 2.0
+       RTL is the 1.3 RTL and the latency stays at 10 cycles.
+     - the latency check on the routed 2.0 netlist (run 017)

@@ -1132,3 +1132,174 @@ stall-arc-targets``). ``dec_valid`` moves with the buffer that takes the
 valid level ahead of its port buffer, and ``scan_out[2]`` with the leaf
 ``clkfix_clk_3``, which clocks the last flop of chain 2 and gains the new
 register. The latest ``core_clk`` insertion of the SS view grows by 1.6 ps.
+
+Release 2.0
+-----------
+
+Release 2.0 is the 1.1875 GHz grade of the block: the function of release
+1.3, laid out again for ``core_clk`` at 842 ps in the released outline and
+with the released pins. ``cfg_clk`` stays at 4 ns, and scan shift at 10 ns.
+The port budgets are those of the base grade, in time, so the block drops
+into the place of the base grade with nothing changed at its pins.
+``views/pse.lef`` serves both grades, and ``make fast-lef-check`` holds the
+2.0 abstract to it byte for byte. ``make fast-views`` writes the views into
+``build/fast/views/`` from ``build/fast/flow/6_2_final.odb``, one corner a
+session, with the delivered SDC of each mode at 842 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Release 1.3
+     - Release 2.0
+   * - Liberty, SS
+     - ``views/pse_ss_1.3.lib``
+     - ``views/pse_ss_2.0.lib``
+   * - Liberty, FF
+     - ``views/pse_ff_1.3.lib``
+     - ``views/pse_ff_2.0.lib``
+   * - abstract
+     - ``views/pse.lef``
+     - ``views/pse.lef``
+
+The figures below come from the record sign-off of 2.0 and the project's
+checks on the same layout (run 017).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.3
+     - Release 2.0
+   * - ``core_clk`` period
+     - 941 ps
+     - 842 ps
+   * - ``core_clk`` minimum period of the SS view
+     - 917.3 ps
+     - 824.6 ps
+   * - ``core_clk`` insertion of the SS view, min / max
+     - 187.6 / 231.7 ps
+     - 171.9 / 209.9 ps
+   * - ``core_clk`` insertion of the FF view, min / max
+     - 113.1 / 141.3 ps
+     - 104.6 / 132.8 ps
+   * - ``core_clk`` skew at the flops, SS / FF (``make clock-skew``)
+     - 29.1 / 20.8 ps
+     - 26.0 / 22.9 ps
+   * - ``core_clk`` pin capacitance, SS
+     - 11.46 fF
+     - 12.64 fF
+   * - ``cfg_clk`` pin capacitance, SS
+     - 4.62 fF
+     - 2.79 fF
+   * - power at TT with workload activity
+     - 101.7 mW
+     - 113.8 mW
+   * - static IR drop, ``VDD`` / ``VSS``
+     - 2.03% / 1.94%
+     - 2.27% / 2.17%
+   * - SLVT share of cells
+     - 11.7%
+     - 16.5% (9,038 of 54,751)
+   * - scan chains 0 to 13 / 14 / 15
+     - 552 (chain 2 585) / 545 / 60 flops
+     - 554 / 550 / 60 flops
+   * - spare cells
+     - 656 in 41 groups, 11 in use
+     - 656 in 41 groups, none in use
+
+Of the 113.8 mW, 7.4 mW is drawn by the standard cells (2.65 mW by the clock
+tree and clock gates), 58.9 mW by the macros' typical views at the workload's
+activity, and 47.4 mW is the stated macro power that sign-off adds, scaled
+with the clock to 10.1 mW for each ``fakeram7_256x256`` and 3.4 mW for each
+``fakeregfile_128x64``. The mean current at TT is 162 mA.
+
+Liberty arcs
+~~~~~~~~~~~~
+
+``make fast-liberty-compare`` compares the 2.0 views with those of 1.3 and
+writes ``build/fast/checks/liberty/liberty_changes_CORNER_1.3.txt``. No pin
+or arc is added or removed, and 364 pins change capacitance by more than
+0.1 fF (all within 1.4 fF, but ``core_clk`` and ``cfg_clk`` as in the table
+above). The layout is new, so most arcs move: 3,132 tables at SS and 3,091
+at FF by more than 1 ps, 1,885 and 1,872 of them to smaller values. The
+moves that matter to the top, at SS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Arc
+     - 1.3 to 2.0, SS (ps)
+   * - ``cand_ready``
+     - ``core_clk`` to output, latest
+     - 593.4 to 459.3
+   * - ``dec_valid``
+     - ``core_clk`` to output, latest
+     - 500.8 to 419.4
+   * - ``dec_data``
+     - ``core_clk`` to output
+     - -53.6 to +18.4 per pin
+   * - ``dec_ready``
+     - setup / hold
+     - 153.9 to 99.9 / 90.6 to 56.6
+   * - ``cand_data``, ``cand_valid``, ``cand_header``
+     - setup / hold
+     - -12.2 to +77.5 / -58.4 to +3.8 per pin
+   * - ``reg_rdata``
+     - ``cfg_clk`` to output
+     - -148.3 to +44.8 per pin
+   * - ``reg_rdata``
+     - output transition
+     - at most 129.7 (``reg_rdata[27]``)
+   * - ``scan_out``
+     - output transition
+     - at most 248.5 (``scan_out[12]``)
+
+The largest setup requirement of a candidate input is now 65.3 ps
+(``cand_data[111]``), inside the 375 ps budget. Some read data and scan
+outputs are driven by an inverter or hold buffer at the register port or
+the chain's last flop, so their transitions into 4 fF grew to at most
+129.7 ps on ``reg_rdata`` and 248.5 ps on ``scan_out`` at SS, which the
+register port's 1.8 ns budget and the 10 ns shift period take easily.
+
+Scan
+~~~~
+
+The chains are stitched again by location. Chains 0 to 13 hold 554 flops,
+chain 14 holds 550 and chain 15 (``cfg_clk``) 60, and every chain has an
+even length, so each ``scan_out`` gives the bit shifted in at its
+``scan_in`` true. The 82 spare flops stay off the chains. The test patterns
+of 1.3 do not apply.
+
+Spare cells
+~~~~~~~~~~~
+
+The 41 spare groups of the 1.2 rules (the same mix of 16 cells) are placed
+with the design, after detailed placement, and fixed: 656 cells, every input
+tied low by the group's own tie cell, every output open, every standard-cell
+site within 22.8 um of a group (``make fast-spare-cells``). None is in use,
+so the grade can take a change in metal and vias alone as 1.3 did.
+
+Clock pins and hold
+~~~~~~~~~~~~~~~~~~~
+
+The 2.0 ``core_clk`` pin is 1.18 fF heavier than that of 1.3, because its
+wire to the tree's root buffer is about 10 um longer. Behind the encoder
+cores' trees that the base grade states (root ``BUFx16f``, branch
+``BUFx12f``, leaf ``BUFx16f`` to ``BUFx4``), the slew at the 2.0 clock pins
+is 45.1 to 110.5 ps at SS and 36.5 to 59.0 ps at FF, and the trees add 157 to
+209 ps of insertion at SS. The grade is signed off over that range (``make
+core-clock`` with the 2.0 constraints): every hold end is positive, with at
+least 5.5 ps at FF (into the mode buffers' data pins) and 17.3 ps of setup at
+SS. A clock pin slower than 110.5 ps at SS, or a tree that adds more
+insertion, needs a new timing run.
+
+What the integrator changes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Nothing at the pins: the outline, pins, layers and abstract are those of the
+base grade. The top takes the 2.0 Liberty views and delivered SDC, clocks
+``core_clk`` at 842 ps, times its encoder core's clock pin against the range
+above, and uses new scan patterns. The port budgets and the register port
+are unchanged.

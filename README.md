@@ -6,8 +6,20 @@ that mode decision sends, merges the quad tree bottom-up in two merge lanes
 and streams the winning partitions, with the mode records of their leaf
 blocks, to the entropy coder. The block is hardened flat in ASAP7 at
 1.0625 GHz (941 ps on `core_clk`), with eight `fakeregfile_128x64` cost banks
-and two `fakeram7_256x256` mode-record buffers. The RTL is frozen with the
-outline below.
+and two `fakeram7_256x256` mode-record buffers, and again, as a speed grade,
+at 1.1875 GHz (842 ps) in the same outline and with the same pins. The RTL
+is frozen with the outline below.
+
+**Release 2.0** is the 1.1875 GHz grade: the function of release 1.3 laid
+out again for `core_clk` at 842 ps, with the released outline, pins and
+abstract (`views/pse.lef`), and signed off by `signoff/pse-fast.toml` with
+its own limits (`signoff/pse-fast.limits.toml`). Its figures come from the
+record sign-off of the 2.0 layout and the project's checks on it (run 017,
+`runs/017-fast-signoff.rst`), and its trials from run 016
+(`runs/016-fast-trials.rst`). No RTL change was needed: the 1.3 sources are
+synthesised at 842 ps with the area goal, which keeps the cell area within
+the outline's budget, and laid out by the 1.0 stages with the spare groups
+placed after detailed placement.
 
 **Release 1.3** is commit 9bf06d1, release run 015
 (`runs/015-release-1.3.rst`), which rebuilt releases 1.0, 1.1, 1.2 and 1.3
@@ -65,6 +77,8 @@ rebuilt 1.2 DEF and netlist match release run 013's checksums:
   `views/pse_ss_1.3.lib` and `views/pse_ff_1.3.lib`, every arc within 5 ps
   of 1.2's (`doc/integration.rst`).
 
+![release 2.0: the 842 ps layout in the released outline, the 41 spare groups in cyan among the placed cells](doc/img/fast.png)
+
 ![floorplan: mode buffers 0 and 1 at the sides, cost banks 0 to 7 in the middle, placed cells in grey, signal pins in red, M7 wiring](doc/img/pse.png)
 
 ![release 1.3: the 23 nets of the change in green, whole, and the 11 spares in use; the new wires run down the east edge and along the rows below the lower cost banks to the register port](doc/img/stall.png)
@@ -75,28 +89,37 @@ rebuilt 1.2 DEF and netlist match release run 013's checksums:
 
 ## Targets and results
 
-| Target | Limit | Release 1.0 | Release 1.1 | Release 1.2 | Release 1.3 | From |
-|---|---|---|---|---|---|---|
-| clock `core_clk`, setup at SS, 5% OCV, 28 ps uncertainty | 941 ps, slack at least 0 | +31.4 ps (`func`), +3,371.7 ps (`shift`) | +31.4 ps, +3,356.2 ps | +31.1 ps, +3,367.4 ps | +31.1 ps, +3,367.0 ps | sign-off |
-| setup at TT / FF, `func` | slack at least 0 | +178.7 / +236.3 ps | +177.0 / +234.7 ps | +177.0 / +234.0 ps | +176.7 / +233.6 ps | sign-off |
-| hold, SS / TT / FF, both modes | slack at least 0 | +15.0 / +10.6 / +6.1 ps | +15.0 / +10.6 / +6.1 ps | +15.0 / +10.6 / +6.2 ps | +15.0 / +10.6 / +6.2 ps | sign-off |
-| cells | about 50,000, ceiling 100,000 | 44,252 synthesised, 54,082 routed | 54,289 routed | 54,953 placed with the spares | 54,953 placed, as 1.2 | synthesis and sign-off |
-| cells added by a change | 1.1: at most 440; 1.2: at most 900, none moved, only `eco_clkbuf_0` removed | | 207 added | 624 added, 1 removed, 0 moved or resized | 0 added, removed, moved or resized (1.3: all at most 0) | sign-off (`frozen`, goals) |
-| spare cells | 443 to 850, every site within 25 um of a group | | | 656 in 41 groups, 22.4 um | 11 in use, 645 unused, 22.4 um | `make spare-cells`, `make stall-spare-cells` |
-| outline | 1.2:1, die area at most 26,366.6 um2 | 177.876 x 148.230 um | unchanged | unchanged | unchanged | sign-off goal |
-| throughput (`superblock_cycles`) | at most 384 cycles | 342 | 342 | 342 | 342 | bench workload run |
-| merge latency at the bank pins | at most 11 cycles | 10 | 10 | 10 | 10 | latency check |
-| static IR drop per rail | at most 3% | 2.03% (`VDD`), 1.94% (`VSS`) | 2.03%, 1.94% | 2.03%, 1.94% | 2.03%, 1.94% | sign-off |
-| SLVT share of cells | at most 28% | 11.8% | 11.8% | 11.7% | 11.7% | Vt mix check |
-| DRC and router violations | 0 | 0 and 0 | 0 and 0 | 0 and 0; seeds 5 to 15 clean | 0 and 0; eight draws clean | sign-off |
-| coverage of the RTL by the bench | 90% of lines and branches | 100% and 100% | 100% and 100% | 100% and 100% (the 1.1 bench) | 100% and 100% (the 1.3 bench) | sign-off |
-| mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | sign-off |
-| `core_clk` skew at the flops, SS | 1.2: at most 30 ps | 27.2 ps | 49.5 ps | 27.4 ps | 29.1 ps (1.3: at most 30) | clock check |
-| `core_clk` insertion in the SS view, min / max | 1.2: within 5 ps of 1.0 | 187.5 / 230.0 ps | 187.5 / 253.2 ps | 187.6 / 230.0 ps | 187.6 / 231.7 ps (1.3: within 2 ps of 1.2) | `make spares-arc-targets` |
-| `cand_ready` clock-to-output, SS, late | 1.2: within 5 ps of 1.0 | 586.5 ps | 611.3 ps (+24.7) | 593.4 ps (+6.9), **missed** | within 1 ps of 1.2 | same |
-| other arcs that 1.1 moved by over 5 ps | 1.2: within 5 ps of 1.0, `scan_out` aside | | | 5 pins missed, listed below | every arc within 5 ps of 1.2 (1.3 target) | same |
-| port registers from the mean, SS | within 47 ps | 11.2 ps | 14.8 ps | 14.0 ps | 15.7 ps | sign-off |
-| power at TT, workload activity | (no limit) | 101.7 mW | 101.7 mW | 101.7 mW | 101.7 mW | sign-off |
+| Target | Limit | Release 1.0 | Release 1.1 | Release 1.2 | Release 1.3 | Release 2.0 (842 ps) | From |
+|---|---|---|---|---|---|---|---|
+| clock `core_clk`, setup at SS, 5% OCV, 28 ps uncertainty | 941 ps (2.0: 842 ps), slack at least 0 | +31.4 ps (`func`), +3,371.7 ps (`shift`) | +31.4 ps, +3,356.2 ps | +31.1 ps, +3,367.4 ps | +31.1 ps, +3,367.0 ps | +29.0 ps, +3,511.6 ps | sign-off |
+| setup at TT / FF, `func` | slack at least 0 | +178.7 / +236.3 ps | +177.0 / +234.7 ps | +177.0 / +234.0 ps | +176.7 / +233.6 ps | +126.6 / +173.5 ps | sign-off |
+| hold, SS / TT / FF, both modes | slack at least 0 | +15.0 / +10.6 / +6.1 ps | +15.0 / +10.6 / +6.1 ps | +15.0 / +10.6 / +6.2 ps | +15.0 / +10.6 / +6.2 ps | +21.1 / +12.7 / +4.3 ps | sign-off |
+| cells | about 50,000, ceiling 100,000 | 44,252 synthesised, 54,082 routed | 54,289 routed | 54,953 placed with the spares | 54,953 placed, as 1.2 | 45,247 synthesised, 54,751 routed with the spares | synthesis and sign-off |
+| synthesised cell area | 2.0: at most 6,734.4 um2 (48% +- 1% of the free core) | 6,594.8 um2 | | | | 6,712.7 um2, 48.84% | outline, floorplan check |
+| cells added by a change | 1.1: at most 440; 1.2: at most 900, none moved, only `eco_clkbuf_0` removed | | 207 added | 624 added, 1 removed, 0 moved or resized | 0 added, removed, moved or resized (1.3: all at most 0) | (new layout) | sign-off (`frozen`, goals) |
+| spare cells | 443 to 850, every site within 25 um of a group | | | 656 in 41 groups, 22.4 um | 11 in use, 645 unused, 22.4 um | 656 in 41 groups, none in use, 22.8 um | `make spare-cells`, `make stall-spare-cells`, `make fast-spare-cells` |
+| outline | 1.2:1, die area at most 26,366.6 um2 | 177.876 x 148.230 um | unchanged | unchanged | unchanged | unchanged, LEF equal to 1.0's | sign-off goal, `make fast-lef-check` |
+| throughput (`superblock_cycles`) | at most 384 cycles | 342 | 342 | 342 | 342 | 342 | bench workload run |
+| merge latency at the bank pins | at most 11 cycles | 10 | 10 | 10 | 10 | 10 | latency check |
+| static IR drop per rail | at most 3% | 2.03% (`VDD`), 1.94% (`VSS`) | 2.03%, 1.94% | 2.03%, 1.94% | 2.03%, 1.94% | 2.27%, 2.17% | sign-off |
+| SLVT share of cells | at most 28% | 11.8% | 11.8% | 11.7% | 11.7% | 16.5% | Vt mix check |
+| DRC and router violations | 0 | 0 and 0 | 0 and 0 | 0 and 0; seeds 5 to 15 clean | 0 and 0; eight draws clean | 0 and 0; seven draws clean | sign-off |
+| coverage of the RTL by the bench | 90% of lines and branches | 100% and 100% | 100% and 100% | 100% and 100% (the 1.1 bench) | 100% and 100% (the 1.3 bench) | 100% and 100% (the 1.3 bench) | sign-off |
+| mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | sign-off |
+| `core_clk` skew at the flops, SS | 1.2 and 2.0: at most 30 ps | 27.2 ps | 49.5 ps | 27.4 ps | 29.1 ps (1.3: at most 30) | 26.0 ps | clock check |
+| `core_clk` insertion in the SS view, min / max | 1.2: within 5 ps of 1.0 | 187.5 / 230.0 ps | 187.5 / 253.2 ps | 187.6 / 230.0 ps | 187.6 / 231.7 ps (1.3: within 2 ps of 1.2) | 171.9 / 209.9 ps | `make spares-arc-targets`, `make fast-liberty-compare` |
+| `cand_ready` clock-to-output, SS, late | 1.2: within 5 ps of 1.0 | 586.5 ps | 611.3 ps (+24.7) | 593.4 ps (+6.9), **missed** | within 1 ps of 1.2 | 459.3 ps | same |
+| other arcs that 1.1 moved by over 5 ps | 1.2: within 5 ps of 1.0, `scan_out` aside | | | 5 pins missed, listed below | every arc within 5 ps of 1.2 (1.3 target) | (new layout, `doc/integration.rst`) | same |
+| port registers from the mean, SS | within 47 ps (2.0: 42.1 ps) | 11.2 ps | 14.8 ps | 14.0 ps | 15.7 ps | 11.7 ps | sign-off |
+| power at TT, workload activity, each macro's typical view with its stated figure added | (no limit) | 101.7 mW | 101.7 mW | 101.7 mW | 101.7 mW | 113.8 mW | sign-off |
+
+Release 2.0 (`make hold-classes` on run 017), SS / TT / FF: port inputs
+60.4 / 37.9 / 27.8 ps, port outputs 83.4 / 54.1 / 39.0 ps, register to
+register 21.1 / 12.7 / 7.3 ps, clock gate enables 115.0 / 77.9 / 56.1 ps,
+into macro pins 49.8 / 21.2 / 4.3 ps, out of macro pins 243.4 ps at SS and
+214.2 ps at FF, synchronisers 33.5 / 21.6 / 12.8 ps. Behind an encoder
+core's clock tree (`make core-clock` at 842 ps) the worst hold is +5.49 ps
+(FF, into the mode buffers).
 
 Worst hold slack by class of path end in release 1.2 (`make hold-classes`
 on the 1.2 sign-off run, run 012; release 1.0's figures, run 009, in
@@ -121,6 +144,37 @@ and the encoder-core clock range again gives +6.72 ps. Behind an encoder core's 
 of clock pins is +6.72 ps (flop to flop, FF), as in 1.0.
 
 ## What is closed and what is open
+
+Closed for release 2.0 (run 017): the whole sign-off run of
+`signoff/pse-fast.toml` at 842 ps (SIGNOFF PASS, 29 checks, recorded in
+`runs/signoff.csv`), setup and hold met in both modes at SS, TT and FF with
+extracted parasitics; the synthesised area within the outline's budget and
+the floorplan check at 48.84%; the LEF abstract equal to the released one;
+the spare check (656 spares, every site within 22.8 um); the equivalence
+proof of the routed 2.0 netlist with every spare left out; scan shift
+through all 16 chains with the spare flops off them; the clock check at
+26.0 ps against 30; latency, Vt mix, reset from X, the delivered SDC and
+model checks; the Liberty comparison against 1.3; the encoder-core clock
+range at 842 ps; the count wrap test; and seven clean DRC draws. No item of
+2.0 stands in `signoff/pending`.
+
+Open in release 2.0, listed because no check fails on them:
+
+- The 2.0 `core_clk` pin is 1.18 fF heavier than 1.3's (12.64 fF at SS),
+  since its wire to the root buffer is about 10 um longer, so the encoder
+  cores' trees that the base grade states give 45.1 to 110.5 ps of slew at
+  it; the grade is signed off over that range, not the base grade's 40 to
+  110 ps (`doc/integration.rst`).
+- The seven DRC draws read 161 of the 270 windows; the 109 that none read,
+  40 of them with logic cells, are listed in `runs/017-drc-windows.txt`.
+- Mutant 7 survives sign-off's mutant check on 2.0 as on 1.1 to 1.3. The
+  bench cannot hold the 2,048 superblocks that set bit 11 within its 40 s
+  on gates, so `make fast-count-wrap` wraps the count at the register port
+  alone (70,198 completions driven by the test, not whole superblocks
+  through the engine) and fails on a copy with the mutant's change.
+- Some read data and scan outputs of 2.0 are driven from an inverter or hold
+  buffer away from their pins, so their transitions at SS grew to at most
+  129.7 ps (`reg_rdata[27]`) and 248.5 ps (`scan_out[12]`) into 4 fF.
 
 Closed for release 1.3 (release run 015): the change in metal and vias alone with
 0 cells added, removed, moved or resized; the whole sign-off run of
@@ -213,13 +267,16 @@ committed.
 
 | Command | Does |
 |---|---|
-| `make test` | the project's test, as CI runs it (`.ci/run`): model and cases, the bench with coverage and mutants of 1.0, of the 1.1 function and of the 1.3 function, the lock and design checks of 1.2, the bad cases of the spare checks and of the 1.3 view, mask, spare and scan checks, reset from X, the flow through placement with its checks, equivalence, early sign-off, floorplan and Vt mix checks; 14 of 14 steps passed at ee659c6 in 945 s of step time (15.8 minutes in all) on eight cores, with an empty HOME (`env -i` with only `PATH` set; run 015) |
+| `make test` | the project's test, as CI runs it (`.ci/run`): model and cases, the bench with coverage and mutants of 1.0, of the 1.1 function and of the 2.0 grade (the 1.3 function), the lock and design checks of 1.2 and 1.3, the bad cases of the spare checks and of the 1.3 view, mask, spare and scan checks, reset from X, the count wrap, and on the 2.0 grade the flow through placement with its checks of the 842 ps constraints, equivalence, early sign-off, floorplan and Vt mix checks; CI time in run 018 |
 | `make gds views` | release 1.0 from RTL to GDS and the hand-off views in `build/views/` |
 | `make eco-layout eco-views` | release 1.1: the patched copy, its reference netlist, the ECO on the 1.0 database through GDS, and the 1.1 views in `build/eco/views/` |
 | `make spares-layout spares-views` | release 1.2: the clock repair and the spare groups on the 1.1 database through GDS, and the 1.2 views in `build/spares/views/` |
 | `make stall-layout stall-views` | release 1.3: the change file on the 1.2 database with fill, checked against release run 013's checksums, through GDS, and the 1.3 views in `build/stall/views/` |
-| `make signoff` | the four releases built, each one's whole sign-off run and the project's own checks, with the checks that 1.0, 1.1 and 1.2 rebuild to their released layouts |
-| `make release` | the same with the release bars, into `build/signoff/release`, `release-status`, `release-spares` and `release-stall` |
+| `make fast-final fast-views` | release 2.0: the 1.3 sources synthesised at 842 ps and laid out by the 1.0 stages into `build/fast/flow`, and the 2.0 views in `build/fast/views/` |
+| `make signoff` | the five configurations built, each one's whole sign-off run and the project's own checks, with the checks that 1.0, 1.1 and 1.2 rebuild to their released layouts |
+| `make release` | the same with the release bars, into `build/signoff/release`, `release-status`, `release-spares`, `release-stall` and `release-fast` |
+| `make fast-own-checks`, `make fast-count-wrap fast-count-wrap-bad`, `make fast-drc-windows` | release 2.0: every project check and bad case on the 2.0 layout, the count wrap and its mutant case, and the DRC windows that the 2.0 draws read |
+| `make path-groups` | setup path groups of a routed layout at SS, with what Vt and sizing gain on each (`doc/plan.rst`) |
 | `make stall-equivalence-bad`, `make stall-drc-windows` | release 1.3: the proof's two bad cases (the first ends without a verdict, see above), and the DRC windows with changed wiring that the draws read |
 | `make eco-sim` | the patched bench on the patched RTL in the simulator |
 | `make sim` | the bench in the simulator, four states, one run per entry of `design.json` |
@@ -227,13 +284,17 @@ committed.
 | `make lanes` | trial synthesis at `LANES` = 1, 2 and 3 |
 
 `CPUS` and `THREADS` pin a run to a set of cores (default `0-7` and 8). The
-released LEF abstract and the Liberty views of the four releases are kept
+released LEF abstract and the Liberty views of the five releases are kept
 in `views/`. The 1.1 patches are in `eco/`, its layout stages in
 `flow/eco_*.tcl` and its make rules in `scripts/eco*.mk`; the 1.2 stages are
 `flow/spares_*.tcl`, with make rules in `scripts/spares*.mk` and
 `scripts/spare_checks.mk`. The 1.3 patches, design file and change file are
 in `eco/stall/`, its stages in `flow/stall_*.tcl` and its make rules in
-`scripts/stall*.mk`.
+`scripts/stall*.mk`. Release 2.0 has its design file in `eco/fast/` (no
+patch), its functional constraints in `constraints/pse_fast_func.sdc`, which
+read the base grade's, and its make rules in `scripts/fast*.mk` and
+`scripts/count_wrap.mk`; its stages are those of 1.0, with
+`flow/pins_released.tcl` for the pins.
 
 ## Documents
 
