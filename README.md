@@ -10,23 +10,29 @@ and two `fakeram7_256x256` mode-record buffers, and again, as a speed grade,
 at 1.1875 GHz (842 ps) in the same outline and with the same pins. The RTL
 is frozen with the outline below.
 
-**Release 2.0** is the 1.1875 GHz grade: the function of release 1.3 laid
-out again for `core_clk` at 842 ps, with the released outline, pins and
-abstract (`views/pse.lef`), and signed off by `signoff/pse-fast.toml` with
-its own limits (`signoff/pse-fast.limits.toml`). Its figures come from the
-record sign-off of the 2.0 layout and the project's checks on it (run 017,
-`runs/017-fast-signoff.rst`), and its trials from run 016
-(`runs/016-fast-trials.rst`). No RTL change was needed: the 1.3 sources are
-synthesised at 842 ps with the area goal, which keeps the cell area within
-the outline's budget, and laid out by the 1.0 stages with the spare groups
-placed after detailed placement.
+**Release 2.0** is commit f77c1eb, release run 018
+(`runs/018-release-2.0.rst`), which rebuilt releases 1.0 to 1.3 and the 2.0
+grade from a clean checkout and ended in SIGNOFF PASS with the release bars
+on all five configurations. Release 2.0 is the 1.1875 GHz grade: the
+function of release 1.3 laid out again for `core_clk` at 842 ps, with the
+released outline, pins and abstract (`views/pse.lef`), and signed off by
+`signoff/pse-fast.toml` with its own limits
+(`signoff/pse-fast.limits.toml`). Its figures, which run 018 repeated, come
+from the record sign-off of the 2.0 layout and the project's checks on it
+(run 017, `runs/017-fast-signoff.rst`), and its trials from run 016
+(`runs/016-fast-trials.rst`). Run 018 gives the two grades side by side.
+No RTL change was needed: the 1.3 sources are synthesised at 842 ps with the
+area goal, which keeps the cell area within the outline's budget, and laid
+out by the 1.0 stages with the spare groups placed after detailed
+placement.
 
 **Release 1.3** is commit 9bf06d1, release run 015
 (`runs/015-release-1.3.rst`), which rebuilt releases 1.0, 1.1, 1.2 and 1.3
 from a clean checkout with the release bars on all four configurations,
 `signoff/pse.toml` (1.0), `signoff/pse-status.toml` (1.1),
 `signoff/pse-spares.toml` (1.2) and `signoff/pse-stall.toml` (1.3); every
-figure below comes from that run unless another run is named. Release 1.3
+figure of the base grade below comes from that run unless another run is
+named, and run 018 gave the same verdicts again. Release 1.3
 adds the sticky decision-stall bit at STATUS bit 5, made in metal and vias
 alone on the 1.2 spare cells (run 014, `runs/014-stall-1.3.rst`).
 **Release 1.2** is commit 7efc0bb (release run 013), **release 1.1** is
@@ -145,7 +151,7 @@ of clock pins is +6.72 ps (flop to flop, FF), as in 1.0.
 
 ## What is closed and what is open
 
-Closed for release 2.0 (run 017): the whole sign-off run of
+Closed for release 2.0 (runs 017 and 018): the whole sign-off run of
 `signoff/pse-fast.toml` at 842 ps (SIGNOFF PASS, 29 checks, recorded in
 `runs/signoff.csv`), setup and hold met in both modes at SS, TT and FF with
 extracted parasitics; the synthesised area within the outline's budget and
@@ -267,7 +273,7 @@ committed.
 
 | Command | Does |
 |---|---|
-| `make test` | the project's test, as CI runs it (`.ci/run`): model and cases, the bench with coverage and mutants of 1.0, of the 1.1 function and of the 2.0 grade (the 1.3 function), the lock and design checks of 1.2 and 1.3, the bad cases of the spare checks and of the 1.3 view, mask, spare and scan checks, reset from X, the count wrap, and on the 2.0 grade the flow through placement with its checks of the 842 ps constraints, equivalence, early sign-off, floorplan and Vt mix checks; CI time in run 018 |
+| `make test` | the project's test, as CI runs it (`.ci/run`): model and cases, the bench with coverage and mutants of 1.0, of the 1.1 function and of the 2.0 grade (the 1.3 function), the lock and design checks of 1.2 and 1.3, the bad cases of the spare checks and of the 1.3 view, mask, spare and scan checks, reset from X, the count wrap, and on the 2.0 grade the flow through placement with its checks of the 842 ps constraints, equivalence, early sign-off, floorplan and Vt mix checks; 16 of 16 steps passed at f77c1eb in 674 s of step time (677 s with the package installation) on the default eight cores, and in 1,140 s on three cores beside the release run, each with an empty HOME (`env -i` with only `PATH` set; run 018) |
 | `make gds views` | release 1.0 from RTL to GDS and the hand-off views in `build/views/` |
 | `make eco-layout eco-views` | release 1.1: the patched copy, its reference netlist, the ECO on the 1.0 database through GDS, and the 1.1 views in `build/eco/views/` |
 | `make spares-layout spares-views` | release 1.2: the clock repair and the spare groups on the 1.1 database through GDS, and the 1.2 views in `build/spares/views/` |
