@@ -1137,8 +1137,10 @@ the check counts them.
 T1 would fail the floorplan check, so the grade synthesises for area first
 (``FAST_SYNTH_GOAL``). Through the flow, T2 ends at +19.1 ps of setup at SS,
 +24.5 ps of hold at SS and +2.3 ps at FF in the flow's timing, with 9,537 SLVT
-cells of 55,967, 17.0% (run 016). The current 2.0 layout is the T2 netlist
-placed again. It placed at -8.0 ps on two read-address ends of bank 4, which
+cells of 55,967, 17.0% (run 016). The 2.0 layout (T4 of run 016) is the T2
+netlist placed again with the pins of the released abstract and with the
+port buffers held from the repair. It placed at -8.0 ps on two read-address
+ends of bank 4, which
 the clock tree and the repair stages recovered, and ends at +17.4 ps of setup
 at SS, +21.9 ps of hold at SS and +5.5 ps at FF in the flow's timing, with
 9,038 SLVT cells of 54,751 (16.5%).

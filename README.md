@@ -177,7 +177,10 @@ Open in release 2.0, listed because no check fails on them:
   bench cannot hold the 2,048 superblocks that set bit 11 within its 40 s
   on gates, so `make fast-count-wrap` wraps the count at the register port
   alone (70,198 completions driven by the test, not whole superblocks
-  through the engine) and fails on a copy with the mutant's change.
+  through the engine, on the RTL only) and fails on a copy with the
+  mutant's change. To place a completion in the cycle of a CLEAR it reads
+  the port's internal clear term, and it reads STATUS only while
+  completions pause.
 - Some read data and scan outputs of 2.0 are driven from an inverter or hold
   buffer away from their pins, so their transitions at SS grew to at most
   129.7 ps (`reg_rdata[27]`) and 248.5 ps (`scan_out[12]`) into 4 fF.
