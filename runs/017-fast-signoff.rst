@@ -57,13 +57,13 @@ same value a cycle later in every case the interface allows (run 006).
 DRC
 ---
 
-Besides the default draw of this run, seeds 1 to 6 ran on the same layout,
+Besides the default draw of this run, seeds 1 to 12 ran on the same layout,
 each with its own ``--out`` (``build/signoff/drc20-seedN``), three at a time.
-Every draw passed with 0 judged markers; 34,773 to 38,040 markers a draw
+Every draw passed with 0 judged markers; 34,773 to 38,350 markers a draw
 lie in the 14 to 16 rules that stock blocks break too and are not judged.
-The seven draws read 161 of the 270 windows. ``make fast-drc-windows`` lists
-the 109 that none read with what lies in them
-(``runs/017-drc-windows.txt``): 40 hold logic cells, and the rest lie over
+The thirteen draws read 188 of the 270 windows. ``make fast-drc-windows``
+lists the 82 that none read with what lies in them
+(``runs/017-drc-windows.txt``): 22 hold logic cells, and the rest lie over
 the macros or hold only filler, taps and spares.
 
 Project checks

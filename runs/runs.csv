@@ -23,5 +23,5 @@ run,netlist_cells,stage_reached,setup_wns_ss_ps,setup_tns_ss_ps,hold_wns_ff_ps,o
 016-T1,45791,final,29.0,0,2.0,,0,8464.9,release 2.0 trial at 842 ps: balanced mapping; synthesised area 6771.7 um2 over the outline's budget of 6734.4 (placed WNS -13.1 ps)
 016-T2,45237,final,19.1,0,2.3,,0,8356.5,release 2.0 trial: area-first mapping (6712.7 um2); pins placed by the flow (placed WNS +15.9 ps)
 016-T3,45237,final,18.2,0,6.3,,0,,release 2.0 trial: pins from the released abstract (placed WNS -8.0 ps); sign-off fails electrical on the dec_ready port buffer
-017,45237,final,17.4,0,5.5,,0,8286.1,release 2.0 layout (trial T4): port buffers held from the repair; record run of signoff/pse-fast.toml at 842 ps (sign-off setup +29.0 ps and hold +4.3 ps); seven DRC draws clean
+017,45237,final,17.4,0,5.5,,0,8286.1,release 2.0 layout (trial T4): port buffers held from the repair; record run of signoff/pse-fast.toml at 842 ps (sign-off setup +29.0 ps and hold +4.3 ps); thirteen DRC draws clean
 018,45237,final,17.4,0,5.5,,0,8286.1,release 2.0: clean checkout of f77c1eb through make release; SIGNOFF PASS with the release bars on pse and pse-status and pse-spares and pse-stall and pse-fast

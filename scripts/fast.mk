@@ -92,7 +92,7 @@ fast-image: doc/img/fast.png
 .PHONY: fast-image
 
 # DRC windows that the 2.0 draws read, and what lies in those that none read
-DRC_FAST_RUNS ?= $(SIGNOFF_FAST_OUT) $(foreach seed,1 2 3 4 5 6,build/signoff/drc20-seed$(seed))
+DRC_FAST_RUNS ?= $(SIGNOFF_FAST_OUT) $(foreach seed,1 2 3 4 5 6 7 8 9 10 11 12,build/signoff/drc20-seed$(seed))
 
 fast-drc-windows: scripts/drc_windows.py
 	$(DRC_WINDOWS) $(addsuffix /drc,$(DRC_FAST_RUNS)) --def $(FAST_FLOW)/final.def $(DRC_SPARES_LAYOUT)

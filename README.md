@@ -109,7 +109,7 @@ rebuilt 1.2 DEF and netlist match release run 013's checksums:
 | merge latency at the bank pins | at most 11 cycles | 10 | 10 | 10 | 10 | 10 | latency check |
 | static IR drop per rail | at most 3% | 2.03% (`VDD`), 1.94% (`VSS`) | 2.03%, 1.94% | 2.03%, 1.94% | 2.03%, 1.94% | 2.27%, 2.17% | sign-off |
 | SLVT share of cells | at most 28% | 11.8% | 11.8% | 11.7% | 11.7% | 16.5% | Vt mix check |
-| DRC and router violations | 0 | 0 and 0 | 0 and 0 | 0 and 0; seeds 5 to 15 clean | 0 and 0; eight draws clean | 0 and 0; seven draws clean | sign-off |
+| DRC and router violations | 0 | 0 and 0 | 0 and 0 | 0 and 0; seeds 5 to 15 clean | 0 and 0; eight draws clean | 0 and 0; thirteen draws clean | sign-off |
 | coverage of the RTL by the bench | 90% of lines and branches | 100% and 100% | 100% and 100% | 100% and 100% (the 1.1 bench) | 100% and 100% (the 1.3 bench) | 100% and 100% (the 1.3 bench) | sign-off |
 | mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | sign-off |
 | `core_clk` skew at the flops, SS | 1.2 and 2.0: at most 30 ps | 27.2 ps | 49.5 ps | 27.4 ps | 29.1 ps (1.3: at most 30) | 26.0 ps | clock check |
@@ -161,7 +161,7 @@ proof of the routed 2.0 netlist with every spare left out; scan shift
 through all 16 chains with the spare flops off them; the clock check at
 26.0 ps against 30; latency, Vt mix, reset from X, the delivered SDC and
 model checks; the Liberty comparison against 1.3; the encoder-core clock
-range at 842 ps; the count wrap test; and seven clean DRC draws. No item of
+range at 842 ps; the count wrap test; and thirteen clean DRC draws. No item of
 2.0 stands in `signoff/pending`.
 
 Open in release 2.0, listed because no check fails on them:
@@ -171,8 +171,9 @@ Open in release 2.0, listed because no check fails on them:
   cores' trees that the base grade states give 45.1 to 110.5 ps of slew at
   it; the grade is signed off over that range, not the base grade's 40 to
   110 ps (`doc/integration.rst`).
-- The seven DRC draws read 161 of the 270 windows; the 109 that none read,
-  40 of them with logic cells, are listed in `runs/017-drc-windows.txt`.
+- The thirteen DRC draws read 188 of the 270 windows; the 82 that none
+  read, 22 of them with logic cells, are listed in
+  `runs/017-drc-windows.txt`.
 - Mutant 7 survives sign-off's mutant check on 2.0 as on 1.1 to 1.3. The
   bench cannot hold the 2,048 superblocks that set bit 11 within its 40 s
   on gates, so `make fast-count-wrap` wraps the count at the register port
