@@ -1337,6 +1337,236 @@ the flops 2.45 mW and the logic 2.32 mW. Sign-off's macro figure is
 106.33 mW. Against 1.3 the macros' views draw 11% more at the faster clock,
 and the stated figures grow by the clock ratio.
 
+Release 1.4
+-----------
+
+Release 1.4 is the 1.3 function with each of the 18 macro clock pins behind a
+clock gate of its own, laid out again at 941 ps in the released outline and
+with the released pins. Every target of the base grade stands, and the power
+at TT over the workload run may be at most 80 mW, a fifth below 1.3
+(``signoff/pse-power.limits.toml``). The sources are the 1.3 copy with the
+patches of ``eco/power/`` applied last, with the design file
+``eco/power/design.json``, and ``make power-src power-synth power-place
+power-final power-views`` runs the 1.0 stages on them into a build folder of
+their own, with the spare groups of 1.2 placed after detailed placement. The
+release has its own sign-off configuration, ``signoff/pse-power.toml``. The
+2.0 grade keeps its ungated macro clocks.
+
+Power of 1.3 by part
+~~~~~~~~~~~~~~~~~~~~
+
+Of the 52.88 mW that the macros' typical views draw in 1.3 (Power and IR
+drop), 51.46 mW is clock. Each ``fakeregfile_128x64`` view charges 1.345 pJ
+on every rising and every falling edge of ``rclk`` and of ``wclk``, and each
+``fakeram7_256x256`` view the same on ``clk``, whatever ``ren_in``,
+``wen_in`` or ``ce_in`` hold. At 941 ps that is
+2 x 1.345 pJ / 0.941 ns = 2.86 mW for every macro clock pin, and every pin
+toggles in every cycle on the ungated register tree. An access itself costs
+hundredths of a picojoule per pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part (sign-off, run 015)
+     - Power at TT (mW)
+   * - standard cells
+     - 6.86
+   * - bank clock pins (16 x 2.86)
+     - 45.74
+   * - buffer clock pins (2 x 2.86)
+     - 5.72
+   * - macros' accesses and pin nets
+     - 0.13
+   * - macros' leakage (10 x 0.129)
+     - 1.29
+   * - stated macro power
+     - 42.00
+   * - total
+     - 101.74
+
+Access duty
+~~~~~~~~~~~
+
+A bank is read only in a cycle in which the scheduler sets its
+``bank_ren``, and written only when cost formation or a lane write-back
+selects it. A mode buffer is enabled only for a record write or a traceback
+read. ``make gating-duty`` counts, on the 1.3 RTL, the cycles in which each
+macro pin's enable is set at the ``core_clk`` edge, over all cycles from the
+release of the core reset:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Bank ``rclk``
+     - Bank ``wclk``
+     - Buffer ``clk``
+     - No pin enabled
+     - Macro clock power (mW)
+   * - ``workload``
+     - 10.5%
+     - 11.5%
+     - 23.2%
+     - 68.1%
+     - 6.36
+   * - ``trees``
+     - 22.3%
+     - 24.5%
+     - 27.8%
+     - 52.4%
+     - 12.27
+   * - ``saturation``
+     - 11.1%
+     - 12.2%
+     - 13.8%
+     - 74.2%
+     - 6.12
+   * - ``masks``
+     - 14.1%
+     - 15.5%
+     - 15.3%
+     - 68.7%
+     - 7.63
+   * - ``stalls``, seeds 1 and 2
+     - 6.1%, 6.2%
+     - 6.7%, 6.9%
+     - 8.7%, 8.9%
+     - 75.5%, 74.7%
+     - 3.42, 3.50
+   * - ``review``
+     - 8.0%
+     - 8.8%
+     - 9.2%
+     - 83.8%
+     - 4.35
+   * - register and reset runs
+     - 0.9% to 4.4%
+     - 1.0% to 4.9%
+     - 1.0% to 5.6%
+     - 88.0% to 97.9%
+     - 0.49 to 2.46
+
+The duties are class means. In the workload run the banks differ by at most
+0.2 points (``rclk`` 10.4% to 10.6%, ``wclk`` 11.4% to 11.7%), and both
+buffers have 23.2%, since each slot's records are written once and read once.
+The macro clock power is 2.86 mW times each pin's duty, summed over the 18
+pins, against 51.46 mW ungated. Over the workload run 68.1% of the cycles
+enable no macro pin at all. In them the block waits between superblocks, or
+the lanes, the decision store and the output work from their registers alone.
+Those cycles alone account for
+18 x 2.86 mW x 68.1% = 35.0 mW of the 45.1 mW saved, and the cycles in which
+some macros are accessed and others idle give the other 10.1 mW.
+
+Gates
+~~~~~
+
+``eco/power/rtl.patch`` places one ``pse_clock_gate`` in each bank for each
+port and one in each mode buffer. The read gate of a bank is enabled by the
+bank's ``ren``, from the scheduler's read phase, the write gate by the
+bank's ``write_en``, the OR of cost formation's write enable and the lane
+write-back requests, and the buffer's gate by ``write_en | read_en``, the
+same term as its ``ce_in``. Nothing else changes.
+
+A clock gate passes the edge for which its enable was set ahead of the edge
+at the gate, which lies upstream of the macro pin by the gate and the buffer
+behind it. The timer therefore checks each enable against the gate's own
+clock, which arrives about 35 ps before the pin at SS. The enables are
+decoded in the cycle of the access from registers of the scheduler, cost
+formation, the lanes, the input stage and the traceback, and they reach the
+macros' own enable pins in that cycle too, so each gate's enable path is the
+path to the enable pin, timed against the earlier edge. In
+trial T1 of run 019 the enable paths keep at least 186.6 ps of setup slack at
+SS (the read gate of bank 6) and 99.8 ps of hold slack at FF, against the
+633 ps and 773 ps that the bank read and write paths are given above.
+
+The block's clock gate module instantiates ``ICGx1_ASAP7_75t_R``. Into one
+macro clock pin of 25 fF and its wire it gives about 385 ps of transition at
+SS and 237 ps at TT, against sign-off's clock slew limit of 60 ps at TT, and
+even ``ICGx8DC_ASAP7_75t_L`` gives 107 ps at SS (about 65 ps at TT). Every
+gate therefore becomes ``ICGx1_ASAP7_75t_L`` and drives its pin through a
+clock buffer of its own beside the pin. The tree stage takes the smallest of
+``BUFx6f``, ``BUFx8`` and ``BUFx12f`` that keeps the pin within 60 ps at SS,
+and a larger one where that brings the pin nearer the flops' mean. In T1 the
+pins' transition is 18.9 to 31.8 ps at TT and 26.4 to 46.2 ps at SS.
+
+Clock tree
+~~~~~~~~~~
+
+With ``GATED_MACRO_CLOCKS=1`` the tree stage (``flow/macro_gates.tcl``)
+finds each macro clock pin through its gate: a pin whose net is driven by a
+clock gate whose clock input is on ``core_clk``. The gate's clock input
+leaves the net while the register tree is built, as the macro pins
+themselves do in 1.0. Afterwards each macro gets a clock buffer at its first
+clock pin that drives the clock inputs of its gates, and the gate and its pin
+buffer are placed at the pin. The buffer's input is the nearest leaf net of
+flops or one of the three nets above it, and its size is one of the tree's
+buffers. The stage takes the input and the size that bring the mean arrival
+at the macro's pins nearest the flops' mean, since the gate and pin buffer
+add two stages that the released step does not have. In T1 the macro pins
+arrive between 0.5 ps before and 10.3 ps after the flops' mean at SS, and
+hold into the macro pins is the class that ``make hold-classes`` reports.
+
+Scan
+~~~~
+
+The test enable of each new gate is ``scan_en``, as for every other clock
+gate of the block, so every gate is open while shifting and shift runs as in
+1.3. In capture the gates follow their enables. No gate is a scan element,
+and the chains are those that the stitch stage builds.
+
+Macro models
+~~~~~~~~~~~~
+
+The macros' simulation models (``rtl/models/``) act only at a clock edge with
+the port enabled. ``fakeregfile_128x64`` updates its read register at a rising
+``rclk`` with ``ren_in`` set and writes at a rising ``wclk`` with ``wen_in``
+set, and ``fakeram7_256x256`` does either at a rising ``clk`` with ``ce_in``
+set. In a cycle without an access nothing changes whether the clock runs or
+stops, and the gate passes exactly the edges at which the enable is set, so
+the function at the macro pins is the same. The gating check shows this on
+the routed netlist over the workload run: each pin has exactly one edge in
+every cycle whose enable is set and none in any other.
+
+Predicted power
+~~~~~~~~~~~~~~~
+
+For the workload run, with the standard cells as in 1.3 plus the 28 cells
+that the gates bring (18 pin buffers and 10 macro buffers, whose clock
+energy is small), release 1.4 should draw:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - 1.3 (mW)
+     - 1.4 predicted (mW)
+   * - standard cells
+     - 6.86
+     - about 6.9
+   * - bank clock pins
+     - 45.74
+     - 5.03
+   * - buffer clock pins
+     - 5.72
+     - 1.32
+   * - macros' accesses, pin nets and leakage
+     - 1.42
+     - 1.42
+   * - stated macro power
+     - 42.00
+     - 42.00
+   * - total
+     - 101.74
+     - about 56.7
+
+The prediction lies 23 mW inside the goal of 80 mW. The stated macro power
+alone is three quarters of it and does not fall with the activity.
+
+The flow has no power report. A vectorless estimate would give every gated
+pin the clock's full rate and leave out the stated 42 mW, so power is judged
+only by sign-off's workload run on the layout, and the first such run on a
+routed trial is read against this prediction.
+
 Status
 ------
 
