@@ -64,7 +64,7 @@ STAGE_INPUTS = flow/common.tcl flow/scan.tcl flow/report.tcl flow/settings.tcl $
 # the settings that a grade gives the stages count in every stamp; the
 # released layout gives none
 STAGE_SETTINGS = $(strip $(if $(PLACE_SPARES),spares $(PLACE_SPARES)) $(if $(PINS_LEF),pins $(PINS_LEF)) \
-	$(if $(HOLD_PORT_BUFFERS),hold_port_buffers $(HOLD_PORT_BUFFERS)))
+	$(if $(HOLD_PORT_BUFFERS),hold_port_buffers $(HOLD_PORT_BUFFERS)) $(if $(GATED_MACRO_CLOCKS),gated_macro_clocks $(GATED_MACRO_CLOCKS)))
 
 define stage
 $(FLOW)/$(1).sum: $(FLOW)/$(2) flow/$(3).tcl $(STAGE_INPUTS) FORCE
@@ -106,11 +106,17 @@ CTS_FROM = 3_3_place_detail
 endif
 
 # clock tree, routing and fill, timed at SS and FF; HOLD_PORT_BUFFERS=1
-# keeps the repair off the port buffers
+# keeps the repair off the port buffers, and GATED_MACRO_CLOCKS=1 finds each
+# macro clock pin through its own clock gate
 HOLD_PORT_BUFFERS ?=
+GATED_MACRO_CLOCKS ?=
 $(eval $(call stage,4_1_cts,$(CTS_FROM).odb,cts))
 $(FLOW)/4_1_cts.odb: export CTS_FROM := $(CTS_FROM)
 $(FLOW)/4_1_cts.odb: export HOLD_PORT_BUFFERS := $(HOLD_PORT_BUFFERS)
+$(FLOW)/4_1_cts.odb: export GATED_MACRO_CLOCKS := $(GATED_MACRO_CLOCKS)
+ifeq ($(GATED_MACRO_CLOCKS),1)
+$(FLOW)/4_1_cts.sum: flow/macro_gates.tcl
+endif
 $(eval $(call stage,4_2_cts_repair,4_1_cts.odb,cts_repair))
 $(eval $(call stage,5_1_groute,4_2_cts_repair.odb,groute))
 $(eval $(call stage,5_2_droute,5_1_groute.odb,droute))

@@ -58,6 +58,15 @@ foreach inst [macro_insts] {
 }
 puts "macro clock pins off the tree: [llength $macro_clock_pins]"
 
+# with GATED_MACRO_CLOCKS=1 every macro clock pin lies behind a clock gate,
+# whose clock input leaves the tree in its place
+set gated_macro_clocks [expr {[info exists ::env(GATED_MACRO_CLOCKS)] && $::env(GATED_MACRO_CLOCKS) eq "1"}]
+if {$gated_macro_clocks} {
+    source [file join [file dirname [info script]] macro_gates.tcl]
+    set macro_gates [take_macro_gates $clock_net]
+    puts "macro clock gates off the tree: [expr {[llength [concat {*}[dict values $macro_gates]]] / 2}]"
+}
+
 # tree
 # strong buffers and wires estimated on M5 keep the insertion delay short
 set clock_root_buffer BUFx16f_ASAP7_75t_L
@@ -123,6 +132,7 @@ set flop_mean [mean_clock_arrival core_clk slow]
 set leaves [leaf_nets $clock_net]
 set macro_pins [dict create]
 foreach iterm $macro_clock_pins { dict lappend macro_pins [$iterm getInst] $iterm }
+if {$gated_macro_clocks} { hang_macro_gates $macro_gates $clock_net }
 set index 0
 dict for {macro pins} $macro_pins {
     lassign [pin_location [lindex $pins 0]] macro_x macro_y

@@ -72,6 +72,8 @@ include scripts/spare_checks.mk
 include scripts/stall.mk
 include scripts/stall_bench.mk
 include scripts/fast.mk
+include scripts/power.mk
+include scripts/gating.mk
 include scripts/count_wrap.mk
 include scripts/fast_checks.mk
 include scripts/stall_layout.mk
