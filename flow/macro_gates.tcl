@@ -74,10 +74,11 @@ proc root_net {clock_net} {
     error "no root buffer on [$clock_net getName]"
 }
 
+# a clock buffer clkbuf_NAME driving its own net clknet_NAME
 proc new_clock_cell {master name x y} {
     set block [ord::get_db_block]
-    set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-    set net [odb::dbNet_create $block $name]
+    set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master] clkbuf_$name]
+    set net [odb::dbNet_create $block clknet_$name]
     $net setSigType CLOCK
     $cell setLocation [expr {int($x)}] [expr {int($y)}]
     $cell setPlacementStatus PLACED
@@ -110,14 +111,14 @@ proc hang_macro_gates {gates clock_net} {
             incr count
         }
     }
-    set branch [new_clock_cell [lindex $clock_buffers 0] clkbuf_macro_branch [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+    set branch [new_clock_cell [lindex $clock_buffers 0] macro_branch [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
     [$branch findITerm A] connect [root_net $clock_net]
 
     set macros {}
     set index 0
     dict for {macro pairs} $gates {
         lassign [pin_location [lindex $pairs 1]] macro_x macro_y
-        set buffer [new_clock_cell [lindex $clock_buffers 0] clkbuf_macro_$index $macro_x $macro_y]
+        set buffer [new_clock_cell [lindex $clock_buffers 0] macro_$index $macro_x $macro_y]
         [$buffer findITerm A] connect [output_net $branch]
         set probes {}
         set pin_cells {}
@@ -129,7 +130,7 @@ proc hang_macro_gates {gates clock_net} {
             [$gate findITerm CLK] connect [output_net $buffer]
             set gated_net [$iterm getNet]
             $gated_net setSigType CLOCK
-            set pin_buffer [new_clock_cell [lindex $pin_buffers 0] clkbuf_macro_${index}_$k $x $y]
+            set pin_buffer [new_clock_cell [lindex $pin_buffers 0] macro_${index}_$k $x $y]
             [$pin_buffer findITerm A] connect $gated_net
             $iterm disconnect
             $iterm connect [output_net $pin_buffer]
