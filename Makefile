@@ -210,14 +210,16 @@ routed-image: doc/img/routed.png
 # that must fail every group
 CHECK_FLOORPLAN = python3 scripts/check_floorplan.py --settings flow/settings.tcl --frozen flow/outline_frozen.tcl --lef $(CELL_LEFS) $(MACRO_LEFS)
 BAD_FLOORPLAN = tests/cases/floorplan
+FLOORPLAN_REPORTS ?= $(FLOW)/reports
 
 check-floorplan: $(FLOW)/3_3_place_detail.odb
 	$(CHECK_FLOORPLAN) --floorplan $(FLOW)/2_1_floorplan.def --placed $(FLOW)/pse_placed.def
+	@mkdir -p $(FLOORPLAN_REPORTS)
 	@$(CHECK_FLOORPLAN) --floorplan $(BAD_FLOORPLAN)/bad.def --placed $(BAD_FLOORPLAN)/bad.def \
-		> $(FLOW)/reports/check_floorplan_bad.txt; \
+		> $(FLOORPLAN_REPORTS)/check_floorplan_bad.txt; \
 	test $$? -eq 1 || { echo "the bad floorplan case did not fail"; exit 1; }; \
 	while read -r group; do \
-		grep -q "^$$group" $(FLOW)/reports/check_floorplan_bad.txt || { echo "bad case: no '$$group'"; exit 1; }; \
+		grep -q "^$$group" $(FLOORPLAN_REPORTS)/check_floorplan_bad.txt || { echo "bad case: no '$$group'"; exit 1; }; \
 	done < $(BAD_FLOORPLAN)/expected.txt
 	@echo "bad case: every group failed as expected"
 
@@ -283,11 +285,13 @@ VT_MIX = python3 scripts/vt_mix.py
 VT_MIX_LEFS = --lef $(CELL_LEFS) $(MACRO_LEFS)
 BAD_VT_MIX = tests/cases/vt_mix
 BAD_VT_MIX_CASES = bad.v empty.v missing.def
+VT_MIX_REPORTS ?= $(FLOW)/reports
 
 vt-mix: $(FLOW)/3_3_place_detail.odb
 	$(VT_MIX) $(FLOW)/pse_placed.def $(VT_MIX_LEFS)
+	@mkdir -p $(VT_MIX_REPORTS)
 	@for design in $(BAD_VT_MIX_CASES); do \
-		report=$(FLOW)/reports/vt_mix_$${design%.*}.txt; \
+		report=$(VT_MIX_REPORTS)/vt_mix_$${design%.*}.txt; \
 		$(VT_MIX) $(BAD_VT_MIX)/$$design $(VT_MIX_LEFS) > $$report; \
 		test $$? -eq 1 || { echo "$$design did not fail"; exit 1; }; \
 		while read -r line; do \
@@ -390,12 +394,19 @@ signoff: gds views
 	else \
 		status=1; \
 	fi; \
+	if $(MAKE) power-src power-views; then \
+		signoff run signoff/pse-power.toml -j $(THREADS) --out $(SIGNOFF_POWER_OUT) $(SIGNOFF_POWER_FLAGS) || status=1; \
+		$(MAKE) $(POWER_CHECK_TARGETS) power-count-wrap power-count-wrap-bad HOLD_RUN=$(SIGNOFF_POWER_OUT) || status=1; \
+	else \
+		status=1; \
+	fi; \
 	exit $$status
 
 # the release: the same from a clean checkout, with the release bars
 release:
 	$(MAKE) signoff SIGNOFF_FLAGS=--release SIGNOFF_OUT=build/signoff/release SIGNOFF_STATUS_OUT=build/signoff/release-status \
 		SIGNOFF_SPARES_OUT=build/signoff/release-spares SIGNOFF_STALL_OUT=build/signoff/release-stall \
-		SIGNOFF_FAST_FLAGS=--release SIGNOFF_FAST_OUT=build/signoff/release-fast
+		SIGNOFF_FAST_FLAGS=--release SIGNOFF_FAST_OUT=build/signoff/release-fast \
+		SIGNOFF_POWER_FLAGS=--release SIGNOFF_POWER_OUT=build/signoff/release-power
 
 .PHONY: readme-image test signoff release

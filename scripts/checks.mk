@@ -139,7 +139,7 @@ scan-chains-spare-bad: scripts/scan_chains.py
 # return its best cost, at the cost banks' pins, over the bench's workload
 # and stall runs
 LATENCY_DIR = $(CHECKS)/latency-$(notdir $(basename $(LATENCY_NETLIST)))
-LATENCY_BENCH = tests/latency/pse_latency_tb.sv
+LATENCY_BENCH ?= tests/latency/pse_latency_tb.sv
 LATENCY_FILES = $(MACRO_MODELS) $(LATENCY_NETLIST) $(BENCH_FILES) $(LATENCY_BENCH)
 LATENCY_RUNS = workload stalls
 

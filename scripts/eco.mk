@@ -76,6 +76,7 @@ include scripts/power.mk
 include scripts/gating.mk
 include scripts/count_wrap.mk
 include scripts/fast_checks.mk
+include scripts/power_checks.mk
 include scripts/stall_layout.mk
 include scripts/stall_checks.mk
 include scripts/stall_views.mk

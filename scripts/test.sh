@@ -1,8 +1,9 @@
 #!/usr/bin/env bash
 # the project's test: model, bench and function sign-off of the releases, the
-# bad cases of the spare checks and the 1.3 view checks, and on the 2.0 grade
-# the count wrap, the checked flow through global placement, equivalence,
-# early sign-off and the layout checks
+# bad cases of the spare checks and the 1.3 view checks, on the 2.0 grade the
+# count wrap, the checked flow through global placement, equivalence, early
+# sign-off and the layout checks, and on 1.4 the function sign-off and the
+# gating check on the RTL
 set -u
 
 cd "$(dirname "$0")/.."
@@ -78,6 +79,8 @@ step stall-design 20 "make stall-src $settings && signoff_partial signoff/pse-st
 step stall-checks 10 "make stall-arc-targets-bad stall-masks-bad stall-spare-cells-bad stall-scan-cases $settings"
 step fast-function 50 "make fast-src $settings && signoff_partial signoff/pse-fast.toml build/ci/signoff-fast-function --only lock,design,bench,coverage,mutants"
 step count-wrap 10 "make fast-count-wrap fast-count-wrap-bad $settings"
+step power-function 50 "make power-src $settings && signoff_partial signoff/pse-power.toml build/ci/signoff-power-function --only lock,design,bench,coverage,mutants"
+step gating 5 "make power-src gating-check-rtl gating-check-bad gating-check-mutant7 $settings CHECK_CPUS=$CPUS CHECK_THREADS=$THREADS"
 step flow 25 "make fast-ci-flow $settings"
 step equivalence 25 "make fast-equivalence $settings"
 step early 15 "make fast-stitched $settings && signoff_partial signoff/pse-fast.toml build/ci/signoff-early --early build/fast/flow/pse_stitched.def"
