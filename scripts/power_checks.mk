@@ -190,6 +190,29 @@ power-count-wrap: power-src
 power-count-wrap-bad: power-src
 	@$(MAKE) --no-print-directory fast-count-wrap-bad $(POWER_COUNT_WRAP)
 
+# every output's transition at SS no worse than the worst of 1.3 in its
+# port group, at the Liberty comparison's slew and load; the bad case reads
+# the two views the other way round, so that 1.3's slower outputs fail
+POWER_TRANSITIONS = $(POWER_CHECKS)/transitions
+OUTPUT_TRANSITIONS = python3 scripts/output_transitions.py --cell pse --slew $(LIBERTY_SLEW_ss) --load 4
+
+power-output-transitions: scripts/output_transitions.py scripts/compare_liberty.py
+	@test -f $(POWER_VIEWS)/pse_ss.lib || { echo "$(POWER_VIEWS)/pse_ss.lib is missing"; exit 1; }
+	@mkdir -p $(POWER_TRANSITIONS)
+	@$(OUTPUT_TRANSITIONS) views/pse_ss_1.3.lib $(POWER_VIEWS)/pse_ss.lib > $(POWER_TRANSITIONS)/ss.txt; \
+		status=$$?; cat $(POWER_TRANSITIONS)/ss.txt; exit $$status
+
+power-output-transitions-bad: scripts/output_transitions.py scripts/compare_liberty.py
+	@mkdir -p $(POWER_TRANSITIONS)
+	@$(OUTPUT_TRANSITIONS) $(POWER_VIEWS)/pse_ss.lib views/pse_ss_1.3.lib > $(POWER_TRANSITIONS)/swapped.txt; \
+		test $$? -eq 1 || { cat $(POWER_TRANSITIONS)/swapped.txt; echo "bad case: the swapped views passed"; exit 1; }
+	@for group in cand_ready dec_data reg_rdata scan_out; do \
+		grep -q "^FAIL $$group" $(POWER_TRANSITIONS)/swapped.txt || { echo "bad case: no FAIL on $$group"; exit 1; }; \
+	done
+	@echo "bad case: the 1.3 view read as the new one failed in every port group as expected"
+
+.PHONY: power-output-transitions power-output-transitions-bad
+
 # macro clock gating check, from scripts/gating.mk
 POWER_GATING_TARGETS ?= gating-check gating-check-bad gating-check-mutant7
 
@@ -198,7 +221,7 @@ POWER_GATING_TARGETS ?= gating-check gating-check-bad gating-check-mutant7
 # it fails
 POWER_CHECK_TARGETS = power-lef-check power-lef-check-bad power-liberty-compare power-liberty-compare-bad power-spare-cells \
 	power-spare-cells-bad power-scan-chains power-scan-chains-bad power-final-equivalence power-layout-checks \
-	power-macro-gates $(POWER_GATING_TARGETS)
+	power-output-transitions power-output-transitions-bad power-macro-gates $(POWER_GATING_TARGETS)
 
 power-own-checks:
 	@failed=; for target in $(POWER_CHECK_TARGETS); do \
