@@ -1475,8 +1475,8 @@ decoded in the cycle of the access from registers of the scheduler, cost
 formation, the lanes, the input stage and the traceback, and they reach the
 macros' own enable pins in that cycle too, so each gate's enable path is the
 path to the enable pin, timed against the earlier edge. In
-trial T1 of run 019 the enable paths keep at least 186.6 ps of setup slack at
-SS (the read gate of bank 6) and 99.8 ps of hold slack at FF, against the
+trial T2 of run 019 the enable paths keep at least 127.0 ps of setup slack at
+SS (the read gate of bank 4) and 98.8 ps of hold slack at FF, against the
 633 ps and 773 ps that the bank read and write paths are given above.
 
 The block's clock gate module instantiates ``ICGx1_ASAP7_75t_R``. Into one
@@ -1484,10 +1484,11 @@ macro clock pin of 25 fF and its wire it gives about 385 ps of transition at
 SS and 237 ps at TT, against sign-off's clock slew limit of 60 ps at TT, and
 even ``ICGx8DC_ASAP7_75t_L`` gives 107 ps at SS (about 65 ps at TT). Every
 gate therefore becomes ``ICGx1_ASAP7_75t_L`` and drives its pin through a
-clock buffer of its own beside the pin. The tree stage takes the smallest of
-``BUFx6f``, ``BUFx8`` and ``BUFx12f`` that keeps the pin within 60 ps at SS,
-and a larger one where that brings the pin nearer the flops' mean. In T1 the
-pins' transition is 18.9 to 31.8 ps at TT and 26.4 to 46.2 ps at SS.
+clock buffer of its own beside the pin. The tree stage takes, of
+``BUFx6f``, ``BUFx8`` and ``BUFx12f``, the size that keeps the pin within
+60 ps at SS and brings it nearest the flops' mean. In T2 the
+pins' transition is 18.9 to 32.0 ps at TT and 26.4 to 46.3 ps at SS
+(``make power-macro-gates``).
 
 Clock tree
 ~~~~~~~~~~
@@ -1496,15 +1497,22 @@ With ``GATED_MACRO_CLOCKS=1`` the tree stage (``flow/macro_gates.tcl``)
 finds each macro clock pin through its gate: a pin whose net is driven by a
 clock gate whose clock input is on ``core_clk``. The gate's clock input
 leaves the net while the register tree is built, as the macro pins
-themselves do in 1.0. Afterwards each macro gets a clock buffer at its first
-clock pin that drives the clock inputs of its gates, and the gate and its pin
-buffer are placed at the pin. The buffer's input is the nearest leaf net of
-flops or one of the three nets above it, and its size is one of the tree's
-buffers. The stage takes the input and the size that bring the mean arrival
-at the macro's pins nearest the flops' mean, since the gate and pin buffer
-add two stages that the released step does not have. In T1 the macro pins
-arrive between 0.5 ps before and 10.3 ps after the flops' mean at SS, and
-hold into the macro pins is the class that ``make hold-classes`` reports.
+themselves do in 1.0. The gate and its pin buffer add about 85 ps, so a
+macro must take its clock three levels above a leaf. Trial T1 of run 019
+hung each macro's buffer there, on the tree's own nets, and the six buffers
+on one such net slowed every flop below it by about 10 ps, which left
+35.7 ps of skew at the flops at SS against the limit of 30 ps. The stage
+therefore hangs all ten macros on one branch buffer (``clkbuf_macro_branch``)
+at the centre of their clock pins, driven from the net of the tree's root
+buffer, where a load slows every flop alike. Each macro has a clock buffer of
+its own on that branch at its first clock pin, which drives the clock inputs
+of its gates, and each gate and pin buffer is placed at its pin. The branch
+buffer takes the tree's buffer size that brings the mean of all macro pins
+nearest the flops' mean, and each macro's buffer and pin buffers then take
+the sizes that bring its own pins nearest. In trial T2 the skew at the flops
+is 22.3 ps at SS, the macro pins arrive 3.6 to 16.3 ps after the flops' mean
+at SS (1.3: -3.9 to +10.6 ps), and hold into the macro pins is the class
+that ``make hold-classes`` reports.
 
 Scan
 ~~~~
