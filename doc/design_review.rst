@@ -7,9 +7,10 @@ as revised after them, rows ECO-1 to ECO-7 in the plan of the release 1.1
 change, the count of completed superblocks made as an ECO, rows SP-1 to
 SP-8 in the plan of release 1.2, the spare cells and the clock repair, and
 rows MO-1 to MO-9 in the plan of release 1.3, the decision-stall bit made in
-metal and vias alone, and rows FG-1 to FG-5 in the plan of release 2.0, the
-1.1875 GHz grade. Every
-fix is part of the specification, and a row that changes nothing gives the
+metal and vias alone, rows FG-1 to FG-5 in the plan of release 2.0, the
+1.1875 GHz grade, and rows PW-1 to PW-4 in the plan of release 1.4, the
+macro clocks gated by their access enables. Every fix is part of the
+specification, and a row that changes nothing gives the
 reason. Runs named ``+test=NAME`` are testbench runs.
 
 .. list-table::
@@ -514,3 +515,62 @@ reason. Runs named ``+test=NAME`` are testbench runs.
        every path group closed with Vt, sizing and placement, so the 2.0
        RTL is the 1.3 RTL and the latency stays at 10 cycles.
      - the latency check on the routed 2.0 netlist (run 017)
+   * - PW-1
+     - The latency check's bank monitor counts cycles on the bank's own
+       ``rclk`` edge. With ``rclk`` gated by the read enable each bank counts
+       only its own reads, so first reads of different banks no longer line
+       up with a node, and a best-cost write in a cycle without a read is
+       never logged. The released monitor on the 1.4 netlist reports 2,876
+       problems, and its bad case, which delays a write line without a read,
+       finds no such line. A correct 1.4 design fails and the 11-cycle limit
+       is not shown.
+     - serious
+     - A 1.4 monitor in a new file (``tests/latency/pse_latency_gated_tb.sv``)
+       counts cycles on the ungated ``core_clk`` and samples each bank's read
+       and write pins at that edge. On the 1.3 netlist its traces equal the
+       released monitor's. The released monitor stays for 1.0 to 2.0.
+     - the latency check on the routed 1.4 netlist and its bad case (run 020)
+   * - PW-2
+     - The tree stage finds macro clock pins only on ``core_clk`` and hangs
+       each on its own buffer at the leaf nearest the flops' mean. Behind a
+       gate it finds none, so every macro pin arrives a gate delay after the
+       flops. The block's clock gate module uses the kit's smallest gate,
+       which into one macro pin gives about 385 ps of transition at SS and
+       237 ps at TT (limits: the macro's own transition and 60 ps at TT),
+       and even the largest gate's 18 ps at FF exceeds the +6.2 ps of hold
+       into the macro pins.
+     - serious
+     - Under ``GATED_MACRO_CLOCKS=1`` the tree stage finds each macro pin
+       through its gate, drives the pin through a clock buffer of its own and
+       hangs the gates on one branch off the root buffer's net, sized to land
+       the macro pins at the flops' mean. Each enable is timed against the
+       gate's earlier edge. The plan gives the gate, the pin buffer and the
+       slew of each pin.
+     - the clock check (skew, and the macro pins' insertion against the
+       flops), hold by class into the macro pins, sign-off slew and slack
+       (runs 019 and 020)
+   * - PW-3
+     - A bench patch that counts macro clock edges would reach inside the
+       design, which sign-off's ``design`` check forbids, and the bench
+       already has its twelve runs, so the check for a gate enable held at 1
+       (a power-only mutant) could not stand in the bench.
+     - serious
+     - The gating check is a project test run by ``make signoff``, with a
+       monitor bound to the macro modules as the latency check does. It
+       counts each macro clock pin's edges against its enable over the
+       workload and fails on a copy with a gate enable held at 1, and on
+       sign-off's surviving mutant 7, which opens the read gate of bank 3
+       in cycles without a read.
+     - the gating check and its two bad cases (runs 019 and 020)
+   * - PW-4
+     - The flow has no power report, and a vectorless one gives a gated pin
+       the clock's full rate and leaves out the 42 mW of stated macro power,
+       so trial power figures taken from the flow would show no gating and
+       could not be read against the 80 mW goal.
+     - serious
+     - Each trial states the power that the counted duties predict (2.86 mW
+       per pin times its duty, 42 mW stated, the cells). Power is measured
+       only by sign-off's workload run on the layout, and the first one on a
+       routed trial is read against the prediction.
+     - the trial record (run 019, 56.7 mW predicted and 56.5 mW signed
+       off) and sign-off's ``power_mw`` against the goal

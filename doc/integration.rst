@@ -1303,3 +1303,208 @@ base grade. The top takes the 2.0 Liberty views and delivered SDC, clocks
 ``core_clk`` at 842 ps, times its encoder core's clock pin against the range
 above, and uses new scan patterns. The port budgets and the register port
 are unchanged.
+
+Release 1.4
+-----------
+
+Release 1.4 is the base grade with its macro clocks gated: the function of
+release 1.3, with each of the 18 macro clock pins behind a clock gate of its
+own that opens only in a cycle in which that port is accessed, laid out
+again at 941 ps in the released outline and with the released pins. No
+register, port, latency or cycle of the interface changes, and the block
+drops into the place of the base grade with nothing changed at its pins.
+``make power-lef-check`` holds the 1.4 abstract to ``views/pse.lef`` byte for
+byte. ``make power-views`` writes the views into ``build/power/views/`` from
+``build/power/flow/6_2_final.odb``, one corner a session, with the delivered
+SDC of each mode at 941 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Release 1.3
+     - Release 1.4
+   * - Liberty, SS
+     - ``views/pse_ss_1.3.lib``
+     - ``views/pse_ss_1.4.lib``
+   * - Liberty, FF
+     - ``views/pse_ff_1.3.lib``
+     - ``views/pse_ff_1.4.lib``
+   * - abstract
+     - ``views/pse.lef``
+     - ``views/pse.lef``
+
+The figures below come from the record sign-off of 1.4 and the project's
+checks on the same layout (run 020).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.3
+     - Release 1.4
+   * - power at TT with workload activity
+     - 101.7 mW
+     - 56.5 mW
+   * - static IR drop, ``VDD`` / ``VSS``
+     - 2.03% / 1.94%
+     - 1.03% / 0.91%
+   * - ``core_clk`` minimum period of the SS view
+     - 917.3 ps
+     - 914.4 ps
+   * - ``core_clk`` insertion of the SS view, min / max
+     - 187.6 / 231.7 ps
+     - 167.8 / 209.1 ps
+   * - ``core_clk`` insertion of the FF view, min / max
+     - 113.0 / 141.3 ps
+     - 102.6 / 130.7 ps
+   * - ``core_clk`` skew at the flops, SS / FF (``make clock-skew``)
+     - 29.1 / 20.8 ps
+     - 22.3 / 16.7 ps
+   * - macro clock pins against the flops' mean, SS
+     - -3.9 to +10.6 ps
+     - +3.6 to +16.3 ps
+   * - ``core_clk`` pin capacitance, SS
+     - 11.46 fF
+     - 8.86 fF
+   * - ``cfg_clk`` pin capacitance, SS
+     - 4.62 fF
+     - 5.14 fF
+   * - SLVT share of cells
+     - 11.7%
+     - 9.5% (5,189 of 54,636)
+   * - scan chains 0 to 13 / 14 / 15
+     - 552 (chain 2 585) / 545 / 60 flops
+     - 554 / 550 / 60 flops
+   * - spare cells
+     - 656 in 41 groups, 11 in use
+     - 656 in 41 groups, none in use
+
+Power by part at TT over the workload run, from sign-off's power run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Release 1.3 (mW)
+     - Release 1.4 (mW)
+   * - standard cells
+     - 6.86
+     - 6.76
+   * - cost banks' typical views (8)
+     - 46.87
+     - 6.14
+   * - mode-record buffers' typical views (2)
+     - 6.01
+     - 1.62
+   * - stated macro power added by sign-off
+     - 42.00
+     - 42.00
+   * - total
+     - 101.74
+     - 56.51
+
+The macros' views charge their clock energy on every edge at a clock pin,
+so the views' power follows the access duty of each pin: in the workload run
+a bank's read port is enabled in 10.4% to 10.6% of the cycles, its write
+port in 11.4% to 11.7% and each mode buffer in 23.2% (``make gating-duty``).
+A top whose traffic accesses the banks more often draws more, up to
+2.86 mW a pin at a duty of 1, and the stated 42 mW does not change with the
+activity. The mean current at TT is 81 mA.
+
+Liberty arcs
+~~~~~~~~~~~~
+
+``make power-liberty-compare`` compares the 1.4 views with those of 1.3 and
+writes ``build/power/checks/liberty/liberty_changes_CORNER_1.3.txt``. No pin
+or arc is added or removed, and 407 pins at SS (413 at FF) change
+capacitance by more than 0.1 fF. The layout is new, so most arcs move: 3,182
+tables at SS and 3,140 at FF by more than 1 ps. The moves that matter to the
+top, at SS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Arc
+     - 1.3 to 1.4, SS (ps)
+   * - ``cand_ready``
+     - ``core_clk`` to output, latest
+     - 593.4 to 504.5
+   * - ``dec_valid``
+     - ``core_clk`` to output, latest
+     - 500.8 to 513.1
+   * - ``dec_data``
+     - ``core_clk`` to output
+     - -57.9 to -15.8 per pin
+   * - ``dec_ready``
+     - setup / hold
+     - 153.9 to 193.5 / 91.6 to 23.7
+   * - ``cand_data``, ``cand_valid``, ``cand_header``
+     - setup / hold
+     - -9.4 to +84.4 / -71.7 to +3.9 per pin
+   * - ``reg_rdata``
+     - ``cfg_clk`` to output
+     - -126.3 to +175.9 per pin (``reg_rdata[6]`` 195.8 to 371.7)
+   * - ``cfg_clk``
+     - insertion, min / max
+     - 63.0 / 75.6 to 90.3 / 106.6
+   * - every output
+     - transition, worst of each port group
+     - within the worst of 1.3 (``make power-output-transitions``)
+
+Every setup and hold arc stays inside its port budget, which the sign-off
+run checks. The largest setup requirement of a candidate input is 217.7 ps
+(``cand_header``), and ``reg_rdata[6]`` is the latest register output at
+371.7 ps after ``cfg_clk``, against the register port's 1.8 ns budget. The
+worst output transitions at SS are 21.4 ps on ``cand_ready``, 96.7 ps on the
+decision port, 107.9 ps on the register port and 246.6 ps on ``scan_out``,
+against 29.8, 125.0, 153.1 and 268.6 ps in 1.3.
+
+Gated macro clocks
+~~~~~~~~~~~~~~~~~~
+
+Each bank's ``rclk`` is gated by its read enable and its ``wclk`` by its
+write enable, and each mode buffer's ``clk`` by its chip enable, through one
+``ICGx1_ASAP7_75t_L`` and a clock buffer a pin. The gates' test enable is
+``scan_en``, so every gate is open while shifting and the macros are clocked
+in every shift cycle as in 1.3. The macro models act only at a clock edge
+with the port enabled, so the function at the pins is that of 1.3
+(``make gating-check`` shows on the routed netlist that each pin has an edge
+in exactly the cycles whose enable is set). Timing views and constraints
+need no change for the gates: they lie inside the block, and their enables
+are timed there against the gates' own clock.
+
+Scan
+~~~~
+
+The chains are stitched again by location. Chains 0 to 13 hold 554 flops,
+chain 14 holds 550 and chain 15 (``cfg_clk``) 60, every ``scan_out`` gives
+the bit shifted in at its ``scan_in`` true, and the 82 spare flops stay off
+the chains. The test patterns of 1.3 do not apply.
+
+Spare cells
+~~~~~~~~~~~
+
+The 41 spare groups of the 1.2 rules are placed with the design after
+detailed placement and fixed: 656 cells, every input tied low by the group's
+own tie cell, every output open, every standard-cell site within 22.9 um of a
+group (``make power-spare-cells``). None is in use.
+
+Clock pins and hold
+~~~~~~~~~~~~~~~~~~~
+
+The 1.4 ``core_clk`` pin is 2.6 fF lighter than that of 1.3. Behind the
+encoder cores' trees that the base grade states, with the pin's missing load
+put on each leaf, the slew at the 1.4 clock pins is 43.0 to 105.8 ps at SS,
+and ``make core-clock`` at 941 ps finds every hold end positive, with at
+least 8.77 ps at FF (flop to flop). The lighter pin gives any given tree a
+faster edge than in 1.3, so the base grade's range of 40 to 110 ps holds.
+
+What the integrator changes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Nothing at the pins: the outline, pins, layers, abstract, clocks, port
+budgets and register port are those of the base grade. The top takes the
+1.4 Liberty views and delivered SDC, uses new scan patterns, and budgets the
+block's supply for 56.5 mW at the workload's activity in place of 101.7 mW.

@@ -1591,3 +1591,7 @@ stand in ``signoff/pending`` with their cause. Release 1.3 passes its own
 sign-off run with the frozen check judged against the 1.2 final DEF with
 fill (run 014), and the four releases are rebuilt and judged from one clean
 checkout in run 015.
+Release 2.0 passes its own sign-off run at 842 ps (run 017), and the five
+configurations are rebuilt and judged from one clean checkout in run 018.
+Release 1.4 passes its own sign-off run with 56.5 mW at TT against the goal
+of 80 mW (run 020), after the trials of run 019.

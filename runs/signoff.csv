@@ -27,6 +27,20 @@ pse-fast,setup_slack_ns,0.028985
 pse-fast,synth_cells,45237
 pse-fast,timed_endpoints,37546
 pse-fast,wire_length_um,526932
+pse-power,bench_superblock_cycles,342
+pse-power,cell_area_um2,8235.78
+pse-power,core_area_um2,25666.8
+pse-power,die_area_um2,26366.6
+pse-power,excepted_endpoints,248
+pse-power,exceptions,10
+pse-power,hold_slack_ns,0.007712
+pse-power,max_delays_ns,10.941
+pse-power,period_ns,0.941
+pse-power,power_mw,56.5146
+pse-power,setup_slack_ns,0.034771
+pse-power,synth_cells,44330
+pse-power,timed_endpoints,37582
+pse-power,wire_length_um,527896
 pse-spares,bench_superblock_cycles,342
 pse-spares,cell_area_um2,8258.02
 pse-spares,core_area_um2,25666.8

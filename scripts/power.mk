@@ -81,3 +81,15 @@ power-macro-gates: $(addprefix $(POWER_MACRO_GATES)/,slow_SS_ss.txt typical_TT_s
 	@cat $^
 
 .PHONY: power-macro-gates
+
+# picture of the 1.4 layout: the macro clock gates and buffers with their
+# clock nets, and the spare groups, among the placed cells
+doc/img/power.png: $(POWER_FLOW)/6_2_final.odb flow/image_power.tcl
+	@mkdir -p doc/img $(POWER)/logs
+	QT_QPA_PLATFORM=offscreen ROUTED_DEF=$(POWER_FLOW)/final.def IMAGE=$(abspath $@) \
+		taskset -c $(CPUS) $(OPENROAD) -threads $(THREADS) -gui -exit flow/image_power.tcl > $(POWER)/logs/image_power.log 2>&1 \
+		|| { tail $(POWER)/logs/image_power.log; exit 1; }
+
+power-image: doc/img/power.png
+
+.PHONY: power-image

@@ -7,8 +7,24 @@ and streams the winning partitions, with the mode records of their leaf
 blocks, to the entropy coder. The block is hardened flat in ASAP7 at
 1.0625 GHz (941 ps on `core_clk`), with eight `fakeregfile_128x64` cost banks
 and two `fakeram7_256x256` mode-record buffers, and again, as a speed grade,
-at 1.1875 GHz (842 ps) in the same outline and with the same pins. The RTL
-is frozen with the outline below.
+at 1.1875 GHz (842 ps) in the same outline and with the same pins. Release
+1.4 gates each macro clock pin by its access enable and draws 56.5 mW at TT
+where the base grade draws 101.7 mW. The RTL is frozen with the outline
+below.
+
+**Release 1.4** is the base grade with its macro clocks gated: the function
+of release 1.3, with each of the 18 macro clock pins behind a clock gate of
+its own (`eco/power/rtl.patch`), laid out again at 941 ps with the released
+outline, pins and abstract, and signed off by `signoff/pse-power.toml` with
+the base grade's limits and a goal of at most 80 mW
+(`signoff/pse-power.limits.toml`). Its trials are run 019
+(`runs/019-power-trials.rst`) and its record sign-off and checks run 020
+(`runs/020-power-signoff.rst`), from which its figures below come. The
+layout's tree stage finds each macro pin through its gate and hangs the
+gates on one branch off the root buffer's net, each with a pin buffer
+(`GATED_MACRO_CLOCKS=1`, `doc/plan.rst`). The release run of 1.4, which
+rebuilds the six configurations from a clean checkout, is yet to be
+recorded.
 
 **Release 2.0** is commit f77c1eb, release run 018
 (`runs/018-release-2.0.rst`), which rebuilt releases 1.0 to 1.3 and the 2.0
@@ -83,6 +99,8 @@ rebuilt 1.2 DEF and netlist match release run 013's checksums:
   `views/pse_ss_1.3.lib` and `views/pse_ff_1.3.lib`, every arc within 5 ps
   of 1.2's (`doc/integration.rst`).
 
+![release 1.4: the 18 macro clock gates and their buffers in red, with the clock branch from the centre of the die to the ten macros, and the 41 spare groups in cyan among the placed cells](doc/img/power.png)
+
 ![release 2.0: the 842 ps layout in the released outline, the 41 spare groups in cyan among the placed cells](doc/img/fast.png)
 
 ![floorplan: mode buffers 0 and 1 at the sides, cost banks 0 to 7 in the middle, placed cells in grey, signal pins in red, M7 wiring](doc/img/pse.png)
@@ -95,29 +113,37 @@ rebuilt 1.2 DEF and netlist match release run 013's checksums:
 
 ## Targets and results
 
-| Target | Limit | Release 1.0 | Release 1.1 | Release 1.2 | Release 1.3 | Release 2.0 (842 ps) | From |
-|---|---|---|---|---|---|---|---|
-| clock `core_clk`, setup at SS, 5% OCV, 28 ps uncertainty | 941 ps (2.0: 842 ps), slack at least 0 | +31.4 ps (`func`), +3,371.7 ps (`shift`) | +31.4 ps, +3,356.2 ps | +31.1 ps, +3,367.4 ps | +31.1 ps, +3,367.0 ps | +29.0 ps, +3,511.6 ps | sign-off |
-| setup at TT / FF, `func` | slack at least 0 | +178.7 / +236.3 ps | +177.0 / +234.7 ps | +177.0 / +234.0 ps | +176.7 / +233.6 ps | +126.6 / +173.5 ps | sign-off |
-| hold, SS / TT / FF, both modes | slack at least 0 | +15.0 / +10.6 / +6.1 ps | +15.0 / +10.6 / +6.1 ps | +15.0 / +10.6 / +6.2 ps | +15.0 / +10.6 / +6.2 ps | +21.1 / +12.7 / +4.3 ps | sign-off |
-| cells | about 50,000, ceiling 100,000 | 44,252 synthesised, 54,082 routed | 54,289 routed | 54,953 placed with the spares | 54,953 placed, as 1.2 | 45,247 synthesised, 54,751 routed with the spares | synthesis and sign-off |
-| synthesised cell area | 2.0: at most 6,734.4 um2 (48% +- 1% of the free core) | 6,594.8 um2 | | | | 6,712.7 um2, 48.84% | outline, floorplan check |
-| cells added by a change | 1.1: at most 440; 1.2: at most 900, none moved, only `eco_clkbuf_0` removed | | 207 added | 624 added, 1 removed, 0 moved or resized | 0 added, removed, moved or resized (1.3: all at most 0) | (new layout) | sign-off (`frozen`, goals) |
-| spare cells | 443 to 850, every site within 25 um of a group | | | 656 in 41 groups, 22.4 um | 11 in use, 645 unused, 22.4 um | 656 in 41 groups, none in use, 22.8 um | `make spare-cells`, `make stall-spare-cells`, `make fast-spare-cells` |
-| outline | 1.2:1, die area at most 26,366.6 um2 | 177.876 x 148.230 um | unchanged | unchanged | unchanged | unchanged, LEF equal to 1.0's | sign-off goal, `make fast-lef-check` |
-| throughput (`superblock_cycles`) | at most 384 cycles | 342 | 342 | 342 | 342 | 342 | bench workload run |
-| merge latency at the bank pins | at most 11 cycles | 10 | 10 | 10 | 10 | 10 | latency check |
-| static IR drop per rail | at most 3% | 2.03% (`VDD`), 1.94% (`VSS`) | 2.03%, 1.94% | 2.03%, 1.94% | 2.03%, 1.94% | 2.27%, 2.17% | sign-off |
-| SLVT share of cells | at most 28% | 11.8% | 11.8% | 11.7% | 11.7% | 16.5% | Vt mix check |
-| DRC and router violations | 0 | 0 and 0 | 0 and 0 | 0 and 0; seeds 5 to 15 clean | 0 and 0; eight draws clean | 0 and 0; thirteen draws clean | sign-off |
-| coverage of the RTL by the bench | 90% of lines and branches | 100% and 100% | 100% and 100% | 100% and 100% (the 1.1 bench) | 100% and 100% (the 1.3 bench) | 100% and 100% (the 1.3 bench) | sign-off |
-| mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | sign-off |
-| `core_clk` skew at the flops, SS | 1.2 and 2.0: at most 30 ps | 27.2 ps | 49.5 ps | 27.4 ps | 29.1 ps (1.3: at most 30) | 26.0 ps | clock check |
-| `core_clk` insertion in the SS view, min / max | 1.2: within 5 ps of 1.0 | 187.5 / 230.0 ps | 187.5 / 253.2 ps | 187.6 / 230.0 ps | 187.6 / 231.7 ps (1.3: within 2 ps of 1.2) | 171.9 / 209.9 ps | `make spares-arc-targets`, `make fast-liberty-compare` |
-| `cand_ready` clock-to-output, SS, late | 1.2: within 5 ps of 1.0 | 586.5 ps | 611.3 ps (+24.7) | 593.4 ps (+6.9), **missed** | within 1 ps of 1.2 | 459.3 ps | same |
-| other arcs that 1.1 moved by over 5 ps | 1.2: within 5 ps of 1.0, `scan_out` aside | | | 5 pins missed, listed below | every arc within 5 ps of 1.2 (1.3 target) | (new layout, `doc/integration.rst`) | same |
-| port registers from the mean, SS | within 47 ps (2.0: 42.1 ps) | 11.2 ps | 14.8 ps | 14.0 ps | 15.7 ps | 11.7 ps | sign-off |
-| power at TT, workload activity, each macro's typical view with its stated figure added | (no limit) | 101.7 mW | 101.7 mW | 101.7 mW | 101.7 mW | 113.8 mW | sign-off |
+| Target | Limit | Release 1.0 | Release 1.1 | Release 1.2 | Release 1.3 | Release 2.0 (842 ps) | Release 1.4 | From |
+|---|---|---|---|---|---|---|---|---|
+| clock `core_clk`, setup at SS, 5% OCV, 28 ps uncertainty | 941 ps (2.0: 842 ps), slack at least 0 | +31.4 ps (`func`), +3,371.7 ps (`shift`) | +31.4 ps, +3,356.2 ps | +31.1 ps, +3,367.4 ps | +31.1 ps, +3,367.0 ps | +29.0 ps, +3,511.6 ps | +34.8 ps, +3,493.7 ps | sign-off |
+| setup at TT / FF, `func` | slack at least 0 | +178.7 / +236.3 ps | +177.0 / +234.7 ps | +177.0 / +234.0 ps | +176.7 / +233.6 ps | +126.6 / +173.5 ps | +154.6 / +216.4 ps | sign-off |
+| hold, SS / TT / FF, both modes | slack at least 0 | +15.0 / +10.6 / +6.1 ps | +15.0 / +10.6 / +6.1 ps | +15.0 / +10.6 / +6.2 ps | +15.0 / +10.6 / +6.2 ps | +21.1 / +12.7 / +4.3 ps | +23.5 / +15.4 / +7.7 ps | sign-off |
+| cells | about 50,000, ceiling 100,000 | 44,252 synthesised, 54,082 routed | 54,289 routed | 54,953 placed with the spares | 54,953 placed, as 1.2 | 45,247 synthesised, 54,751 routed with the spares | 44,330 synthesised, 54,636 routed with the spares | synthesis and sign-off |
+| synthesised cell area | 2.0 and 1.4: at most 6,734.4 um2 (48% +- 1% of the free core) | 6,594.8 um2 | | | | 6,712.7 um2, 48.84% | 6,617.0 um2, 48.15% | outline, floorplan check |
+| cells added by a change | 1.1: at most 440; 1.2: at most 900, none moved, only `eco_clkbuf_0` removed | | 207 added | 624 added, 1 removed, 0 moved or resized | 0 added, removed, moved or resized (1.3: all at most 0) | (new layout) | (new layout) | sign-off (`frozen`, goals) |
+| spare cells | 443 to 850, every site within 25 um of a group | | | 656 in 41 groups, 22.4 um | 11 in use, 645 unused, 22.4 um | 656 in 41 groups, none in use, 22.8 um | 656 in 41 groups, none in use, 22.9 um | `make spare-cells`, `make stall-spare-cells`, `make fast-spare-cells`, `make power-spare-cells` |
+| outline | 1.2:1, die area at most 26,366.6 um2 | 177.876 x 148.230 um | unchanged | unchanged | unchanged | unchanged, LEF equal to 1.0's | unchanged, LEF equal to 1.0's | sign-off goal, `make fast-lef-check`, `make power-lef-check` |
+| throughput (`superblock_cycles`) | at most 384 cycles | 342 | 342 | 342 | 342 | 342 | 342 | bench workload run |
+| merge latency at the bank pins | at most 11 cycles | 10 | 10 | 10 | 10 | 10 | 10 | latency check |
+| static IR drop per rail | at most 3% | 2.03% (`VDD`), 1.94% (`VSS`) | 2.03%, 1.94% | 2.03%, 1.94% | 2.03%, 1.94% | 2.27%, 2.17% | 1.03%, 0.91% | sign-off |
+| SLVT share of cells | at most 28% | 11.8% | 11.8% | 11.7% | 11.7% | 16.5% | 9.5% | Vt mix check |
+| DRC and router violations | 0 | 0 and 0 | 0 and 0 | 0 and 0; seeds 5 to 15 clean | 0 and 0; eight draws clean | 0 and 0; thirteen draws clean | 0 and 0; seven draws clean | sign-off |
+| coverage of the RTL by the bench | 90% of lines and branches | 100% and 100% | 100% and 100% | 100% and 100% (the 1.1 bench) | 100% and 100% (the 1.3 bench) | 100% and 100% (the 1.3 bench) | 100% and 100% (the 1.3 bench) | sign-off |
+| mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | 28 of 30, 19 of 20 | sign-off |
+| `core_clk` skew at the flops, SS | 1.2, 2.0 and 1.4: at most 30 ps | 27.2 ps | 49.5 ps | 27.4 ps | 29.1 ps (1.3: at most 30) | 26.0 ps | 22.3 ps | clock check |
+| `core_clk` insertion in the SS view, min / max | 1.2: within 5 ps of 1.0 | 187.5 / 230.0 ps | 187.5 / 253.2 ps | 187.6 / 230.0 ps | 187.6 / 231.7 ps (1.3: within 2 ps of 1.2) | 171.9 / 209.9 ps | 167.8 / 209.1 ps | `make spares-arc-targets`, `make fast-liberty-compare` |
+| `cand_ready` clock-to-output, SS, late | 1.2: within 5 ps of 1.0 | 586.5 ps | 611.3 ps (+24.7) | 593.4 ps (+6.9), **missed** | within 1 ps of 1.2 | 459.3 ps | 504.5 ps | same |
+| other arcs that 1.1 moved by over 5 ps | 1.2: within 5 ps of 1.0, `scan_out` aside | | | 5 pins missed, listed below | every arc within 5 ps of 1.2 (1.3 target) | (new layout, `doc/integration.rst`) | (new layout, `doc/integration.rst`) | same |
+| port registers from the mean, SS | within 47 ps (2.0: 42.1 ps) | 11.2 ps | 14.8 ps | 14.0 ps | 15.7 ps | 11.7 ps | 9.6 ps | sign-off |
+| power at TT, workload activity, each macro's typical view with its stated figure added | 1.4: at most 80 mW | 101.7 mW | 101.7 mW | 101.7 mW | 101.7 mW | 113.8 mW | 56.5 mW | sign-off |
+
+Release 1.4 (`make hold-classes` on run 020), SS / TT / FF: port inputs
+59.4 / 45.2 / 30.1 ps, port outputs 79.6 / 53.9 / 37.3 ps, register to
+register 23.5 / 15.4 / 8.6 ps, clock gate enables 135.1 / 92.5 / 65.1 ps,
+into macro pins 60.5 / 29.1 / 7.7 ps, out of macro pins 242.6 ps at SS,
+synchronisers 36.2 / 23.4 / 14.9 ps. Behind an encoder core's clock tree
+(`make core-clock` over 40 to 110 ps at 941 ps) the worst hold is +8.77 ps
+(FF, flop to flop).
 
 Release 2.0 (`make hold-classes` on run 017), SS / TT / FF: port inputs
 60.4 / 37.9 / 27.8 ps, port outputs 83.4 / 54.1 / 39.0 ps, register to
@@ -150,6 +176,42 @@ and the encoder-core clock range again gives +6.72 ps. Behind an encoder core's 
 of clock pins is +6.72 ps (flop to flop, FF), as in 1.0.
 
 ## What is closed and what is open
+
+Closed for release 1.4 (runs 019 and 020): the whole sign-off run of
+`signoff/pse-power.toml` (SIGNOFF PASS, 29 checks, recorded in
+`runs/signoff.csv`) with power at TT 56.5 mW against the goal of 80 mW,
+setup and hold met in both modes at SS, TT and FF with extracted
+parasitics; the gating check, which finds every macro pin's edges equal to
+its enabled cycles over the workload on the routed netlist and fails on a
+copy with a gate enable held at 1 and on sign-off's surviving mutant 7; the
+latency check with the monitor that counts on the ungated `core_clk`
+(10 of 11 cycles); the clock check at 22.3 ps against 30; the synthesised
+area within the outline's budget (48.15%); the LEF abstract equal to the
+released one; every output's transition within 1.3's worst of its port
+group; the spare check (656 spares, every site within 22.9 um); the
+equivalence proof of the routed 1.4 netlist with every spare left out; scan
+shift through all 16 chains; Vt mix, reset from X, the delivered SDC and
+model checks; the Liberty comparison against 1.3; the encoder-core clock
+range of 40 to 110 ps at 941 ps; the count wrap test; and seven clean DRC
+draws. No item of 1.4 stands in `signoff/pending`. The release run that
+rebuilds all six configurations from a clean checkout is still to be
+recorded.
+
+Open in release 1.4, listed because no check fails on them:
+
+- The macro clock pins arrive 3.6 to 16.3 ps after the flops' mean at SS
+  (1.3: -3.9 to +10.6 ps). The tree stage sizes the branch and the macro
+  buffers by the placement estimate, which puts them within 2.5 ps of the
+  mean for the banks and 8.8 ps for the buffers; the extracted branch net,
+  which spans the die, is slower than the estimate.
+- The 1.4 `core_clk` pin loads 8.86 fF at SS against 11.46 fF in 1.3, so
+  the core clock check's points carry the 2.7 fF difference on each leaf
+  (`scripts/core_clock_points_power.txt`) to reach the stated 40 to 110 ps.
+- The seven DRC draws read 157 of the 270 windows; the 113 that none read,
+  46 of them with logic cells, are listed in `runs/020-drc-windows.txt`.
+- The macros' power follows their access duty over the workload run (10.5%
+  to 23.2% of the cycles); a top whose traffic accesses the banks more often
+  draws more, up to 2.86 mW a pin.
 
 Closed for release 2.0 (runs 017 and 018): the whole sign-off run of
 `signoff/pse-fast.toml` at 842 ps (SIGNOFF PASS, 29 checks, recorded in
@@ -282,9 +344,11 @@ committed.
 | `make eco-layout eco-views` | release 1.1: the patched copy, its reference netlist, the ECO on the 1.0 database through GDS, and the 1.1 views in `build/eco/views/` |
 | `make spares-layout spares-views` | release 1.2: the clock repair and the spare groups on the 1.1 database through GDS, and the 1.2 views in `build/spares/views/` |
 | `make stall-layout stall-views` | release 1.3: the change file on the 1.2 database with fill, checked against release run 013's checksums, through GDS, and the 1.3 views in `build/stall/views/` |
+| `make power-final power-views` | release 1.4: the 1.3 sources with the macro clock gates, synthesised at 941 ps and laid out by the 1.0 stages with `GATED_MACRO_CLOCKS=1` into `build/power/flow`, and the 1.4 views in `build/power/views/` |
+| `make power-own-checks`, `make gating-duty`, `make power-macro-gates`, `make power-drc-windows` | release 1.4: every project check and bad case on the 1.4 layout (the gating check among them), the access duty of each macro clock pin on the 1.3 RTL over every bench run, the gated macro pins at SS, TT and FF, and the DRC windows that the 1.4 draws read |
 | `make fast-final fast-views` | release 2.0: the 1.3 sources synthesised at 842 ps and laid out by the 1.0 stages into `build/fast/flow`, and the 2.0 views in `build/fast/views/` |
-| `make signoff` | the five configurations built, each one's whole sign-off run and the project's own checks, with the checks that 1.0, 1.1 and 1.2 rebuild to their released layouts |
-| `make release` | the same with the release bars, into `build/signoff/release`, `release-status`, `release-spares`, `release-stall` and `release-fast` |
+| `make signoff` | the six configurations built, each one's whole sign-off run and the project's own checks, with the checks that 1.0, 1.1 and 1.2 rebuild to their released layouts |
+| `make release` | the same with the release bars, into `build/signoff/release`, `release-status`, `release-spares`, `release-stall`, `release-fast` and `release-power` |
 | `make fast-own-checks`, `make fast-count-wrap fast-count-wrap-bad`, `make fast-drc-windows` | release 2.0: every project check and bad case on the 2.0 layout, the count wrap and its mutant case, and the DRC windows that the 2.0 draws read |
 | `make path-groups` | setup path groups of a routed layout at SS, with what Vt and sizing gain on each (`doc/plan.rst`) |
 | `make stall-equivalence-bad`, `make stall-drc-windows` | release 1.3: the proof's two bad cases (the first ends without a verdict, see above), and the DRC windows with changed wiring that the draws read |
@@ -294,7 +358,7 @@ committed.
 | `make lanes` | trial synthesis at `LANES` = 1, 2 and 3 |
 
 `CPUS` and `THREADS` pin a run to a set of cores (default `0-7` and 8). The
-released LEF abstract and the Liberty views of the five releases are kept
+released LEF abstract and the Liberty views of the six releases are kept
 in `views/`. The 1.1 patches are in `eco/`, its layout stages in
 `flow/eco_*.tcl` and its make rules in `scripts/eco*.mk`; the 1.2 stages are
 `flow/spares_*.tcl`, with make rules in `scripts/spares*.mk` and
@@ -304,7 +368,12 @@ in `eco/stall/`, its stages in `flow/stall_*.tcl` and its make rules in
 patch), its functional constraints in `constraints/pse_fast_func.sdc`, which
 read the base grade's, and its make rules in `scripts/fast*.mk` and
 `scripts/count_wrap.mk`; its stages are those of 1.0, with
-`flow/pins_released.tcl` for the pins.
+`flow/pins_released.tcl` for the pins. Release 1.4 has its patch and design
+file in `eco/power/`, its make rules in `scripts/power*.mk` and
+`scripts/gating.mk`, the gating check in `tests/gating/`, and the latency
+bench that counts on the ungated clock in
+`tests/latency/pse_latency_gated_tb.sv`; its stages are those of 1.0, with
+`flow/macro_gates.tcl` in the tree stage.
 
 ## Documents
 
