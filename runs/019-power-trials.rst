@@ -28,8 +28,8 @@ the placement estimate or the flow's own extraction, not sign-off's.
      - 18 macro clock gates, balanced mapping, released pins, port buffers
        held; each macro's buffer on a net of the tree
      - 44,340
-     - 6,489.2
-     - 47.2%
+     - 6,617.0
+     - 48.15%
      - +5.2 ps
      - 9.5%
      - +25.1 / +23.3 / +8.3 ps
@@ -37,18 +37,18 @@ the placement estimate or the flow's own extraction, not sign-off's.
    * - T2
      - the macros' buffers on one branch off the root buffer's net
      - 44,340
-     - 6,489.2
-     - 47.2%
+     - 6,617.0
+     - 48.15%
      - +5.2 ps
      - 9.5%
      - +26.6 / +23.7 / +8.8 ps
      - 22.3 ps
 
-The gates cost 22 um2 against the 1.3 netlist (6,466.9 um2 at 941 ps) and
-place 2.8 ps worse than 1.0 did (+8.0 ps), on a lane sum path as before, so
-the balanced mapping of the base grade was kept. The placed enable paths of
-the 18 gates are not among the worst: the least of them keeps 186.6 ps at SS
-on the routed layout (``make power-macro-gates``).
+The synthesised area is the floorplan check's, with the scan flops swapped
+in. The gates cost 22.2 um2 against the 1.0 netlist (6,594.8 um2), and the
+placement comes 2.8 ps below 1.0's (+8.0 ps) on a lane sum path, so the
+balanced mapping of the base grade was kept. The enable paths of the
+18 gates are not among the worst paths at placement.
 
 In T1 the tree stage found the 18 macro clock pins through their gates,
 took the gates' clock inputs off ``core_clk`` while the register tree was
