@@ -136,17 +136,17 @@ and the block is signed off over that range.
 DRC
 ---
 
-Besides the default draw of this run, seeds 1 to 6 ran on the same layout,
+Besides the default draw of this run, seeds 1 to 12 ran on the same layout,
 each with its own ``--out`` (``build/signoff/drc14-seedN``), three at a
-time. Every draw passed with no violation in a judged rule:
+time; seeds 7 to 12 ran on three cores beside the release run. Every draw
+passed with no violation in a judged rule:
 
 ::
 
    PASS  drc          3 of 3 items passed, 794 s     (seed 4)
            note: the deck ran on 54 of the die's 270 windows; --seed draws others
 
-The seven draws read 157 of the 270 windows. ``make power-drc-windows``
-lists the 113 that none read with what lies in them
-(``runs/020-drc-windows.txt``): 46 of them hold logic cells, 74 lie mostly
-over a macro, and 4 hold neither. Further seeds were not run before the
-release run.
+The thirteen draws read 182 of the 270 windows. ``make power-drc-windows``
+lists the 88 that none read with what lies in them
+(``runs/020-drc-windows.txt``): 29 of them hold logic cells, 64 lie mostly
+over a macro, and 4 hold neither.

@@ -231,7 +231,7 @@ power-own-checks:
 	echo "1.4 checks: $(words $(POWER_CHECK_TARGETS)) targets passed"
 
 # DRC windows that the 1.4 draws read, and what lies in those that none read
-DRC_POWER_RUNS ?= $(SIGNOFF_POWER_OUT) $(foreach seed,1 2 3 4 5 6,build/signoff/drc14-seed$(seed))
+DRC_POWER_RUNS ?= $(SIGNOFF_POWER_OUT) $(foreach seed,1 2 3 4 5 6 7 8 9 10 11 12,build/signoff/drc14-seed$(seed))
 
 power-drc-windows: scripts/drc_windows.py
 	$(DRC_WINDOWS) $(addsuffix /drc,$(DRC_POWER_RUNS)) --def $(POWER_FLOW)/final.def $(DRC_SPARES_LAYOUT)

@@ -127,7 +127,7 @@ rebuilt 1.2 DEF and netlist match release run 013's checksums:
 | merge latency at the bank pins | at most 11 cycles | 10 | 10 | 10 | 10 | 10 | 10 | latency check |
 | static IR drop per rail | at most 3% | 2.03% (`VDD`), 1.94% (`VSS`) | 2.03%, 1.94% | 2.03%, 1.94% | 2.03%, 1.94% | 2.27%, 2.17% | 1.03%, 0.91% | sign-off |
 | SLVT share of cells | at most 28% | 11.8% | 11.8% | 11.7% | 11.7% | 16.5% | 9.5% | Vt mix check |
-| DRC and router violations | 0 | 0 and 0 | 0 and 0 | 0 and 0; seeds 5 to 15 clean | 0 and 0; eight draws clean | 0 and 0; thirteen draws clean | 0 and 0; seven draws clean | sign-off |
+| DRC and router violations | 0 | 0 and 0 | 0 and 0 | 0 and 0; seeds 5 to 15 clean | 0 and 0; eight draws clean | 0 and 0; thirteen draws clean | 0 and 0; thirteen draws clean | sign-off |
 | coverage of the RTL by the bench | 90% of lines and branches | 100% and 100% | 100% and 100% | 100% and 100% (the 1.1 bench) | 100% and 100% (the 1.3 bench) | 100% and 100% (the 1.3 bench) | 100% and 100% (the 1.3 bench) | sign-off |
 | mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | 28 of 30, 19 of 20 | sign-off |
 | `core_clk` skew at the flops, SS | 1.2, 2.0 and 1.4: at most 30 ps | 27.2 ps | 49.5 ps | 27.4 ps | 29.1 ps (1.3: at most 30) | 26.0 ps | 22.3 ps | clock check |
@@ -192,7 +192,7 @@ group; the spare check (656 spares, every site within 22.9 um); the
 equivalence proof of the routed 1.4 netlist with every spare left out; scan
 shift through all 16 chains; Vt mix, reset from X, the delivered SDC and
 model checks; the Liberty comparison against 1.3; the encoder-core clock
-range of 40 to 110 ps at 941 ps; the count wrap test; and seven clean DRC
+range of 40 to 110 ps at 941 ps; the count wrap test; and thirteen clean DRC
 draws. No item of 1.4 stands in `signoff/pending`. The release run that
 rebuilds all six configurations from a clean checkout is still to be
 recorded.
@@ -207,8 +207,8 @@ Open in release 1.4, listed because no check fails on them:
 - The 1.4 `core_clk` pin loads 8.86 fF at SS against 11.46 fF in 1.3, so
   the core clock check's points carry the 2.7 fF difference on each leaf
   (`scripts/core_clock_points_power.txt`) to reach the stated 40 to 110 ps.
-- The seven DRC draws read 157 of the 270 windows; the 113 that none read,
-  46 of them with logic cells, are listed in `runs/020-drc-windows.txt`.
+- The thirteen DRC draws read 182 of the 270 windows; the 88 that none
+  read, 29 of them with logic cells, are listed in `runs/020-drc-windows.txt`.
 - The macros' power follows their access duty over the workload run (10.5%
   to 23.2% of the cycles); a top whose traffic accesses the banks more often
   draws more, up to 2.86 mW a pin.
