@@ -43,7 +43,9 @@ CORE_CLOCK_BAD = $(CORE_CLOCK)/bad
 
 $(call core_clock_results,$(CORE_CLOCK_RUN),$(CORE_CLOCK_POINTS)): $(CORE_CLOCK_RUN)/wrapper.done
 $(call core_clock_results,$(CORE_CLOCK_BAD),$(BAD_CORE_CLOCK)/points.txt): $(CORE_CLOCK_BAD)/wrapper.done
-$(CORE_CLOCK_BAD)/wrapper.done: CORE_CLOCK_POINTS = $(BAD_CORE_CLOCK)/points.txt
+# the bad case keeps its own points when a layout gives CORE_CLOCK_POINTS on
+# the command line
+$(CORE_CLOCK_BAD)/wrapper.done: override CORE_CLOCK_POINTS = $(BAD_CORE_CLOCK)/points.txt
 $(CORE_CLOCK_BAD)/wrapper.done: $(BAD_CORE_CLOCK)/points.txt
 $(CORE_CLOCK_RUN)/wrapper.done: $(CORE_CLOCK_POINTS)
 
