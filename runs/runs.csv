@@ -28,3 +28,4 @@ run,netlist_cells,stage_reached,setup_wns_ss_ps,setup_tns_ss_ps,hold_wns_ff_ps,o
 019-T1,44330,final,25.1,0,8.3,,0,8238.0,release 1.4 trial: 18 macro clock gates each behind a pin buffer and a macro buffer on a tree net (placed WNS +5.2 ps); power 56.48 mW at sign-off against 56.7 predicted; clock check fails at 35.7 ps of skew
 019-T2,44330,final,26.6,0,8.8,,0,8235.8,release 1.4 trial: the macro buffers on one branch off the root buffer's net; skew 22.3 ps
 020,44330,final,26.6,0,8.8,,0,8235.8,release 1.4 layout (trial T2): record run of signoff/pse-power.toml (sign-off setup +34.8 ps and hold +7.7 ps and 56.5 mW); thirteen DRC draws clean
+021,44330,final,26.6,0,8.8,,0,8235.8,release 1.4: clean checkout of 7e8bceb through make release; SIGNOFF PASS with the release bars on pse and pse-status and pse-spares and pse-stall and pse-fast and pse-power

@@ -12,7 +12,11 @@ at 1.1875 GHz (842 ps) in the same outline and with the same pins. Release
 where the base grade draws 101.7 mW. The RTL is frozen with the outline
 below.
 
-**Release 1.4** is the base grade with its macro clocks gated: the function
+**Release 1.4** is commit 7e8bceb, release run 021
+(`runs/021-release-1.4.rst`), which rebuilt releases 1.0 to 1.3, the 2.0
+grade and release 1.4 from a clean checkout and ended in SIGNOFF PASS with
+the release bars on all six configurations. Release 1.4 is the base grade
+with its macro clocks gated: the function
 of release 1.3, with each of the 18 macro clock pins behind a clock gate of
 its own (`eco/power/rtl.patch`), laid out again at 941 ps with the released
 outline, pins and abstract, and signed off by `signoff/pse-power.toml` with
@@ -22,9 +26,8 @@ the base grade's limits and a goal of at most 80 mW
 (`runs/020-power-signoff.rst`), from which its figures below come. The
 layout's tree stage finds each macro pin through its gate and hangs the
 gates on one branch off the root buffer's net, each with a pin buffer
-(`GATED_MACRO_CLOCKS=1`, `doc/plan.rst`). The release run of 1.4, which
-rebuilds the six configurations from a clean checkout, is yet to be
-recorded.
+(`GATED_MACRO_CLOCKS=1`, `doc/plan.rst`). Run 021 repeated every figure
+of run 020, and gives releases 1.3 and 1.4 side by side.
 
 **Release 2.0** is commit f77c1eb, release run 018
 (`runs/018-release-2.0.rst`), which rebuilt releases 1.0 to 1.3 and the 2.0
@@ -48,7 +51,7 @@ from a clean checkout with the release bars on all four configurations,
 `signoff/pse.toml` (1.0), `signoff/pse-status.toml` (1.1),
 `signoff/pse-spares.toml` (1.2) and `signoff/pse-stall.toml` (1.3); every
 figure of the base grade below comes from that run unless another run is
-named, and run 018 gave the same verdicts again. Release 1.3
+named, and runs 018 and 021 gave the same verdicts again. Release 1.3
 adds the sticky decision-stall bit at STATUS bit 5, made in metal and vias
 alone on the 1.2 spare cells (run 014, `runs/014-stall-1.3.rst`).
 **Release 1.2** is commit 7efc0bb (release run 013), **release 1.1** is
@@ -177,7 +180,7 @@ of clock pins is +6.72 ps (flop to flop, FF), as in 1.0.
 
 ## What is closed and what is open
 
-Closed for release 1.4 (runs 019 and 020): the whole sign-off run of
+Closed for release 1.4 (runs 019 to 021): the whole sign-off run of
 `signoff/pse-power.toml` (SIGNOFF PASS, 29 checks, recorded in
 `runs/signoff.csv`) with power at TT 56.5 mW against the goal of 80 mW,
 setup and hold met in both modes at SS, TT and FF with extracted
@@ -193,9 +196,8 @@ equivalence proof of the routed 1.4 netlist with every spare left out; scan
 shift through all 16 chains; Vt mix, reset from X, the delivered SDC and
 model checks; the Liberty comparison against 1.3; the encoder-core clock
 range of 40 to 110 ps at 941 ps; the count wrap test; and thirteen clean DRC
-draws. No item of 1.4 stands in `signoff/pending`. The release run that
-rebuilds all six configurations from a clean checkout is still to be
-recorded.
+draws; and the release run of all six configurations from a clean
+checkout (run 021). No item of 1.4 stands in `signoff/pending`.
 
 Open in release 1.4, listed because no check fails on them:
 
@@ -339,7 +341,7 @@ committed.
 
 | Command | Does |
 |---|---|
-| `make test` | the project's test, as CI runs it (`.ci/run`): model and cases, the bench with coverage and mutants of 1.0, of the 1.1 function and of the 2.0 grade (the 1.3 function), the lock and design checks of 1.2 and 1.3, the bad cases of the spare checks and of the 1.3 view, mask, spare and scan checks, reset from X, the count wrap, and on the 2.0 grade the flow through placement with its checks of the 842 ps constraints, equivalence, early sign-off, floorplan and Vt mix checks; 16 of 16 steps passed at f77c1eb in 674 s of step time (677 s with the package installation) on the default eight cores, and in 1,140 s on three cores beside the release run, each with an empty HOME (`env -i` with only `PATH` set; run 018) |
+| `make test` | the project's test, as CI runs it (`.ci/run`): model and cases, the bench with coverage and mutants of 1.0, of the 1.1 function, of the 2.0 grade (the 1.3 function) and of 1.4, the lock and design checks of 1.2 and 1.3, the bad cases of the spare checks and of the 1.3 view, mask, spare and scan checks, reset from X, the count wrap, the 1.4 gating check on the RTL with its two bad cases, and on the 2.0 grade the flow through placement with its checks of the 842 ps constraints, equivalence, early sign-off, floorplan and Vt mix checks; 18 of 18 steps passed at 7e8bceb in 1,245 s of step time (1,247 s with the package installation) on three cores beside the release run, with an empty HOME (`env -i` with only `PATH` set; run 021) |
 | `make gds views` | release 1.0 from RTL to GDS and the hand-off views in `build/views/` |
 | `make eco-layout eco-views` | release 1.1: the patched copy, its reference netlist, the ECO on the 1.0 database through GDS, and the 1.1 views in `build/eco/views/` |
 | `make spares-layout spares-views` | release 1.2: the clock repair and the spare groups on the 1.1 database through GDS, and the 1.2 views in `build/spares/views/` |
