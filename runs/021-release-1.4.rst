@@ -124,18 +124,25 @@ release was run again from a clean clone.
 CI
 --
 
-``.ci/run`` on a clean clone of 7e8bceb with an empty HOME (``env -i`` with
-only ``PATH`` set) passed 18 of 18 steps in 1,245 s of step time (1,247 s
-with the package installation), on cores 12 to 14 beside the release run.
-The steps that changed against run 018:
+``.ci/run`` with an empty HOME (``env -i`` with only ``PATH`` set) passed
+18 of 18 steps on a clean clone of 7e8bceb in 1,245 s of step time (1,247 s
+with the package installation) on cores 12 to 14 beside the release run,
+and on a clean clone of e6a3493, which differs from it in documents and run
+records alone, in 780 s (782 s) on the default eight cores. The eight-core
+run, against 674 s in run 018:
 
 ::
 
-   fast-function PASS    218 s
-   count-wrap   PASS      2 s
-   power-function PASS    253 s
+   function     PASS    122 s
+   eco-function PASS    129 s
+   fast-function PASS    139 s
+   count-wrap   PASS      1 s
+   power-function PASS    142 s
    gating       PASS      3 s
-   total 1245 s
+   flow         PASS     41 s
+   equivalence  PASS     74 s
+   early        PASS     97 s
+   total 780 s
    18 passed, 0 failed
 
 The 1.4 function step runs the bench with coverage and mutants on the 1.4

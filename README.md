@@ -341,7 +341,7 @@ committed.
 
 | Command | Does |
 |---|---|
-| `make test` | the project's test, as CI runs it (`.ci/run`): model and cases, the bench with coverage and mutants of 1.0, of the 1.1 function, of the 2.0 grade (the 1.3 function) and of 1.4, the lock and design checks of 1.2 and 1.3, the bad cases of the spare checks and of the 1.3 view, mask, spare and scan checks, reset from X, the count wrap, the 1.4 gating check on the RTL with its two bad cases, and on the 2.0 grade the flow through placement with its checks of the 842 ps constraints, equivalence, early sign-off, floorplan and Vt mix checks; 18 of 18 steps passed at 7e8bceb in 1,245 s of step time (1,247 s with the package installation) on three cores beside the release run, with an empty HOME (`env -i` with only `PATH` set; run 021) |
+| `make test` | the project's test, as CI runs it (`.ci/run`): model and cases, the bench with coverage and mutants of 1.0, of the 1.1 function, of the 2.0 grade (the 1.3 function) and of 1.4, the lock and design checks of 1.2 and 1.3, the bad cases of the spare checks and of the 1.3 view, mask, spare and scan checks, reset from X, the count wrap, the 1.4 gating check on the RTL with its two bad cases, and on the 2.0 grade the flow through placement with its checks of the 842 ps constraints, equivalence, early sign-off, floorplan and Vt mix checks; 18 of 18 steps passed at e6a3493 in 780 s of step time (782 s with the package installation) on the default eight cores, and at 7e8bceb in 1,245 s on three cores beside the release run, each with an empty HOME (`env -i` with only `PATH` set; run 021) |
 | `make gds views` | release 1.0 from RTL to GDS and the hand-off views in `build/views/` |
 | `make eco-layout eco-views` | release 1.1: the patched copy, its reference netlist, the ECO on the 1.0 database through GDS, and the 1.1 views in `build/eco/views/` |
 | `make spares-layout spares-views` | release 1.2: the clock repair and the spare groups on the 1.1 database through GDS, and the 1.2 views in `build/spares/views/` |
