@@ -1575,6 +1575,202 @@ pin the clock's full rate and leave out the stated 42 mW, so power is judged
 only by sign-off's workload run on the layout, and the first such run on a
 routed trial is read against this prediction.
 
+Release 2.1
+-----------
+
+Release 2.1 is the 1.4 function, with the 18 macro clock pins behind their
+gates, laid out at 842 ps in the released outline, with the released pins and
+abstract. It is judged against the limits of the 1.1875 GHz grade with the
+base grade's power goal, at most 80 mW at TT over the workload run
+(``signoff/pse-fast-power.limits.toml``). The sources are a copy of the 1.4
+sources (the 1.1, 1.3 and power patches applied in turn), with the design
+file ``eco/fast-power/design.json`` at 842 ps, and ``make fast-power-src
+fast-power-synth fast-power-place fast-power-final fast-power-views`` runs
+the stages with the settings of 2.0 and 1.4 into ``build/fast-power``. The
+release has its own sign-off configuration,
+``signoff/pse-fast-power.toml``. No RTL change is planned.
+
+Predicted power
+~~~~~~~~~~~~~~~
+
+The bench counts cycles, so every duty of 1.4 (Access duty) holds at 842 ps,
+and each part that switches scales with the clock, by 941 / 842 = 1.118. The
+stated macro power is the grade's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - 2.0, sign-off (mW)
+     - 1.4, sign-off (mW)
+     - 2.1 predicted (mW)
+   * - standard cells
+     - 7.44
+     - 6.76
+     - about 7.4
+   * - cost banks' typical views (8)
+     - 52.24
+     - 6.14
+     - 6.86
+   * - mode-record buffers' typical views (2)
+     - 6.69
+     - 1.62
+     - 1.81
+   * - stated macro power
+     - 47.40
+     - 42.00
+     - 47.40
+   * - total
+     - 113.75
+     - 56.51
+     - about 63.5
+
+The standard cells are taken at 2.0's 7.44 mW less the 1.5% by which 1.4's
+cells draw less than 1.3's, so they lie between 2.0's figure and 1.4's scaled
+by the clock (7.55 mW). The prediction lies 16.5 mW inside the goal. As in
+1.4, power is judged only by sign-off's workload run, and its first run on a
+routed trial is read against this table.
+
+Area
+~~~~
+
+The 1.0 outline allows at most 6,734.4 um2 of synthesised area (Area under
+Release 2.0). Run 019 measured the gates at 22.2 um2 against the 1.0
+netlist, a figure that also holds the 1.1 and 1.3 changes and so does not
+apply here. The basis for 2.1 is the same function and mapping at 842 ps
+with and without the gates: the 1.3 function synthesised for area first is
+2.0's netlist, and the 1.4 function synthesised the same way is 2.1's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Netlist at 842 ps, ``SYNTH_GOAL=area``
+     - Cells
+     - Synthesised area (um2)
+     - Floorplan check
+   * - 1.3 function (2.0)
+     - 45,247
+     - 6,712.7
+     - 48.84%
+   * - 1.4 function (2.1)
+     - 45,004
+     - 6,687.4
+     - 48.66%
+
+The 18 gates themselves are ``ICGx1_ASAP7_75t_R`` cells of 0.262 um2, 4.72 um2
+in all, and their enables are terms that the banks and buffers already
+decode for their own enable pins. The 1.4 netlist is nevertheless 25.3 um2
+smaller: with one more gate in each cone the synthesiser mapped the lanes'
+adders with 243 fewer cells, which is the mapping's own variation and not a
+cost of the gates. 2.1 therefore keeps 47.0 um2 of the budget, against the
+21.7 um2 of 2.0. The room would now hold one 32-bit cost register in each
+lane (about 18.7 um2 for the two), but such a stage changes the latency table
+and the released function, and the trials need none. Closure at 842 ps
+rests on placement, sizing and Vt, as in 2.0, and any RTL change would come
+with the report that calls for it and be reviewed as a change of the
+architecture.
+
+Gate enables
+~~~~~~~~~~~~
+
+Each gate's enable is timed against the gate's own clock, which arrives
+ahead of the macro pin by the gate and its pin buffer. At 941 ps, 1.4 kept at
+least 127.0 ps of setup slack at SS (the read gate of bank 4). With the same
+logic and the same clock at the gates, 842 ps would leave about 28 ps. A
+macro pin that moves earlier by way of its macro buffer or the branch takes
+its gates' clocks with it and costs the enables the same amount, while a
+pin buffer or a gate of a faster threshold moves the pin alone. The 2.1 tree
+therefore places the pins with the threshold of each macro's gates and pin
+buffers where it can, and the macro gate report must show no negative
+enable slack at any corner.
+
+Macro clock pins
+~~~~~~~~~~~~~~~~
+
+The architecture wants the banks and the flops to see the same insertion.
+In 1.4 the tree stage sized the branch and the macro buffers by the
+placement estimate, which put the bank pins within -0.8 to +2.5 ps of the
+flops' mean and the two buffers' pins at +8.2 and +8.8 ps (the largest
+buffers could bring them no nearer). Extracted after routing, the pins
+arrived 3.6 to 16.3 ps after the flops' mean at SS: the flops' mean came out
+earlier than the estimate and the branch and macro nets later, by 4 to
+15 ps depending on the macro.
+
+Which side of the mean is safer depends on the path. A late macro clock
+takes hold margin from the paths into the macro pins, the block's thinnest
+hold class at 842 ps (+4.3 ps at FF in 2.0), and gives it to the macros'
+read paths, which keep 153 ps. An early macro clock does the opposite, and
+if it is early through the macro buffers it takes the enables' setup slack
+as well. The target is therefore a band of 10 ps either side of the flops'
+mean at SS, checked on the extracted layout.
+
+Two settings that only the 2.1 make gives place the pins in the tree stage
+(``flow/macro_gates.tcl``):
+
+- ``MACRO_CLOCK_AIM`` is the arrival against the flops' mean, in ps, that the
+  sizing aims at under the placement estimate, to allow for the later
+  routed branch. The first 2.1 trial measures the offset.
+- ``MACRO_CLOCK_VTS`` lists the thresholds that each macro's gates and pin
+  buffers may take together besides LVT. SLVT moves a macro's pins earlier
+  and RVT later, by a few ps each, without moving the gates' clocks, so the
+  macros near the branch can be slowed and the far ones sped up where the
+  buffer sizes alone run out.
+
+Without them the stage reads as in 1.4, so the 1.4 tree is rebuilt
+unchanged. The macro gate report of 2.1 (``make fast-power-macro-gates``)
+fails on a pin more than 10 ps from the flops' mean at SS, above 60 ps of
+transition at TT, or with a negative enable slack at any corner, and the
+same rule must fail on the 1.4 layout, whose bank 0 pins lie at +16.3 ps.
+
+Clock pin load
+~~~~~~~~~~~~~~
+
+The ``core_clk`` pin drives the wire to the tree's root buffer and that
+buffer's input. The pin sits on the south edge at (87.0, 0.0) um, and the
+tree builder places the root buffer toward the centre of its first level:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Root buffer (um)
+     - Wire to the pin
+     - Pin load at SS
+   * - 1.3
+     - (89.7, 69.4)
+     - about 72 um
+     - 11.46 fF
+   * - 2.0
+     - (93.4, 75.6)
+     - about 82 um
+     - 12.64 fF
+   * - 1.4
+     - (86.6, 52.7)
+     - about 53 um
+     - 8.86 fF
+
+The load grows by about 0.13 fF per um of wire from about 2 fF at the buffer,
+so the pin stays within 1.3's 11.46 fF while the root buffer lies within
+about 73 um of the pin. The 2.0 tree put it 9 um further, which is why 2.0
+is signed off for encoder-core trees of 45 to 111 ps. The load of 2.1 is read
+from its SS view. ``make core-clock`` on 2.1 builds its points from that
+capacitance: each leaf carries 6 fF, the released points' load, plus the
+difference between 11.46 fF and the pin, so the core's tree sees the load of
+1.3's pin and must give 40 to 110 ps. A pin above 11.46 fF, which would need
+a negative load, fails the check, as the 2.0 view's pin must in its bad
+case.
+
+Output transitions
+~~~~~~~~~~~~~~~~~~
+
+The outputs are driven from the port buffers, which the tree stage inserts
+and the repair may not touch at 842 ps (``HOLD_PORT_BUFFERS``). Every output
+of 2.1 must switch at SS no slower than 1.3's worst in its port group,
+``cand_ready`` 29.8 ps, the decision port 125.0 ps, the register port
+153.1 ps and ``scan_out`` 268.6 ps, at the Liberty comparison's clock slew and
+4 fF, as ``make fast-power-output-transitions`` checks. 2.0 and 1.4 already
+meet these.
+
 Status
 ------
 
@@ -1594,4 +1790,5 @@ checkout in run 015.
 Release 2.0 passes its own sign-off run at 842 ps (run 017), and the five
 configurations are rebuilt and judged from one clean checkout in run 018.
 Release 1.4 passes its own sign-off run with 56.5 mW at TT against the goal
-of 80 mW (run 020), after the trials of run 019.
+of 80 mW (run 020), after the trials of run 019. Release 2.1 is planned
+above and has not been laid out to sign-off yet.
