@@ -65,10 +65,13 @@ STAGE_INPUTS = flow/common.tcl flow/scan.tcl flow/report.tcl flow/settings.tcl $
 # released layout gives none
 STAGE_SETTINGS = $(strip $(if $(PLACE_SPARES),spares $(PLACE_SPARES)) $(if $(PINS_LEF),pins $(PINS_LEF)) \
 	$(if $(HOLD_PORT_BUFFERS),hold_port_buffers $(HOLD_PORT_BUFFERS)) $(if $(GATED_MACRO_CLOCKS),gated_macro_clocks $(GATED_MACRO_CLOCKS)))
+# settings of the tree stage alone count from that stage on
+TREE_SETTINGS = $(strip $(if $(MACRO_CLOCK_AIM),macro_clock_aim $(MACRO_CLOCK_AIM)) $(if $(MACRO_CLOCK_VTS),macro_clock_vts $(MACRO_CLOCK_VTS)) \
+	$(if $(BUFFER_EVERY_OUTPUT),buffer_every_output $(BUFFER_EVERY_OUTPUT)))
 
 define stage
 $(FLOW)/$(1).sum: $(FLOW)/$(2) flow/$(3).tcl $(STAGE_INPUTS) FORCE
-	$$(call stamp,$$(STAGE_SETTINGS))
+	$$(call stamp,$$(strip $$(STAGE_SETTINGS) $$(if $$(filter $(1),$$(LATE_STAGES)),$$(TREE_SETTINGS))))
 
 $(FLOW)/$(1).odb: $(FLOW)/$(1).sum
 	@mkdir -p $(FLOW)/logs $(FLOW)/reports
@@ -106,14 +109,28 @@ CTS_FROM = 3_3_place_detail
 endif
 
 # clock tree, routing and fill, timed at SS and FF; HOLD_PORT_BUFFERS=1
-# keeps the repair off the port buffers, and GATED_MACRO_CLOCKS=1 finds each
-# macro clock pin through its own clock gate
+# keeps the repair off the port buffers, GATED_MACRO_CLOCKS=1 finds each
+# macro clock pin through its own clock gate, MACRO_CLOCK_AIM and
+# MACRO_CLOCK_VTS place the gated pins against the flops, and
+# BUFFER_EVERY_OUTPUT=1 gives every switching output a port buffer
 HOLD_PORT_BUFFERS ?=
+BUFFER_EVERY_OUTPUT ?=
 GATED_MACRO_CLOCKS ?=
+MACRO_CLOCK_AIM ?=
+MACRO_CLOCK_VTS ?=
 $(eval $(call stage,4_1_cts,$(CTS_FROM).odb,cts))
 $(FLOW)/4_1_cts.odb: export CTS_FROM := $(CTS_FROM)
 $(FLOW)/4_1_cts.odb: export HOLD_PORT_BUFFERS := $(HOLD_PORT_BUFFERS)
 $(FLOW)/4_1_cts.odb: export GATED_MACRO_CLOCKS := $(GATED_MACRO_CLOCKS)
+ifneq ($(MACRO_CLOCK_AIM),)
+$(FLOW)/4_1_cts.odb: export MACRO_CLOCK_AIM := $(MACRO_CLOCK_AIM)
+endif
+ifneq ($(BUFFER_EVERY_OUTPUT),)
+$(FLOW)/4_1_cts.odb: export BUFFER_EVERY_OUTPUT := $(BUFFER_EVERY_OUTPUT)
+endif
+ifneq ($(MACRO_CLOCK_VTS),)
+$(FLOW)/4_1_cts.odb: export MACRO_CLOCK_VTS := $(MACRO_CLOCK_VTS)
+endif
 ifeq ($(GATED_MACRO_CLOCKS),1)
 $(FLOW)/4_1_cts.sum: flow/macro_gates.tcl
 endif
@@ -357,7 +374,8 @@ OWN_CHECKS = reset-x reset-x-bad sim-start sim-start-bad scan-sim scan-sim-bad l
 	core-clock core-clock-bad hold-classes
 
 # releases 1.1, 1.2 and 1.3, changes on the layout before them, follow 1.0 with
-# their own configurations, one whole sign-off run at a time
+# their own configurations, one whole sign-off run at a time, and then 2.0,
+# 1.4 and 2.1
 SPARES_CHECK_TARGETS = spares-own-checks spare-cells spare-cells-bad spares-cells spares-clock-skew-bad drop-spares-cases fold-clones-cases \
 	spares-equivalence spares-liberty-compare spares-arc-targets spares-arc-targets-bad
 STALL_CHECK_TARGETS = stall-lef-check stall-liberty-compare stall-arc-targets stall-arc-targets-bad \
@@ -396,7 +414,13 @@ signoff: gds views
 	fi; \
 	if $(MAKE) power-src power-views; then \
 		signoff run signoff/pse-power.toml -j $(THREADS) --out $(SIGNOFF_POWER_OUT) $(SIGNOFF_POWER_FLAGS) || status=1; \
-		$(MAKE) $(POWER_CHECK_TARGETS) power-count-wrap power-count-wrap-bad HOLD_RUN=$(SIGNOFF_POWER_OUT) || status=1; \
+		$(MAKE) $(POWER_CHECK_TARGETS) power-count-wrap power-count-wrap-bad power-release-check HOLD_RUN=$(SIGNOFF_POWER_OUT) || status=1; \
+	else \
+		status=1; \
+	fi; \
+	if $(MAKE) fast-power-src fast-power-views; then \
+		signoff run signoff/pse-fast-power.toml -j $(THREADS) --out $(SIGNOFF_FAST_POWER_OUT) $(SIGNOFF_FAST_POWER_FLAGS) || status=1; \
+		$(MAKE) $(FAST_POWER_CHECK_TARGETS) fast-power-count-wrap fast-power-count-wrap-bad HOLD_RUN=$(SIGNOFF_FAST_POWER_OUT) || status=1; \
 	else \
 		status=1; \
 	fi; \
@@ -407,6 +431,7 @@ release:
 	$(MAKE) signoff SIGNOFF_FLAGS=--release SIGNOFF_OUT=build/signoff/release SIGNOFF_STATUS_OUT=build/signoff/release-status \
 		SIGNOFF_SPARES_OUT=build/signoff/release-spares SIGNOFF_STALL_OUT=build/signoff/release-stall \
 		SIGNOFF_FAST_FLAGS=--release SIGNOFF_FAST_OUT=build/signoff/release-fast \
-		SIGNOFF_POWER_FLAGS=--release SIGNOFF_POWER_OUT=build/signoff/release-power
+		SIGNOFF_POWER_FLAGS=--release SIGNOFF_POWER_OUT=build/signoff/release-power \
+		SIGNOFF_FAST_POWER_FLAGS=--release SIGNOFF_FAST_POWER_OUT=build/signoff/release-fast-power
 
 .PHONY: readme-image test signoff release

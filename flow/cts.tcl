@@ -17,6 +17,10 @@ set clock_net [$block findNet $core_clock]
 # a port that switches must meet a buffer or an inverter before any logic,
 # as the top's drivers and loads are set for that; the clocks, and scan_en
 # and scan_mode, which are held by case analysis in both modes, are left out
+# BUFFER_EVERY_OUTPUT=1 buffers an output that already meets a buffer or an
+# inverter too, since the placement repair may have left that one at the
+# smallest size
+set buffer_every_output [expr {[info exists ::env(BUFFER_EVERY_OUTPUT)] && $::env(BUFFER_EVERY_OUTPUT) eq "1"}]
 set port_buffers 0
 foreach bterm [$block getBTerms] {
     set name [$bterm getName]
@@ -25,7 +29,7 @@ foreach bterm [$block getBTerms] {
     set logic [lmap iterm [$net getITerms] {
         expr {[regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]] ? [continue] : $iterm}
     }]
-    if {![llength $logic]} continue
+    if {![llength $logic] && !($buffer_every_output && [$bterm getIoType] eq "OUTPUT")} continue
     if {[$bterm getIoType] eq "INPUT"} {
         insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets $name] -buffer_name port_buffer -net_name port_net
     } else {

@@ -13,6 +13,21 @@ set pin_buffers {BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 # about 60 ps at TT
 set pin_slew_limit 60.0
 
+# a grade may aim the macro pins off the flops' mean (MACRO_CLOCK_AIM, ps),
+# since the routed branch comes out later than the placement estimate, and
+# may let each macro's gates and pin buffers take other thresholds together
+# (MACRO_CLOCK_VTS, such as "SL R"), which move its pins earlier or later
+# without moving the gates' own clock
+set macro_clock_aim [expr {[info exists ::env(MACRO_CLOCK_AIM)] ? $::env(MACRO_CLOCK_AIM) : 0.0}]
+set pin_pairs [lmap master $pin_buffers { list $macro_gate_master $master }]
+set macro_clock_vts [expr {[info exists ::env(MACRO_CLOCK_VTS)] ? $::env(MACRO_CLOCK_VTS) : ""}]
+set macro_clock_vt_swap [expr {[llength $macro_clock_vts] > 0}]
+foreach vt $macro_clock_vts {
+    foreach master $pin_buffers {
+        lappend pin_pairs [list [regsub {_L$} $macro_gate_master _$vt] [regsub {_L$} $master _$vt]]
+    }
+}
+
 proc is_clock_gate {inst} {
     string match ICG* [[$inst getMaster] getName]
 }
@@ -96,7 +111,7 @@ proc output_net {cell} {
 # the flops' mean; each macro's buffer and pin buffers are then the sizes
 # that bring its own pins nearest, within the slew limit.
 proc hang_macro_gates {gates clock_net} {
-    global clock_buffers clock_root_buffer macro_gate_master pin_buffers pin_slew_limit
+    global clock_buffers clock_root_buffer macro_gate_master pin_buffers pin_slew_limit macro_clock_aim pin_pairs macro_clock_vt_swap
     set db [ord::get_db]
     set sizes [concat $clock_buffers $clock_root_buffer]
 
@@ -122,6 +137,7 @@ proc hang_macro_gates {gates clock_net} {
         [$buffer findITerm A] connect [output_net $branch]
         set probes {}
         set pin_cells {}
+        set gate_cells {}
         set k 0
         foreach {gate iterm} $pairs {
             lassign [pin_location $iterm] x y
@@ -135,10 +151,11 @@ proc hang_macro_gates {gates clock_net} {
             $iterm disconnect
             $iterm connect [output_net $pin_buffer]
             lappend pin_cells $pin_buffer
+            lappend gate_cells $gate
             lappend probes [get_pins [$macro getName]/[[$iterm getMTerm] getName]]
             incr k
         }
-        lappend macros $macro $buffer $pin_cells $probes
+        lappend macros $macro $buffer [list $gate_cells $pin_cells] $probes
         incr index
     }
 
@@ -152,11 +169,11 @@ proc hang_macro_gates {gates clock_net} {
         $branch swapMaster [$db findMaster $master]
         estimate_parasitics -placement
         set sum 0.0
-        foreach {macro buffer pin_cells probes} $macros {
+        foreach {macro buffer cells probes} $macros {
             set sum [expr {$sum + [lindex [measure $probes $flop_mean] 0]}]
         }
         set gap [expr {$sum / ([llength $macros] / 4)}]
-        if {abs($gap) < abs($best_gap)} {
+        if {abs($gap - $macro_clock_aim) < abs($best_gap - $macro_clock_aim)} {
             set best_gap $gap
             set branch_master $master
         }
@@ -166,28 +183,37 @@ proc hang_macro_gates {gates clock_net} {
         [$branch getName] $branch_master [[root_net $clock_net] getName] $best_gap]
 
     # each macro's buffer and pin buffers
-    foreach {macro buffer pin_cells probes} $macros {
+    foreach {macro buffer cells probes} $macros {
+        lassign $cells gate_cells pin_cells
         set best {}
         set best_gap Inf
         foreach master $sizes {
             $buffer swapMaster [$db findMaster $master]
-            foreach pin_master $pin_buffers {
+            foreach pair $pin_pairs {
+                lassign $pair gate_master pin_master
+                if {$macro_clock_vt_swap} { swap_all $gate_cells $gate_master }
                 swap_all $pin_cells $pin_master
                 estimate_parasitics -placement
                 lassign [measure $probes $flop_mean] gap slew
-                if {$slew <= $pin_slew_limit && abs($gap) < abs($best_gap)} {
-                    set best [list $master $pin_master]
+                if {$slew <= $pin_slew_limit && abs($gap - $macro_clock_aim) < abs($best_gap - $macro_clock_aim)} {
+                    set best [list $master $gate_master $pin_master]
                     set best_gap $gap
                 }
             }
         }
         if {![llength $best]} { error "[$macro getName]: no pin buffer keeps its pins within $pin_slew_limit ps" }
-        lassign $best master pin_master
+        lassign $best master gate_master pin_master
         $buffer swapMaster [$db findMaster $master]
+        if {$macro_clock_vt_swap} { swap_all $gate_cells $gate_master }
         swap_all $pin_cells $pin_master
         estimate_parasitics -placement
         lassign [measure $probes $flop_mean] gap slew
-        puts [format "%s: %d gated clock pins on %s (%s), pin buffers %s, %+.1f ps from the flops' mean, slew %.1f ps" \
-            [$macro getName] [llength $probes] [$buffer getName] $master $pin_master $gap $slew]
+        if {!$macro_clock_vt_swap} {
+            puts [format "%s: %d gated clock pins on %s (%s), pin buffers %s, %+.1f ps from the flops' mean, slew %.1f ps" \
+                [$macro getName] [llength $probes] [$buffer getName] $master $pin_master $gap $slew]
+        } else {
+            puts [format "%s: %d gated clock pins on %s (%s), gates %s, pin buffers %s, %+.1f ps from the flops' mean, slew %.1f ps" \
+                [$macro getName] [llength $probes] [$buffer getName] $master $gate_master $pin_master $gap $slew]
+        }
     }
 }

@@ -73,10 +73,12 @@ include scripts/stall.mk
 include scripts/stall_bench.mk
 include scripts/fast.mk
 include scripts/power.mk
+include scripts/fast_power.mk
 include scripts/gating.mk
 include scripts/count_wrap.mk
 include scripts/fast_checks.mk
 include scripts/power_checks.mk
+include scripts/fast_power_checks.mk
 include scripts/stall_layout.mk
 include scripts/stall_checks.mk
 include scripts/stall_views.mk

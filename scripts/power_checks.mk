@@ -237,3 +237,18 @@ power-drc-windows: scripts/drc_windows.py
 	$(DRC_WINDOWS) $(addsuffix /drc,$(DRC_POWER_RUNS)) --def $(POWER_FLOW)/final.def $(DRC_SPARES_LAYOUT)
 
 .PHONY: power-drc-windows
+
+# the rebuilt 1.4 layout must equal run 020's; a changed copy fails
+POWER_RELEASE_BAD = $(POWER_CHECKS)/release-1.4-bad
+
+power-release-check: $(POWER_FLOW)/6_2_final.odb
+	cd $(POWER_FLOW) && sha256sum -c $(CURDIR)/eco/release-1.4.sha256
+	@mkdir -p $(POWER_RELEASE_BAD)
+	sed '1s/^/# changed\n/' $(POWER_FLOW)/final.def > $(POWER_RELEASE_BAD)/final.def
+	cp $(POWER_FLOW)/final.v $(POWER_RELEASE_BAD)/final.v
+	@cd $(POWER_RELEASE_BAD) && ! sha256sum --quiet -c $(CURDIR)/eco/release-1.4.sha256 > result.txt 2>&1 \
+		|| { echo "bad case: the changed DEF passed"; exit 1; }
+	@grep -qx 'final.def: FAILED' $(POWER_RELEASE_BAD)/result.txt || { echo "bad case: no 'final.def: FAILED'"; exit 1; }
+	@echo "bad case: the changed DEF failed as expected"
+
+.PHONY: power-release-check
