@@ -38,12 +38,16 @@ def read_points(path):
         if not line:
             continue
         fields = line.split()
-        if len(fields) != 4:
-            sys.exit(f"{path}:{number}: expected name, leaf cell, wire (um) and other sinks (fF)")
-        name, cell, wire, sinks = fields
+        if len(fields) not in (4, 5):
+            sys.exit(f"{path}:{number}: expected name, leaf cell, wire (um), other sinks (fF) "
+                     f"and, for cfg_clk if it differs, its other sinks (fF)")
+        name, cell, wire, sinks = fields[:4]
         if not re.fullmatch(r"[A-Za-z0-9_]+", name):
             sys.exit(f"{path}:{number}: point name {name!r} is not a plain word")
-        points.append((name, cell, float(wire), float(sinks)))
+        loads = {"core_clk": float(sinks), "cfg_clk": float(fields[4] if len(fields) == 5 else sinks)}
+        if min(loads.values()) < 0:
+            sys.exit(f"{path}:{number}: a negative load")
+        points.append((name, cell, float(wire), loads))
     if not points:
         sys.exit(f"{path}: no points")
     return points
@@ -66,11 +70,11 @@ def block_ports(netlist, module):
 
 
 # a leaf cell of "-" is the block alone, its clock ports driven as at sign-off
-def stages(point):
-    name, cell, wire, sinks = point
+def stages(point, clock="core_clk"):
+    name, cell, wire, loads = point
     if cell == "-":
         return ()
-    return UPPER_STAGES + (("leaf", cell, wire, sinks),)
+    return UPPER_STAGES + (("leaf", cell, wire, loads[clock]),)
 
 
 # each clock has a probe, a copy of its tree from a port of its own that ends
@@ -229,7 +233,7 @@ def wire_record(net, driver, end, length, sinks, port=False):
 # the leaf wire ends at the block's port node, where the block's own port
 # wire goes on to its first clock buffer
 def clock_records(clock, point, inner, pin_ff):
-    tree = stages(point)
+    tree = stages(point, clock)
     records = []
     for prefix in (clock, f"{clock}_probe"):
         first = f"{prefix}_{tree[0][0]}_buffer:A" if tree else None

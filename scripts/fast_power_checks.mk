@@ -12,13 +12,15 @@ FAST_POWER_LATENCY_BENCH = tests/latency/pse_latency_gated_tb.sv
 	fast-power-count-wrap fast-power-count-wrap-bad fast-power-core-clock-points fast-power-core-clock-points-bad \
 	fast-power-macro-gates fast-power-macro-gates-bad fast-power-gating-check fast-power-gating-check-bad fast-power-own-checks
 
-# the encoder core's clock points, made from the 2.1 pin's capacitance in
+# the encoder core's clock points, made from the 2.1 pins' capacitance in
 # the 2.1 SS view: each leaf of the released points carries the load by
-# which the pin falls short of 1.3's, so that the core's tree sees 1.3's pin.
-# A pin above 1.3's would need a negative load and fails.
+# which its pin falls short of 1.3's, so that the core's tree sees 1.3's
+# pins. A core_clk pin above 1.3's would need a negative load and fails.
+# The 2.1 cfg_clk pin is heavier than 1.3's, and its leaves carry less.
 FAST_POWER_PIN_REFERENCE = 11.46
+FAST_POWER_CFG_PIN_REFERENCE = 4.62
 FAST_POWER_CORE_CLOCK_POINTS = $(FAST_POWER_CHECKS)/core_clock_points.txt
-CORE_CLOCK_POINTS_FROM = python3 scripts/core_clock_points.py --points scripts/core_clock_points.txt --reference $(FAST_POWER_PIN_REFERENCE)
+CORE_CLOCK_POINTS_FROM = python3 scripts/core_clock_points.py --points scripts/core_clock_points.txt --core $(FAST_POWER_PIN_REFERENCE) --cfg $(FAST_POWER_CFG_PIN_REFERENCE)
 
 $(FAST_POWER_CORE_CLOCK_POINTS): $(FAST_POWER_VIEWS)/pse_ss.lib scripts/core_clock_points.txt scripts/core_clock_points.py
 	@mkdir -p $(@D)
