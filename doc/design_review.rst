@@ -8,8 +8,9 @@ change, the count of completed superblocks made as an ECO, rows SP-1 to
 SP-8 in the plan of release 1.2, the spare cells and the clock repair, and
 rows MO-1 to MO-9 in the plan of release 1.3, the decision-stall bit made in
 metal and vias alone, rows FG-1 to FG-5 in the plan of release 2.0, the
-1.1875 GHz grade, and rows PW-1 to PW-4 in the plan of release 1.4, the
-macro clocks gated by their access enables. Every fix is part of the
+1.1875 GHz grade, rows PW-1 to PW-4 in the plan of release 1.4, the macro
+clocks gated by their access enables, and rows FP-1 to FP-7 in the plan of
+release 2.1, the 1.4 function at 842 ps. Every fix is part of the
 specification, and a row that changes nothing gives the
 reason. Runs named ``+test=NAME`` are testbench runs.
 
@@ -574,3 +575,91 @@ reason. Runs named ``+test=NAME`` are testbench runs.
        routed trial is read against the prediction.
      - the trial record (run 019, 56.7 mW predicted and 56.5 mW signed
        off) and sign-off's ``power_mw`` against the goal
+   * - FP-1
+     - The clock pin bound and ``make core-clock`` disagree. The check fails
+       unless the sweep's slews at SS reach within 5 ps of both 40 and
+       110 ps, and the top slew moves about 4.2 ps per fF, so the released
+       points pass only a pin of about 11.4 to 12.5 fF and the 1.4 points
+       only about 8.7 to 9.9 fF. A 10.5 fF pin meets the 11.46 fF bound and
+       fails with both files, and a 12.0 fF pin breaks the bound and passes
+       with the released points.
+     - serious
+     - The 2.1 check builds its points from the pin's capacitance in the
+       2.1 SS view (``scripts/core_clock_points.py``): each leaf carries
+       6 fF plus the difference to 11.46 fF, and a pin above 11.46 fF
+       fails. The 2.1 ``cfg_clk`` pin (7.99 fF against 4.62 fF) then pushed
+       the top point to 110.4 ps, so each clock's leaf carries its own
+       pin's difference to 1.3.
+     - ``make core-clock`` on 2.1 (42.7 to 105.3 ps, worst hold +8.21 ps)
+       with the weak tree and the 2.0 view's 12.64 fF pin as bad cases
+       (run 023)
+   * - FP-2
+     - No check can fail on the plan's two new clock targets: the clock
+       check fails only on the flops' skew, the macro gate report only when
+       it lacks its 18 pins, and the Liberty comparison fails on no
+       capacitance change. The 1.4 layout, with its pins at +3.6 to
+       +16.3 ps, passes all of them.
+     - serious
+     - ``make fast-power-macro-gates`` fails on a pin more than 10 ps from
+       the flops' mean at SS, above 60 ps at TT, or with a negative enable
+       slack (``scripts/macro_gate_limits.py``, limits set by the 2.1 make
+       alone). Its bad cases are the same rule on the 1.4 reports and a 2.1
+       report with one enable slack made negative. FP-1 covers the pin
+       bound.
+     - the macro gate report on 2.1 (-2.0 to +7.1 ps) and on 1.4 (fails at
+       +16.3 ps), runs 022 and 023
+   * - FP-3
+     - The tree-stage change that the macro pin target needs rebuilds
+       released layouts. The tree stage depends on ``flow/macro_gates.tcl``
+       under ``GATED_MACRO_CLOCKS=1``, which 1.4 sets, and ``rebuilt``
+       holds 1.4's Liberty arcs to 0.5 ps; an edit of ``flow/cts.tcl``
+       moves 1.0's tree, which fails ``make eco-base-check`` and 1.1 to 1.3
+       with it.
+     - serious
+     - Every 2.1 change of a stage is read only under a setting that the
+       2.1 make alone gives (``MACRO_CLOCK_AIM``, ``MACRO_CLOCK_VTS``,
+       ``BUFFER_EVERY_OUTPUT``), and those settings count in the stamps of
+       the tree stage and after it only. The checksums of run 020's 1.4 DEF
+       and netlist are in ``eco/release-1.4.sha256`` and
+       ``make power-release-check`` holds the rebuilt 1.4 layout to them.
+     - the rebuilt 1.0, 2.0 and 1.4 layouts equal to their checksums after
+       the edits (run 023), and the release run
+   * - FP-4
+     - The stated reason for the macro pin target was wrong: the crossbar
+       paths out of the banks keep 153.3 ps in 2.0, and the worst path
+       (+29.0 ps) lies inside lane 0. What the macro clock's place binds at
+       842 ps is hold into the macro pins (+4.3 ps at FF in 2.0) and the
+       gate enables' setup, which lose every ps by which the pins move
+       earlier.
+     - minor
+     - The plan states the target against those two and the architecture's
+       rule that banks and flops see the same insertion. The tree moves a
+       pin later or earlier with its gate's and pin buffer's threshold,
+       which leaves the gate's own clock in place.
+     - hold into the macro pins +8.5 ps at FF; enable setup at least
+       +119.6 ps at SS (run 023)
+   * - FP-5
+     - A 2.1 function step in CI repeats 1.4's: the same RTL, bench and
+       mutants, about 140 s.
+     - minor
+     - CI runs 2.1's ``lock,design,bench,coverage,mutants`` in place of
+       1.4's, and 1.4 keeps ``lock,design``. The flow, early sign-off and
+       placement checks move from 2.0 to 2.1.
+     - the CI step times of the release record
+   * - FP-6
+     - The gates' area had no stated basis: run 019's 22.2 um2 is measured
+       against the 1.0 netlist, and added to 2.0's 6,712.7 um2 it passes the
+       ceiling of 6,734.4 um2.
+     - minor
+     - The plan measures on the same function and mapping at 842 ps with
+       and without the gates: 6,712.7 um2 for the 1.3 function and
+       6,687.4 um2 for the 1.4 function, 47.0 um2 inside the ceiling.
+     - the floorplan check on the 2.1 trials (48.66%, run 022)
+   * - FP-7
+     - The RTL fallback had no room: one 32-bit cost register in each lane
+       takes about 18.7 um2, against the margin of about 15 um2 expected.
+     - minor
+     - The plan states that closure at 842 ps rests on placement, sizing and
+       Vt, as in 2.0, and that any RTL change is reviewed as an
+       architecture change. None was needed.
+     - the trial table of run 022 (placed at +12.6 ps)

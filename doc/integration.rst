@@ -1508,3 +1508,196 @@ Nothing at the pins: the outline, pins, layers, abstract, clocks, port
 budgets and register port are those of the base grade. The top takes the
 1.4 Liberty views and delivered SDC, uses new scan patterns, and budgets the
 block's supply for 56.5 mW at the workload's activity in place of 101.7 mW.
+
+Release 2.1
+-----------
+
+Release 2.1 is the 1.1875 GHz grade with its macro clocks gated: the
+function of release 1.4 laid out at 842 ps in the released outline and with
+the released pins, in place of 2.0. No register, port, latency or cycle of
+the interface changes, and the block drops into the place of 2.0 with
+nothing changed at its pins. ``make fast-power-lef-check`` holds the 2.1
+abstract to ``views/pse.lef`` byte for byte. ``make fast-power-views`` writes
+the views into ``build/fast-power/views/`` from
+``build/fast-power/flow/6_2_final.odb``, one corner a session, with the
+delivered SDC of each mode at 842 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Release 2.0
+     - Release 2.1
+   * - Liberty, SS
+     - ``views/pse_ss_2.0.lib``
+     - ``views/pse_ss_2.1.lib``
+   * - Liberty, FF
+     - ``views/pse_ff_2.0.lib``
+     - ``views/pse_ff_2.1.lib``
+   * - abstract
+     - ``views/pse.lef``
+     - ``views/pse.lef``
+
+The figures below come from the record sign-off of 2.1 and the project's
+checks on the same layout (run 023).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 2.0
+     - Release 1.4
+     - Release 2.1
+   * - power at TT with workload activity
+     - 113.8 mW
+     - 56.5 mW
+     - 62.8 mW
+   * - static IR drop, ``VDD`` / ``VSS``
+     - 2.27% / 2.17%
+     - 1.03% / 0.91%
+     - 0.99% / 0.97%
+   * - ``core_clk`` minimum period of the SS view
+     - 824.6 ps
+     - 914.4 ps
+     - 820.8 ps
+   * - ``core_clk`` insertion of the SS view, min / max
+     - 171.9 / 209.9 ps
+     - 167.8 / 209.1 ps
+     - 185.5 / 216.3 ps
+   * - ``core_clk`` insertion of the FF view, min / max
+     - 104.6 / 132.8 ps
+     - 102.6 / 130.7 ps
+     - 110.4 / 135.0 ps
+   * - ``core_clk`` skew at the flops, SS / FF (``make clock-skew``)
+     - 26.0 ps at SS
+     - 22.3 / 16.7 ps
+     - 18.8 / 16.8 ps
+   * - macro clock pins against the flops' mean, SS
+     - ungated
+     - +3.6 to +16.3 ps
+     - -2.0 to +7.1 ps
+   * - ``core_clk`` pin capacitance, SS
+     - 12.64 fF
+     - 8.86 fF
+     - 6.82 fF
+   * - ``cfg_clk`` pin capacitance, SS
+     - 2.79 fF
+     - 5.14 fF
+     - 7.99 fF
+   * - ``cfg_clk`` insertion of the SS view, max
+     - 74.7 ps
+     - 106.6 ps
+     - 118.7 ps
+   * - SLVT share of cells
+     - 16.5%
+     - 9.5%
+     - 18.6% (10,243 of 55,101)
+   * - scan chains 0 to 13 / 14 / 15
+     - 554 / 550 / 60 flops
+     - 554 / 550 / 60 flops
+     - 554 / 550 / 60 flops
+   * - spare cells
+     - 656 in 41 groups, none in use
+     - 656 in 41 groups, none in use
+     - 656 in 41 groups, none in use, within 22.6 um
+
+Power by part at TT over the workload run, from sign-off's power run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Release 2.0 (mW)
+     - Release 1.4 (mW)
+     - Release 2.1 (mW)
+   * - standard cells
+     - 7.43
+     - 6.76
+     - 7.35
+   * - cost banks' typical views (8)
+     - 52.24
+     - 6.14
+     - 6.34
+   * - mode-record buffers' typical views (2)
+     - 6.69
+     - 1.62
+     - 1.67
+   * - stated macro power added by sign-off
+     - 47.40
+     - 42.00
+     - 47.40
+   * - total
+     - 113.75
+     - 56.51
+     - 62.76
+
+As in 1.4 the macros' views follow the access duty of each pin, and a top
+whose traffic accesses the banks more often draws more, up to 3.2 mW a pin
+at a duty of 1 at 842 ps. The stated 47.4 mW does not change with the
+activity.
+
+Liberty arcs
+~~~~~~~~~~~~
+
+``make fast-power-liberty-compare`` compares the 2.1 views with those of 2.0
+and writes ``build/fast-power/checks/liberty/liberty_changes_CORNER_2.0.txt``.
+No pin or arc is added or removed, and 323 pins at SS change capacitance by
+more than 0.1 fF. The layout is new, so most arcs move: 3,160 tables at SS
+and 3,025 at FF by more than 1 ps. The moves that matter to the top, at SS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Arc
+     - 2.0 to 2.1, SS (ps)
+   * - ``cand_ready``
+     - ``core_clk`` to output, latest
+     - 465.5 to 516.4
+   * - ``dec_valid``
+     - ``core_clk`` to output, latest
+     - 425.5 to 419.1
+   * - ``dec_data``
+     - ``core_clk`` to output
+     - -14.1 to +10.0 per pin
+   * - ``dec_ready``
+     - setup / hold
+     - 103.5 to 88.6 / 62.4 to 75.6
+   * - ``reg_rdata``
+     - ``cfg_clk`` to output
+     - up to +128.3 per pin (``reg_rdata[21]`` 210.7 to 339.0)
+   * - ``cfg_clk``
+     - insertion, max
+     - 74.7 to 118.7
+   * - every output
+     - transition, worst of each port group
+     - 20.9 to 30.0, within the worst of 1.3 (``make fast-power-output-transitions``)
+
+Every setup and hold arc stays inside its port budget, which the sign-off
+run checks. Every switching output is now driven by a port buffer of its own
+(``BUFFER_EVERY_OUTPUT``), so the worst output transitions at SS are 20.9 ps
+on ``cand_ready``, 25.0 ps on the decision port, 25.3 ps on the register port
+and 30.0 ps on ``scan_out``, against 29.8, 125.0, 153.1 and 268.6 ps in 1.3
+and up to 248.5 ps in 2.0. The register port's outputs leave later on
+``cfg_clk``, whose tree is longer than in 2.0, and stay inside the register
+port's budget, which the sign-off run checks.
+
+Clock pins and hold
+~~~~~~~~~~~~~~~~~~~
+
+The 2.1 ``core_clk`` pin loads 6.82 fF at SS, within 1.3's 11.46 fF, and its
+``cfg_clk`` pin 7.99 fF against 4.62 fF. Behind the encoder cores' trees
+that the base grade states, with each pin's difference to 1.3's put on each
+leaf, the slew at the 2.1 ``core_clk`` pin is 42.7 to 105.3 ps at SS, and
+``make core-clock`` at 842 ps finds every hold end positive, with at least
+8.21 ps at FF (into the mode buffers). The 2.1 grade is therefore signed off
+over the base grade's range of 40 to 110 ps, which 2.0 (45 to 111 ps) did
+not reach.
+
+What the integrator changes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Nothing at the pins: the outline, pins, layers, abstract, clocks, port
+budgets and register port are those of 2.0. The top takes the 2.1 Liberty
+views and delivered SDC, uses new scan patterns, and budgets the block's
+supply for 62.8 mW at the workload's activity in place of 113.8 mW.

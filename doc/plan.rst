@@ -1790,5 +1790,6 @@ checkout in run 015.
 Release 2.0 passes its own sign-off run at 842 ps (run 017), and the five
 configurations are rebuilt and judged from one clean checkout in run 018.
 Release 1.4 passes its own sign-off run with 56.5 mW at TT against the goal
-of 80 mW (run 020), after the trials of run 019. Release 2.1 is planned
-above and has not been laid out to sign-off yet.
+of 80 mW (run 020), after the trials of run 019. Release 2.1 passes its own
+sign-off run at 842 ps with 62.8 mW at TT (run 023), after the trials of run
+022.

@@ -39,6 +39,7 @@ gui::set_display_controls "Layers/*" visible false
 set die [$block getDieArea]
 set dbu [$block getDbUnitsPerMicron]
 set area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] { expr {$value / double($dbu)} }]
+set width [expr {[info exists ::env(IMAGE_WIDTH)] ? $::env(IMAGE_WIDTH) : 1100}]
 file delete -force $::env(IMAGE)
-save_image -width 1100 -area $area $::env(IMAGE)
+save_image -width $width -area $area $::env(IMAGE)
 if {![file exists $::env(IMAGE)]} { error "no image written to $::env(IMAGE)" }

@@ -27,6 +27,20 @@ pse-fast,setup_slack_ns,0.028985
 pse-fast,synth_cells,45237
 pse-fast,timed_endpoints,37546
 pse-fast,wire_length_um,526932
+pse-fast-power,bench_superblock_cycles,342
+pse-fast-power,cell_area_um2,8322.86
+pse-fast-power,core_area_um2,25666.8
+pse-fast-power,die_area_um2,26366.6
+pse-fast-power,excepted_endpoints,248
+pse-fast-power,exceptions,10
+pse-fast-power,hold_slack_ns,0.008454
+pse-fast-power,max_delays_ns,10.842
+pse-fast-power,period_ns,0.842
+pse-fast-power,power_mw,62.7649
+pse-fast-power,setup_slack_ns,0.024966
+pse-fast-power,synth_cells,44994
+pse-fast-power,timed_endpoints,37582
+pse-fast-power,wire_length_um,523126
 pse-power,bench_superblock_cycles,342
 pse-power,cell_area_um2,8235.78
 pse-power,core_area_um2,25666.8

@@ -80,3 +80,15 @@ fast-power-vt-mix: fast-power-src
 	$(FAST_POWER_MAKE) vt-mix
 
 .PHONY: fast-power-ci-flow fast-power-equivalence fast-power-stitched fast-power-check-floorplan fast-power-vt-mix
+
+# small picture of the 2.1 layout for the README: the macro clock gates and
+# their buffers with their clock nets, and the spare groups
+doc/img/fast-power.png: $(FAST_POWER_FLOW)/6_2_final.odb flow/image_power.tcl
+	@mkdir -p doc/img $(FAST_POWER)/logs
+	QT_QPA_PLATFORM=offscreen ROUTED_DEF=$(FAST_POWER_FLOW)/final.def IMAGE=$(abspath $@) IMAGE_WIDTH=560 \
+		taskset -c $(CPUS) $(OPENROAD) -threads $(THREADS) -gui -exit flow/image_power.tcl > $(FAST_POWER)/logs/image_fast_power.log 2>&1 \
+		|| { tail $(FAST_POWER)/logs/image_fast_power.log; exit 1; }
+
+fast-power-image: doc/img/fast-power.png
+
+.PHONY: fast-power-image

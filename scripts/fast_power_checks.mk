@@ -330,7 +330,7 @@ fast-power-own-checks:
 	echo "2.1 checks: $(words $(FAST_POWER_CHECK_TARGETS)) targets passed"
 
 # DRC windows that the 2.1 draws read, and what lies in those that none read
-DRC_FAST_POWER_RUNS ?= $(SIGNOFF_FAST_POWER_OUT) $(foreach seed,1 2 3 4 5 6,build/signoff/drc21-seed$(seed))
+DRC_FAST_POWER_RUNS ?= $(SIGNOFF_FAST_POWER_OUT) $(foreach seed,1 2 3 4 5 6 7 8 9 10 11 12,build/signoff/drc21-seed$(seed))
 
 fast-power-drc-windows: scripts/drc_windows.py
 	$(DRC_WINDOWS) $(addsuffix /drc,$(DRC_FAST_POWER_RUNS)) --def $(FAST_POWER_FLOW)/final.def $(DRC_SPARES_LAYOUT)
