@@ -29,3 +29,8 @@ run,netlist_cells,stage_reached,setup_wns_ss_ps,setup_tns_ss_ps,hold_wns_ff_ps,o
 019-T2,44330,final,26.6,0,8.8,,0,8235.8,release 1.4 trial: the macro buffers on one branch off the root buffer's net; skew 22.3 ps
 020,44330,final,26.6,0,8.8,,0,8235.8,release 1.4 layout (trial T2): record run of signoff/pse-power.toml (sign-off setup +34.8 ps and hold +7.7 ps and 56.5 mW); thirteen DRC draws clean
 021,44330,final,26.6,0,8.8,,0,8235.8,release 1.4: clean checkout of 7e8bceb through make release; SIGNOFF PASS with the release bars on pse and pse-status and pse-spares and pse-stall and pse-fast and pse-power
+022-T1,44994,final,21.0,0,8.1,,0,8286.1,release 2.1 trial: 1.4 sources at 842 ps with the area goal (placed WNS +12.6 ps); macro pins aimed 10 ps ahead with SLVT twins; routed pins -7.4 to +10.6 ps from the flops' mean
+022-T2,44994,final,12.3,0,7.0,,0,8286.7,release 2.1 trial: aim 13 ps ahead with SLVT and RVT twins; routed pins -11.3 to -0.9 ps
+022-T3,44994,final,15.9,0,7.5,,0,8267.8,release 2.1 trial: aim 8 ps ahead; pins -3.8 to +7.2 ps; every sign-off check but record passes (62.72 mW); cand_ready transition 45.6 ps
+022-T4,44994,final,21.2,0,8.2,,0,8322.9,release 2.1 trial: every output buffered; pins -2.0 to +7.1 ps; output transitions at most 30.0 ps
+023,44994,final,21.2,0,8.2,,0,8322.9,release 2.1 layout (trial T4): record run of signoff/pse-fast-power.toml (sign-off setup +25.0 ps and hold +8.5 ps and 62.8 mW)

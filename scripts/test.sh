@@ -1,9 +1,9 @@
 #!/usr/bin/env bash
 # the project's test: model, bench and function sign-off of the releases, the
-# bad cases of the spare checks and the 1.3 view checks, on the 2.0 grade the
-# count wrap, the checked flow through global placement, equivalence, early
-# sign-off and the layout checks, and on 1.4 the function sign-off and the
-# gating check on the RTL
+# bad cases of the spare checks and the 1.3 view checks, the 2.0 count wrap,
+# the 1.4 design and gating checks on the RTL, and on 2.1 the function
+# sign-off, the clock pin points' bad case, the checked flow through global
+# placement, equivalence, early sign-off and the layout checks
 set -u
 
 cd "$(dirname "$0")/.."
@@ -79,13 +79,15 @@ step stall-design 20 "make stall-src $settings && signoff_partial signoff/pse-st
 step stall-checks 10 "make stall-arc-targets-bad stall-masks-bad stall-spare-cells-bad stall-scan-cases $settings"
 step fast-function 50 "make fast-src $settings && signoff_partial signoff/pse-fast.toml build/ci/signoff-fast-function --only lock,design,bench,coverage,mutants"
 step count-wrap 10 "make fast-count-wrap fast-count-wrap-bad $settings"
-step power-function 50 "make power-src $settings && signoff_partial signoff/pse-power.toml build/ci/signoff-power-function --only lock,design,bench,coverage,mutants"
+step power-design 20 "make power-src $settings && signoff_partial signoff/pse-power.toml build/ci/signoff-power-design --only lock,design"
 step gating 5 "make power-src gating-check-rtl gating-check-bad gating-check-mutant7 $settings CHECK_CPUS=$CPUS CHECK_THREADS=$THREADS"
-step flow 25 "make fast-ci-flow $settings"
-step equivalence 25 "make fast-equivalence $settings"
-step early 15 "make fast-stitched $settings && signoff_partial signoff/pse-fast.toml build/ci/signoff-early --early build/fast/flow/pse_stitched.def"
-step floorplan 20 "make fast-check-floorplan $settings"
-step vt-mix 5 "make fast-vt-mix $settings"
+step fast-power-function 50 "make fast-power-src $settings && signoff_partial signoff/pse-fast-power.toml build/ci/signoff-fast-power-function --only lock,design,bench,coverage,mutants"
+step pin-points 5 "make fast-power-core-clock-points-bad $settings"
+step flow 25 "make fast-power-ci-flow $settings"
+step equivalence 25 "make fast-power-equivalence $settings"
+step early 15 "make fast-power-stitched $settings && signoff_partial signoff/pse-fast-power.toml build/ci/signoff-early --early build/fast-power/flow/pse_stitched.def"
+step floorplan 20 "make fast-power-check-floorplan $settings"
+step vt-mix 5 "make fast-power-vt-mix $settings"
 
 echo
 printf '%s\n' "${summary[@]}"
