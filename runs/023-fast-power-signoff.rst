@@ -175,7 +175,7 @@ and no target covers its insertion, so this is listed, not changed.
 Checks on the layout
 --------------------
 
-``make fast-power-own-checks`` ran every 2.1 check and bad case on this
+Each target of ``make fast-power-own-checks``, every 2.1 check and bad case, ran on this
 layout, and ``make fast-power-count-wrap fast-power-count-wrap-bad`` the
 count wrap on the 2.1 sources at 842 ps:
 
