@@ -34,3 +34,4 @@ run,netlist_cells,stage_reached,setup_wns_ss_ps,setup_tns_ss_ps,hold_wns_ff_ps,o
 022-T3,44994,final,15.9,0,7.5,,0,8267.8,release 2.1 trial: aim 8 ps ahead; pins -3.8 to +7.2 ps; every sign-off check but record passes (62.72 mW); cand_ready transition 45.6 ps
 022-T4,44994,final,21.2,0,8.2,,0,8322.9,release 2.1 trial: every output buffered; pins -2.0 to +7.1 ps; output transitions at most 30.0 ps
 023,44994,final,21.2,0,8.2,,0,8322.9,release 2.1 layout (trial T4): record run of signoff/pse-fast-power.toml (sign-off setup +25.0 ps and hold +8.5 ps and 62.8 mW)
+024,44994,final,21.2,0,8.2,,0,8322.9,release 2.1: clean checkout of 4df7ca6 through make release; SIGNOFF PASS with the release bars on pse and pse-status and pse-spares and pse-stall and pse-fast and pse-power and pse-fast-power
