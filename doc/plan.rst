@@ -1790,6 +1790,8 @@ checkout in run 015.
 Release 2.0 passes its own sign-off run at 842 ps (run 017), and the five
 configurations are rebuilt and judged from one clean checkout in run 018.
 Release 1.4 passes its own sign-off run with 56.5 mW at TT against the goal
-of 80 mW (run 020), after the trials of run 019. Release 2.1 passes its own
-sign-off run at 842 ps with 62.8 mW at TT (run 023), after the trials of run
-022.
+of 80 mW (run 020), after the trials of run 019, and the six configurations
+are rebuilt and judged from one clean checkout in run 021. Release 2.1
+passes its own sign-off run at 842 ps with 62.8 mW at TT (run 023), after
+the trials of run 022, and the seven configurations are rebuilt and judged
+with the release bars from one clean checkout in run 024.
