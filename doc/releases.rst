@@ -1080,5 +1080,7 @@ and the equivalence, early sign-off, floorplan and Vt mix checks. All 20 of
 20 steps passed on a clean clone of 4df7ca6 in 883 s of step time (887 s
 with the package installation) on the default eight cores, and on a clean
 clone of c399c26, which differs from it in run records alone, in 1,107 s
-(1,115 s) on seven cores beside the release run, each with an empty HOME
-(``env -i`` with only ``PATH`` set, run 024).
+(1,115 s) on seven cores beside the release run, and on a clean clone of
+a4d8b71, which differs from those in documents and run records alone, in
+1,018 s (1,023 s) on eight cores, each with an empty HOME (``env -i`` with
+only ``PATH`` set, run 024).

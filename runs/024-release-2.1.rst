@@ -217,6 +217,12 @@ beside the release run:
    total 1107 s
    20 passed, 0 failed
 
+On a clean clone of a4d8b71, which adds this record, the README and the
+release history to c399c26, it passed 20 of 20 steps again in 1,018 s of
+step time (1,023 s with the package installation) alone on the default eight
+cores of this machine, 15% more step time than the 883 s of 4df7ca6 on
+the machine before it.
+
 The 2.1 function step runs the bench with coverage and mutants on the 1.4
 RTL, which 2.1 shares, in place of the 1.4 function step; 1.4 keeps its
 lock and design step. The flow, equivalence, early sign-off, floorplan and

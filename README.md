@@ -112,7 +112,7 @@ merge) and OpenROAD (pictures) are also used.
 
 | Command | Does |
 |---|---|
-| `make test` | the project's test, as CI runs it (`.ci/run`): 20 steps, 887 s on eight cores at 4df7ca6, 1,115 s on seven cores beside the release run at c399c26 (run 024) |
+| `make test` | the project's test, as CI runs it (`.ci/run`): 20 steps, 887 s on eight cores at 4df7ca6 and 1,023 s at a4d8b71 on the next machine, 1,115 s on seven cores beside the release run at c399c26 (run 024) |
 | `make gds views` | release 1.0 from RTL to GDS and the hand-off views |
 | `make signoff` | every configuration built, with its whole sign-off run and the project's own checks |
 | `make release` | the same with the release bars, into `build/signoff/release*` |
