@@ -938,8 +938,9 @@ The block is specified and verified only for the following being excluded.
   overwrites the block's state, so a core reset must follow test before the
   first superblock.
 - ``scan_en`` rising while a superblock is in flight.
-- A valid dropped, or its data changed, before the transfer, on either
-  ``core_clk`` port.
+- A valid dropped, or its data changed, before the transfer on either
+  ``core_clk`` port, other than when ``core_rst_n`` falls. A core reset in
+  mid-traffic drops the beat of a sender that is reset with the block.
 - ``reg_addr``, ``reg_we`` or ``reg_wdata`` changing while ``reg_req`` is
   high, or ``reg_req`` rising again before ``reg_ack`` has fallen.
 - A reset pulse shorter than its minimum width, or a reset with its clock

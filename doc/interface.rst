@@ -129,8 +129,9 @@ In functional mode ``scan_mode`` and ``scan_en`` are held low.
 
 Both handshakes on ``core_clk`` are the usual valid/ready pair. A beat or
 item is transferred at a rising edge where valid and ready are both high.
-The sender holds valid and data stable until the transfer. ``cand_ready``
-and ``dec_valid`` depend only on registers, never on the same cycle's inputs.
+The sender holds valid and data stable until the transfer or until
+``core_rst_n`` falls. ``cand_ready`` and ``dec_valid`` depend only on
+registers, never on the same cycle's inputs.
 
 Superblock stream
 -----------------
@@ -244,9 +245,9 @@ The engine expects a header, then 213 record beats, then a header again.
 * A record beat that arrives where a header is expected is accepted, dropped
   and counted in the status register. Its shape codes are not checked.
 * A header beat is always accepted into a holding register when ``cand_ready``
-  is high. It is admitted, and its superblock starts, when the admission rule
-  below holds. ``cand_ready`` stays low while a header is held and not yet
-  admitted.
+  is high. It is admitted, and its superblock starts, within four ``core_clk``
+  cycles after the admission rule below holds. ``cand_ready`` stays low while
+  a header is held and not yet admitted.
 * A header that arrives before the 213th record beat of a superblock aborts
   that superblock. The sticky framing error bit is set, its resources are
   freed, it emits no decision item, and the new header is then held and
@@ -259,7 +260,8 @@ A header is admitted when all of these hold:
 
 * at most one superblock is in flight, so the superblock two before it has
   finished its decision items (a superblock is in flight from admission until
-  its last decision item is transferred);
+  its last decision item is transferred, and an aborted superblock leaves at
+  its abort);
 * no register write to the table or the masks is held or being synchronised;
 * no node of an aborted superblock is still in a merge lane.
 
@@ -514,17 +516,23 @@ A superblock is complete when the decision port transfers its last item
 aborted superblock is not counted.
 
 The decision stall is set at the end of any ``core_clk`` cycle in which
-``dec_valid`` is high and ``dec_ready`` is low. A STATUS read returns it as
-it stood in one core cycle between the rise of ``reg_req`` and the rise of
-``reg_ack``.
+``dec_valid`` is high and ``dec_ready`` is low.
 
-Reads and writes other than RATE and MASK writes are served at once. A RATE
-or MASK write is held, without acknowledge, while any superblock lies between
-the admission of its header and the write-back of its node 84, or its abort.
-No header is admitted while such a write is held or is being synchronised. A
-write therefore never takes effect within a superblock's merge. With the input
-streaming, the wait ends about 40 core cycles after the last record beat of
-the superblock being received, whatever the decision port does. A table read
+A STATUS read returns each field as it stood in one core cycle between the
+rise of ``reg_req`` and the rise of ``reg_ack``. An event at the ports
+reaches STATUS within three ``core_clk`` cycles.
+
+Reads and writes other than RATE and MASK writes are acknowledged at once.
+``reg_ack`` then rises within eight ``cfg_clk`` cycles after ``reg_req`` rises
+and falls within eight after ``reg_req`` falls. A RATE or MASK write is held,
+without acknowledge, while any superblock lies between the admission of its
+header and the write-back of its node 84, or its abort. No header is admitted
+while such a write is held or is being synchronised. A header transferred
+within twelve ``core_clk`` cycles after ``reg_req`` rises may still be
+admitted ahead of the write. A write therefore never takes effect within a
+superblock's merge. With the input streaming, the wait ends about 40 core
+cycles (about 170 at ``LANES`` = 1) after the last record beat of the
+superblock being received, whatever the decision port does. A table read
 returns the stored value even while lanes read the table.
 
 Resets
@@ -557,16 +565,23 @@ Requests across a reset
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 * A request whose rising edge the core side has seen is carried out in full
-  from its own copy of address and data, even when a cfg reset follows. Once
-  the cfg side leaves reset it starts no new request until the core side has
-  finished that request and seen the request fall.
-* A request that is pending (``reg_req`` high and not yet acknowledged, or
-  acknowledged and not yet released) when a core reset occurs is carried out
-  again after the core reset ends, before the first header is admitted, and
-  is then acknowledged. A repeated write stores the same value. A read whose
-  acknowledge the cfg side had not yet raised returns the value read after
-  the reset. Once ``reg_ack`` is high the handshake completes with the data
-  already given.
+  from its own copy of address and data, even when a cfg reset follows. A
+  request raised at least three ``cfg_clk`` cycles before ``cfg_rst_n`` falls
+  has been seen, and one cut off sooner may be dropped. Once the cfg side
+  leaves reset it starts no new request until the core side has finished that
+  request and seen the request fall. A request that a cfg reset has left in
+  the core side can still be held behind a merge when a core reset comes, and
+  the core reset drops it if it is not yet done.
+* A request that is pending when a core reset occurs is carried out again
+  after the core reset ends, before the first header is admitted, and is then
+  acknowledged. A request is pending from the rise of ``reg_req`` until it is
+  acknowledged, and also while it is acknowledged and not yet released
+  (``reg_req`` still high). The core reset occurs when ``core_rst_n`` falls.
+  An acknowledge that rises at the first ``cfg_clk`` edge after the fall may
+  still carry the state from before the reset. A repeated write stores the
+  same value. A read whose acknowledge the cfg side had not yet raised returns
+  the value read after the reset. Once ``reg_ack`` is high the handshake
+  completes with the data already given.
 
 Conflicts
 ---------
