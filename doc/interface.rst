@@ -578,10 +578,13 @@ Requests across a reset
   acknowledged, and also while it is acknowledged and not yet released
   (``reg_req`` still high). The core reset occurs when ``core_rst_n`` falls.
   An acknowledge that rises at the first ``cfg_clk`` edge after the fall may
-  still carry the state from before the reset. A repeated write stores the
+  still carry the state from before the reset. A request counts as released
+  when ``reg_req`` is low just before that edge. A repeated write stores the
   same value. A read whose acknowledge the cfg side had not yet raised returns
   the value read after the reset. Once ``reg_ack`` is high the handshake
-  completes with the data already given.
+  completes with the data already given. A pending request that is released
+  during the reset is still carried out after it, and a new request waits
+  until that is done.
 
 Conflicts
 ---------

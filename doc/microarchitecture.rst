@@ -185,15 +185,26 @@ level crosses back as well, and the cfg side starts no request while it is
 high. RATE and MASK writes wait in the core side while any slot is merging,
 and hold header admission meanwhile.
 
+The cfg side also sees the core reset, through a reset synchroniser of
+``core_rst_n`` on ``cfg_clk`` with one plain flop after it, so that it knows
+of the reset from the second ``cfg_clk`` edge after the fall. Until the reset
+has ended there, it takes no acknowledge, so one that was crossing when the
+reset came is dropped and the core side repeats the request from the held
+level after the reset. A request that was acknowledged and still requested
+when the reset came is marked for repeating. If the requester releases it
+during the reset, ``reg_ack`` falls as usual but the request level stays high
+until the core side has acknowledged the repeat.
+
 Resets and clock gates
 ----------------------
 
 Each reset passes through a two-flop synchroniser with asynchronous assertion
-and then two plain flops on the same clock. Only the last flop's output is
-used: it gates ``cand_ready``, ``dec_valid`` and ``reg_ack``, opens the clock
-gates of registers that have a reset value, and resets the logic
-synchronously. With ``scan_mode`` high the synchronisers are bypassed. Valid
-bits, counters and state machines run on the free-running clock. The RATE
+and then two plain flops on the same clock (one for the cfg side's view of
+the core reset). Only the last flop's output is used: it gates
+``cand_ready``, ``dec_valid`` and ``reg_ack``, opens the clock gates of
+registers that have a reset value, and resets the logic synchronously.
+With ``scan_mode`` high the synchronisers are bypassed. Valid bits,
+counters and state machines run on the free-running clock. The RATE
 table's clock gates stay closed in reset and open only for a table write, so
 a reset never writes the table. No functional flop has an asynchronous
 reset. The two synchroniser flops of each reset synchroniser are the only

@@ -93,7 +93,8 @@ acknowledge pass through two-flop synchronisers, and address, data and read
 data are stable while qualified. Each direction is therefore bounded by a
 ``set_max_delay`` of one ``core_clk`` period without clock latency, and hold
 is not checked between the two clocks. The reset inputs are asynchronous and
-enter through their reset synchronisers.
+enter through their reset synchronisers. ``core_rst_n`` has a second one on
+``cfg_clk``, through which the register port's cfg side sees a core reset.
 
 ``pse`` is the only level. Its sign-off timing is therefore already the flat
 timing of the block, and no separate flat timing run is needed.

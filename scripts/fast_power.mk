@@ -3,6 +3,7 @@
 # a copy of the 1.4 sources, and the 2.0 and 1.4 stages run on them through
 # make variables, into a build folder of their own.
 FAST_POWER ?= build/fast-power
+FAST_POWER_RELEASE ?= 2.1
 FAST_POWER_SRC = $(FAST_POWER)/src
 FAST_POWER_DESIGN = eco/fast-power/design.json
 FAST_POWER_FLOW = $(FAST_POWER)/flow
@@ -60,7 +61,7 @@ fast-power-final: fast-power-src
 # hand-off views; the abstract must be the released one
 fast-power-views: fast-power-final
 	$(FAST_POWER_MAKE) views
-	cmp $(FAST_POWER_VIEWS)/pse.lef views/pse.lef || { echo "the 2.1 abstract differs from views/pse.lef"; exit 1; }
+	cmp $(FAST_POWER_VIEWS)/pse.lef views/pse.lef || { echo "the $(FAST_POWER_RELEASE) abstract differs from views/pse.lef"; exit 1; }
 
 # the checked flow through placement, its stitched netlist against the 2.1
 # RTL, and the floorplan and threshold checks, as CI runs them on 2.1

@@ -57,7 +57,7 @@ FAST_POWER_CHECK_MAKE = $(FAST_POWER_MAKE) --no-print-directory -o $(FAST_POWER_
 	RESET_X_BAD_FILES='$$(patsubst $(FAST_POWER_SRC)/rtl/pse_dec_out.sv,$$(RESET_X_BAD)/pse_dec_out.sv,$$(RESET_X_FILES))'
 
 fast-power-layout-checks: fast-power-src $(FAST_POWER_CORE_CLOCK_POINTS)
-	@cmp rtl/pse_dec_out.sv $(FAST_POWER_SRC)/rtl/pse_dec_out.sv || { echo "2.1 changes pse_dec_out.sv, so the reset bad case would not be a copy of it"; exit 1; }
+	@cmp rtl/pse_dec_out.sv $(FAST_POWER_SRC)/rtl/pse_dec_out.sv || { echo "$(FAST_POWER_RELEASE) changes pse_dec_out.sv, so the reset bad case would not be a copy of it"; exit 1; }
 	@set -- $$($(FAST_POWER_CHECK_MAKE) -s --eval='fast-power-grade: ; @echo $$(call mode_sdc,func) $$(CORE_PERIOD_NS) $$(CORE_CLOCK_SLEW)' fast-power-grade); \
 	test "$$1" = $(FAST_SDC_FUNC) && grep -qx 'set core_clk_period $(FAST_POWER_PERIOD_PS)' $(FAST_SDC_FUNC) \
 		&& test "$$(awk -v period="$$2" 'BEGIN { printf "%.0f", period * 1000 }')" = $(FAST_POWER_PERIOD_PS) \
@@ -65,9 +65,9 @@ fast-power-layout-checks: fast-power-src $(FAST_POWER_CORE_CLOCK_POINTS)
 		|| { echo "the second make reads '$$1', a period of '$$2' ns and a core clock of '$$3 $$4' ps, not $(FAST_SDC_FUNC) at $(FAST_POWER_PERIOD_PS) ps over 40 to 110 ps"; exit 1; }; \
 	echo "functional constraints of the checks: $$1, core_clk $(FAST_POWER_PERIOD_PS) ps, bench period $$2 ns, core clock $$3 to $$4 ps"
 	@mkdir -p $(FAST_POWER_CHECKS) && $(FAST_POWER_CHECK_MAKE) -n --debug=b $(FAST_POWER_OWN_CHECKS) > $(FAST_POWER_CHECKS)/plan.txt 2>&1 \
-		|| { tail -20 $(FAST_POWER_CHECKS)/plan.txt; echo "the dry run of the 2.1 checks failed"; exit 1; }
+		|| { tail -20 $(FAST_POWER_CHECKS)/plan.txt; echo "the dry run of the $(FAST_POWER_RELEASE) checks failed"; exit 1; }
 	@! grep -E "Must remake target '[^']*/" $(FAST_POWER_CHECKS)/plan.txt | grep -vF "'$(FAST_POWER_CHECKS)/" \
-		|| { echo "the 2.1 checks would remake the files above, see $(FAST_POWER_CHECKS)/plan.txt"; exit 1; }
+		|| { echo "the $(FAST_POWER_RELEASE) checks would remake the files above, see $(FAST_POWER_CHECKS)/plan.txt"; exit 1; }
 	$(FAST_POWER_CHECK_MAKE) -k $(FAST_POWER_OWN_CHECKS)
 
 # each gated macro clock pin at SS, TT and FF, as for 1.4, at 842 ps
@@ -97,17 +97,34 @@ fast-power-macro-gates: $(FAST_POWER_MACRO_GATE_REPORTS) scripts/macro_gate_limi
 		status=$$?; cat $(FAST_POWER_MACRO_GATES)/limits.txt; exit $$status
 
 # the same rule on the 1.4 layout, whose bank 0 pins lie 16.3 ps late, and
-# on a 2.1 report with one enable slack made negative
+# on a report with one enable slack made negative. A layout whose release
+# builds no 1.4 layout beside it sets FAST_POWER_MACRO_BAD_MOVED, and the
+# first case then reads its own slow report with bank 0 rclk moved to
+# +16.3 ps.
 FAST_POWER_MACRO_GATES_BAD = $(FAST_POWER_CHECKS)/macro-gates-bad
+FAST_POWER_MACRO_BAD_MOVED ?=
+ifeq ($(FAST_POWER_MACRO_BAD_MOVED),)
+FAST_POWER_MACRO_BAD_REPORTS = $(addprefix $(POWER_MACRO_GATES)/,slow_SS_ss.txt typical_TT_ss.txt fast_FF_ff.txt)
+FAST_POWER_MACRO_BAD_CASE = the 1.4 macro pins
+else
+FAST_POWER_MACRO_BAD_REPORTS = $(FAST_POWER_MACRO_GATES_BAD)/moved_SS_ss.txt $(addprefix $(FAST_POWER_MACRO_GATES)/,typical_TT_ss.txt fast_FF_ff.txt)
+FAST_POWER_MACRO_BAD_CASE = bank 0 rclk moved to +16.3 ps
+endif
 
 fast-power-macro-gates-bad: $(FAST_POWER_MACRO_GATE_REPORTS) scripts/macro_gate_limits.py
-	$(call gating_present,$(addprefix $(POWER_MACRO_GATES)/,slow_SS_ss.txt typical_TT_ss.txt fast_FF_ff.txt))
 	@mkdir -p $(FAST_POWER_MACRO_GATES_BAD)
-	@$(MACRO_GATE_LIMITS) $(addprefix $(POWER_MACRO_GATES)/,slow_SS_ss.txt typical_TT_ss.txt fast_FF_ff.txt) > $(FAST_POWER_MACRO_GATES_BAD)/power.txt; \
-		test $$? -eq 1 || { cat $(FAST_POWER_MACRO_GATES_BAD)/power.txt; echo "bad case: the 1.4 macro pins passed"; exit 1; }
+ifneq ($(FAST_POWER_MACRO_BAD_MOVED),)
+	awk 'NR == 4 { $$8 = "+16.3" } { print }' $(FAST_POWER_MACRO_GATES)/slow_SS_ss.txt > $(FAST_POWER_MACRO_GATES_BAD)/moved_SS_ss.txt
+	@diff $(FAST_POWER_MACRO_GATES)/slow_SS_ss.txt $(FAST_POWER_MACRO_GATES_BAD)/moved_SS_ss.txt | grep '^>' | grep -qE '^> g_bank\\\[0\\\]\.u_bank\.u_regfile rclk .* \+16\.3 ' \
+		&& test "$$(diff $(FAST_POWER_MACRO_GATES)/slow_SS_ss.txt $(FAST_POWER_MACRO_GATES_BAD)/moved_SS_ss.txt | grep -c '^>')" -eq 1 \
+		|| { echo "the copy does not move bank 0 rclk alone"; exit 1; }
+endif
+	$(call gating_present,$(FAST_POWER_MACRO_BAD_REPORTS))
+	@$(MACRO_GATE_LIMITS) $(FAST_POWER_MACRO_BAD_REPORTS) > $(FAST_POWER_MACRO_GATES_BAD)/power.txt; \
+		test $$? -eq 1 || { cat $(FAST_POWER_MACRO_GATES_BAD)/power.txt; echo "bad case: $(FAST_POWER_MACRO_BAD_CASE) passed"; exit 1; }
 	@grep -x 'FAIL slow g_bank\[0\].u_bank.u_regfile/rclk: +16.3 ps from the flops. mean, beyond 10.0' $(FAST_POWER_MACRO_GATES_BAD)/power.txt \
 		|| { cat $(FAST_POWER_MACRO_GATES_BAD)/power.txt; echo "bad case: no FAIL at +16.3 ps on bank 0 rclk"; exit 1; }
-	@echo "bad case: the 1.4 macro pins failed as expected"
+	@echo "bad case: $(FAST_POWER_MACRO_BAD_CASE) failed as expected"
 	awk 'NR == 3 { $$5 = "-1.0" } { print }' $(FAST_POWER_MACRO_GATES)/fast_FF_ff.txt > $(FAST_POWER_MACRO_GATES_BAD)/fast_FF_ff.txt
 	@test "$$(diff $(FAST_POWER_MACRO_GATES)/fast_FF_ff.txt $(FAST_POWER_MACRO_GATES_BAD)/fast_FF_ff.txt | grep -c '^>')" -eq 1 \
 		|| { echo "the copy does not differ in exactly one line"; exit 1; }
@@ -142,7 +159,7 @@ fast-power-gating-check-bad: $(FAST_POWER_FLOW)/final.v scripts/move_pin.py
 		&& ! grep -v '^FAIL workload bank 0 rclk: ' $(FAST_POWER_GATING_BAD)/fails.txt \
 		|| { tail -30 $(FAST_POWER_GATING_BAD)/result.txt; echo "bad case: not bank 0 rclk alone failed"; exit 1; }
 	@cat $(FAST_POWER_GATING_BAD)/fails.txt
-	@echo "bad case: the open read gate of the 2.1 netlist failed on bank 0 rclk alone as expected"
+	@echo "bad case: the open read gate of the $(FAST_POWER_RELEASE) netlist failed on bank 0 rclk alone as expected"
 
 # spare groups by the 1.2 rules, every spare unused
 FAST_POWER_SPARE_GROUPS = 41
@@ -155,7 +172,7 @@ fast-power-spare-cells: $(FAST_POWER_FLOW)/final.def scripts/spare_cells.py
 	@$(SPARE_CELLS) $(FAST_POWER_FLOW)/final.def $(SPARE_LEFS) $(FAST_POWER_SPARE_LIMITS) --map $(FAST_POWER_SPARE_MAP) > $(FAST_POWER_SPARE_REPORT); \
 		status=$$?; cat $(FAST_POWER_SPARE_REPORT); exit $$status
 	@grep -q '^spare cells: [0-9]* in $(FAST_POWER_SPARE_GROUPS) groups$$' $(FAST_POWER_SPARE_REPORT) \
-		|| { echo "the 2.1 layout does not hold $(FAST_POWER_SPARE_GROUPS) spare groups"; exit 1; }
+		|| { echo "the $(FAST_POWER_RELEASE) layout does not hold $(FAST_POWER_SPARE_GROUPS) spare groups"; exit 1; }
 
 # one spare PLACED instead of FIXED, then the small layouts of spare-cells-bad
 FAST_POWER_SPARE_BAD = $(FAST_POWER_CHECKS)/spare-cells-bad
@@ -170,7 +187,7 @@ fast-power-spare-cells-bad: $(FAST_POWER_FLOW)/final.def scripts/spare_cells.py
 		test $$? -eq 1 || { cat $(FAST_POWER_SPARE_BAD)/placed.txt; echo "the layout with $(FAST_POWER_SPARE_LOOSE) PLACED passed"; exit 1; }
 	@grep -x 'FAIL  placement: $(FAST_POWER_SPARE_LOOSE) is PLACED, not FIXED' $(FAST_POWER_SPARE_BAD)/placed.txt \
 		|| { echo "bad case: no '$(FAST_POWER_SPARE_LOOSE) is PLACED, not FIXED'"; exit 1; }
-	@echo "bad case: the 2.1 layout with $(FAST_POWER_SPARE_LOOSE) PLACED failed as expected"
+	@echo "bad case: the $(FAST_POWER_RELEASE) layout with $(FAST_POWER_SPARE_LOOSE) PLACED failed as expected"
 	@$(MAKE) --no-print-directory spare-cells-bad SPARE_CASES_DIR=$(FAST_POWER_SPARE_BAD)/cases
 
 # chains as stitched, the spare flops passed over and none on a chain
@@ -188,7 +205,7 @@ fast-power-scan-chains: $(FAST_POWER_FLOW)/final.v $(FAST_POWER_STITCHED) fast-p
 		|| { diff $(FAST_POWER_SCAN_DIR)/stitched.txt $(FAST_POWER_SCAN_DIR)/traced.txt; echo "the chains traced are not the 16 of $(FAST_POWER_STITCHED)"; exit 1; }
 	@$(fast_power_spare_flops); $(call fast_passed,$(FAST_POWER_SCAN_DIR)/chains.txt); \
 	test "$$passed" -eq "$$flops" || { echo "$$passed scan flops passed over, the spare check has $$flops spare flops"; exit 1; }; \
-	! grep '^spare flops on chains: ' $(FAST_POWER_SCAN_DIR)/chains.txt || { echo "2.1 uses no spare, so none may be on a chain"; exit 1; }; \
+	! grep '^spare flops on chains: ' $(FAST_POWER_SCAN_DIR)/chains.txt || { echo "$(FAST_POWER_RELEASE) uses no spare, so none may be on a chain"; exit 1; }; \
 	echo "chain lengths as stitched, chains 0 to 15: $$(cut -d' ' -f2 $(FAST_POWER_SCAN_DIR)/traced.txt | paste -sd' ')"; \
 	echo "scan flops passed over: $$passed, the spare check's $$flops spare flops, none on a chain"
 
@@ -269,7 +286,7 @@ FAST_POWER_LEF_BAD = $(FAST_POWER_CHECKS)/lef-bad
 
 fast-power-lef-check: views/pse.lef $(FAST_POWER_VIEWS)/pse.lef
 	cmp views/pse.lef $(FAST_POWER_VIEWS)/pse.lef
-	@echo "the abstract of the 2.1 layout equals views/pse.lef"
+	@echo "the abstract of the $(FAST_POWER_RELEASE) layout equals views/pse.lef"
 
 fast-power-lef-check-bad: views/pse.lef $(FAST_POWER_VIEWS)/pse.lef
 	@mkdir -p $(FAST_POWER_LEF_BAD)
@@ -326,8 +343,8 @@ fast-power-own-checks:
 	@failed=; for target in $(FAST_POWER_CHECK_TARGETS); do \
 		$(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \
-	test -z "$$failed" || { echo "2.1 checks that failed:$$failed"; exit 1; }; \
-	echo "2.1 checks: $(words $(FAST_POWER_CHECK_TARGETS)) targets passed"
+	test -z "$$failed" || { echo "$(FAST_POWER_RELEASE) checks that failed:$$failed"; exit 1; }; \
+	echo "$(FAST_POWER_RELEASE) checks: $(words $(FAST_POWER_CHECK_TARGETS)) targets passed"
 
 # DRC windows that the 2.1 draws read, and what lies in those that none read
 DRC_FAST_POWER_RUNS ?= $(SIGNOFF_FAST_POWER_OUT) $(foreach seed,1 2 3 4 5 6 7 8 9 10 11 12,build/signoff/drc21-seed$(seed))

@@ -88,7 +88,7 @@ gating-check-bad: $(GATING_INPUTS) $(GATING_EXPECTED)
 	@mkdir -p $(GATING_BAD)/rtl
 	sed -e "/u_read_gate/,/);/s/\.enable\( *\)(ren)/.enable\1(1'b1)/" $(POWER_SRC)/rtl/pse_cost_bank.sv > $(GATING_BAD_BANK)
 	@test "$$(diff $(POWER_SRC)/rtl/pse_cost_bank.sv $(GATING_BAD_BANK) | grep -c '^>')" -eq 1 \
-		|| { echo "the copy does not differ from the 1.4 cost bank in exactly one line"; exit 1; }
+		|| { echo "the copy does not differ from the $(POWER_RELEASE) cost bank in exactly one line"; exit 1; }
 	@test "$(filter $(GATING_BAD_BANK),$(GATING_BAD_FILES))" \
 		|| { echo "the copy is not in the file list"; exit 1; }
 	$(call gating_workload,$(GATING_BAD_FILES),$(GATING_BAD)/open-read,$(POWER_DESIGN))
@@ -130,7 +130,7 @@ gating-check-mutant7: $(GATING_INPUTS) $(GATING_MUTANT7_PATCH) $(GATING_MUTANT7_
 	patch -d $(GATING_MUTANT7_SRC) -p1 --forward --fuzz=0 --no-backup-if-mismatch -s < $(GATING_MUTANT7_PATCH) \
 		|| { echo "$(GATING_MUTANT7_PATCH) does not apply to $(POWER_SRC)"; exit 1; }
 	@test "$$(diff -rq -x .patched $(POWER_SRC) $(GATING_MUTANT7_SRC) | grep -c .)" -eq 3 \
-		|| { diff -rq -x .patched $(POWER_SRC) $(GATING_MUTANT7_SRC); echo "bad case: the copy does not differ from the 1.4 RTL in exactly 3 files"; exit 1; }
+		|| { diff -rq -x .patched $(POWER_SRC) $(GATING_MUTANT7_SRC); echo "bad case: the copy does not differ from the $(POWER_RELEASE) RTL in exactly 3 files"; exit 1; }
 	$(call gating_workload,$(GATING_MUTANT7_FILES),$(GATING_MUTANT7_RUN),$(POWER_DESIGN))
 	@python3 $(GATING_SCRIPT) --expect gated --folder $(GATING_MUTANT7_RUN) > $(GATING_MUTANT7_RUN).txt; \
 		test $$? -eq 1 || { cat $(GATING_MUTANT7_RUN).txt; echo "bad case: mutant 7 passed"; exit 1; }

@@ -4,6 +4,7 @@
 # the 1.0 stages run on them through make variables, into a build folder of
 # their own.
 POWER ?= build/power
+POWER_RELEASE ?= 1.4
 POWER_SRC = $(POWER)/src
 POWER_DESIGN = eco/power/design.json
 POWER_PATCHES = $(sort $(wildcard eco/power/*.patch))
@@ -58,7 +59,7 @@ power-final: power-src
 # hand-off views; the abstract must be the released one
 power-views: power-final
 	$(POWER_MAKE) views
-	cmp $(POWER_VIEWS)/pse.lef views/pse.lef || { echo "the 1.4 abstract differs from views/pse.lef"; exit 1; }
+	cmp $(POWER_VIEWS)/pse.lef views/pse.lef || { echo "the $(POWER_RELEASE) abstract differs from views/pse.lef"; exit 1; }
 
 # each gated macro clock pin at SS, TT and FF, from the routed layout and its
 # parasitics: the gate and the buffer that drive it, the enable's setup and

@@ -30,16 +30,16 @@ POWER_CHECK_MAKE = $(POWER_MAKE) --no-print-directory -o $(POWER_FLOW)/6_2_final
 	RESET_X_BAD_FILES='$$(patsubst $(POWER_SRC)/rtl/pse_dec_out.sv,$$(RESET_X_BAD)/pse_dec_out.sv,$$(RESET_X_FILES))'
 
 power-layout-checks: power-src
-	@cmp rtl/pse_dec_out.sv $(POWER_SRC)/rtl/pse_dec_out.sv || { echo "1.4 changes pse_dec_out.sv, so the reset bad case would not be a copy of it"; exit 1; }
+	@cmp rtl/pse_dec_out.sv $(POWER_SRC)/rtl/pse_dec_out.sv || { echo "$(POWER_RELEASE) changes pse_dec_out.sv, so the reset bad case would not be a copy of it"; exit 1; }
 	@set -- $$($(POWER_CHECK_MAKE) -s --eval='power-grade: ; @echo $$(call mode_sdc,func) $$(CORE_PERIOD_NS)' power-grade); \
 	test "$$1" = $(POWER_SDC_FUNC) && grep -qxF 'if {![info exists core_clk_period]} { set core_clk_period $(POWER_PERIOD_PS) }' $(POWER_SDC_FUNC) \
 		&& test "$$(awk -v period="$$2" 'BEGIN { printf "%.0f", period * 1000 }')" = $(POWER_PERIOD_PS) \
 		|| { echo "the second make reads '$$1' and a period of '$$2' ns, not $(POWER_SDC_FUNC) at $(POWER_PERIOD_PS) ps"; exit 1; }; \
 	echo "functional constraints of the checks: $$1, core_clk $(POWER_PERIOD_PS) ps, bench period $$2 ns"
 	@mkdir -p $(POWER_CHECKS) && $(POWER_CHECK_MAKE) -n --debug=b $(POWER_OWN_CHECKS) > $(POWER_CHECKS)/plan.txt 2>&1 \
-		|| { tail -20 $(POWER_CHECKS)/plan.txt; echo "the dry run of the 1.4 checks failed"; exit 1; }
+		|| { tail -20 $(POWER_CHECKS)/plan.txt; echo "the dry run of the $(POWER_RELEASE) checks failed"; exit 1; }
 	@! grep -E "Must remake target '[^']*/" $(POWER_CHECKS)/plan.txt | grep -vF "'$(POWER_CHECKS)/" \
-		|| { echo "the 1.4 checks would remake the files above, see $(POWER_CHECKS)/plan.txt"; exit 1; }
+		|| { echo "the $(POWER_RELEASE) checks would remake the files above, see $(POWER_CHECKS)/plan.txt"; exit 1; }
 	$(POWER_CHECK_MAKE) -k $(POWER_OWN_CHECKS)
 
 # spare groups by the 1.2 rules, every spare unused
@@ -53,7 +53,7 @@ power-spare-cells: $(POWER_FLOW)/final.def scripts/spare_cells.py
 	@$(SPARE_CELLS) $(POWER_FLOW)/final.def $(SPARE_LEFS) $(POWER_SPARE_LIMITS) --map $(POWER_SPARE_MAP) > $(POWER_SPARE_REPORT); \
 		status=$$?; cat $(POWER_SPARE_REPORT); exit $$status
 	@grep -q '^spare cells: [0-9]* in $(POWER_SPARE_GROUPS) groups$$' $(POWER_SPARE_REPORT) \
-		|| { echo "the 1.4 layout does not hold $(POWER_SPARE_GROUPS) spare groups"; exit 1; }
+		|| { echo "the $(POWER_RELEASE) layout does not hold $(POWER_SPARE_GROUPS) spare groups"; exit 1; }
 
 # one spare PLACED instead of FIXED, then the small layouts of spare-cells-bad
 POWER_SPARE_BAD = $(POWER_CHECKS)/spare-cells-bad
@@ -68,7 +68,7 @@ power-spare-cells-bad: $(POWER_FLOW)/final.def scripts/spare_cells.py
 		test $$? -eq 1 || { cat $(POWER_SPARE_BAD)/placed.txt; echo "the layout with $(POWER_SPARE_LOOSE) PLACED passed"; exit 1; }
 	@grep -x 'FAIL  placement: $(POWER_SPARE_LOOSE) is PLACED, not FIXED' $(POWER_SPARE_BAD)/placed.txt \
 		|| { echo "bad case: no '$(POWER_SPARE_LOOSE) is PLACED, not FIXED'"; exit 1; }
-	@echo "bad case: the 1.4 layout with $(POWER_SPARE_LOOSE) PLACED failed as expected"
+	@echo "bad case: the $(POWER_RELEASE) layout with $(POWER_SPARE_LOOSE) PLACED failed as expected"
 	@$(MAKE) --no-print-directory spare-cells-bad SPARE_CASES_DIR=$(POWER_SPARE_BAD)/cases
 
 # chains as stitched, the spare flops passed over and none on a chain
@@ -86,7 +86,7 @@ power-scan-chains: $(POWER_FLOW)/final.v $(POWER_STITCHED) power-spare-cells scr
 		|| { diff $(POWER_SCAN_DIR)/stitched.txt $(POWER_SCAN_DIR)/traced.txt; echo "the chains traced are not the 16 of $(POWER_STITCHED)"; exit 1; }
 	@$(power_spare_flops); $(call fast_passed,$(POWER_SCAN_DIR)/chains.txt); \
 	test "$$passed" -eq "$$flops" || { echo "$$passed scan flops passed over, the spare check has $$flops spare flops"; exit 1; }; \
-	! grep '^spare flops on chains: ' $(POWER_SCAN_DIR)/chains.txt || { echo "1.4 uses no spare, so none may be on a chain"; exit 1; }; \
+	! grep '^spare flops on chains: ' $(POWER_SCAN_DIR)/chains.txt || { echo "$(POWER_RELEASE) uses no spare, so none may be on a chain"; exit 1; }; \
 	echo "chain lengths as stitched, chains 0 to 15: $$(cut -d' ' -f2 $(POWER_SCAN_DIR)/traced.txt | paste -sd' ')"; \
 	echo "scan flops passed over: $$passed, the spare check's $$flops spare flops, none on a chain"
 
@@ -167,7 +167,7 @@ POWER_LEF_BAD = $(POWER_CHECKS)/lef-bad
 
 power-lef-check: views/pse.lef $(POWER_VIEWS)/pse.lef
 	cmp views/pse.lef $(POWER_VIEWS)/pse.lef
-	@echo "the abstract of the 1.4 layout equals views/pse.lef"
+	@echo "the abstract of the $(POWER_RELEASE) layout equals views/pse.lef"
 
 power-lef-check-bad: views/pse.lef $(POWER_VIEWS)/pse.lef
 	@mkdir -p $(POWER_LEF_BAD)
@@ -227,8 +227,8 @@ power-own-checks:
 	@failed=; for target in $(POWER_CHECK_TARGETS); do \
 		$(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \
-	test -z "$$failed" || { echo "1.4 checks that failed:$$failed"; exit 1; }; \
-	echo "1.4 checks: $(words $(POWER_CHECK_TARGETS)) targets passed"
+	test -z "$$failed" || { echo "$(POWER_RELEASE) checks that failed:$$failed"; exit 1; }; \
+	echo "$(POWER_RELEASE) checks: $(words $(POWER_CHECK_TARGETS)) targets passed"
 
 # DRC windows that the 1.4 draws read, and what lies in those that none read
 DRC_POWER_RUNS ?= $(SIGNOFF_POWER_OUT) $(foreach seed,1 2 3 4 5 6 7 8 9 10 11 12,build/signoff/drc14-seed$(seed))
