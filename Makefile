@@ -27,7 +27,7 @@ export NETLIST = $(FLOW)/synth/pse.v
 
 .PHONY: all synth floorplan place cts route final gds views image routed-image ci-flow check-floorplan stitched equivalence vt-mix lanes clean-flow FORCE
 
-all: place
+all: reg-views fast-reg-views
 
 # a stamp is rewritten only when the checksums of its inputs, or the
 # settings given as its argument, change, so a stage is redone for new
@@ -365,62 +365,22 @@ readme-image: doc/img/pse.png
 test:
 	bash scripts/test.sh
 
-# the whole level from a clean checkout to GDS and views, the sign-off run
-# and the project's own checks on the routed netlist
-SIGNOFF_OUT ?= build/signoff/pse
-
-OWN_CHECKS = reset-x reset-x-bad sim-start sim-start-bad scan-sim scan-sim-bad latency-check vt-mix vt-mix-final \
-	check-floorplan clock-skew clock-skew-bad views-sdc-check views-sdc-bad model-check model-check-bad \
-	core-clock core-clock-bad hold-classes
-
-# releases 1.1, 1.2 and 1.3, changes on the layout before them, follow 1.0 with
-# their own configurations, one whole sign-off run at a time, and then 2.0,
-# 1.4 and 2.1
-SPARES_CHECK_TARGETS = spares-own-checks spare-cells spare-cells-bad spares-cells spares-clock-skew-bad drop-spares-cases fold-clones-cases \
-	spares-equivalence spares-liberty-compare spares-arc-targets spares-arc-targets-bad
-STALL_CHECK_TARGETS = stall-lef-check stall-liberty-compare stall-arc-targets stall-arc-targets-bad \
-	stall-masks stall-masks-bad stall-spare-cells stall-spare-cells-bad stall-scan-chains stall-scan-chains-bad \
-	stall-equivalence stall-own-checks
-
-signoff: gds views
-	signoff run signoff/pse.toml -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS); status=$$?; \
-	$(MAKE) $(OWN_CHECKS) || status=1; \
-	$(MAKE) eco-base-check || status=1; \
-	if $(MAKE) eco-src eco-synth eco-start eco-layout eco-views; then \
-		signoff run signoff/pse-status.toml -j $(THREADS) --out $(SIGNOFF_STATUS_OUT) $(SIGNOFF_FLAGS) || status=1; \
-		$(MAKE) eco-own-checks eco-equivalence liberty-compare liberty-compare-bad eco-release-check || status=1; \
-		if $(MAKE) spares-start spares-layout spares-views; then \
-			signoff run signoff/pse-spares.toml -j $(THREADS) --out $(SIGNOFF_SPARES_OUT) $(SIGNOFF_FLAGS) || status=1; \
-			$(MAKE) $(SPARES_CHECK_TARGETS) SIGNOFF_SPARES_OUT=$(SIGNOFF_SPARES_OUT) || status=1; \
-			$(MAKE) stall-base-check || status=1; \
-			if $(MAKE) stall-src stall-synth stall-start stall-layout stall-views; then \
-				signoff run signoff/pse-stall.toml -j $(THREADS) --out $(SIGNOFF_STALL_OUT) $(SIGNOFF_FLAGS) || status=1; \
-				$(MAKE) $(STALL_CHECK_TARGETS) SIGNOFF_STALL_OUT=$(SIGNOFF_STALL_OUT) || status=1; \
-				$(MAKE) stall-config-check || status=1; \
-			else \
-				status=1; \
-			fi; \
-		else \
-			status=1; \
-		fi; \
+# the delivered releases, 1.5 at 941 ps and 2.2 at 842 ps, each from a
+# clean checkout to GDS and views, with its whole sign-off run and the
+# project's own checks, one sign-off run at a time. Releases 1.0 to 1.4, 2.0
+# and 2.1 and their ECOs are rebuilt and signed off by make release at
+# 4df7ca6, and no target here runs them.
+signoff:
+	@status=0; \
+	if $(MAKE) reg-views; then \
+		signoff run signoff/pse-reg.toml -j $(THREADS) --out $(SIGNOFF_REG_OUT) $(SIGNOFF_REG_FLAGS) || status=1; \
+		$(MAKE) reg-own-checks reg-count-wrap reg-count-wrap-bad reg-core-reset-before || status=1; \
 	else \
 		status=1; \
 	fi; \
-	if $(MAKE) fast-src fast-views; then \
-		signoff run signoff/pse-fast.toml -j $(THREADS) --out $(SIGNOFF_FAST_OUT) $(SIGNOFF_FAST_FLAGS) || status=1; \
-		$(MAKE) $(FAST_CHECK_TARGETS) fast-count-wrap fast-count-wrap-bad HOLD_RUN=$(SIGNOFF_FAST_OUT) || status=1; \
-	else \
-		status=1; \
-	fi; \
-	if $(MAKE) power-src power-views; then \
-		signoff run signoff/pse-power.toml -j $(THREADS) --out $(SIGNOFF_POWER_OUT) $(SIGNOFF_POWER_FLAGS) || status=1; \
-		$(MAKE) $(POWER_CHECK_TARGETS) power-count-wrap power-count-wrap-bad power-release-check HOLD_RUN=$(SIGNOFF_POWER_OUT) || status=1; \
-	else \
-		status=1; \
-	fi; \
-	if $(MAKE) fast-power-src fast-power-views; then \
-		signoff run signoff/pse-fast-power.toml -j $(THREADS) --out $(SIGNOFF_FAST_POWER_OUT) $(SIGNOFF_FAST_POWER_FLAGS) || status=1; \
-		$(MAKE) $(FAST_POWER_CHECK_TARGETS) fast-power-count-wrap fast-power-count-wrap-bad HOLD_RUN=$(SIGNOFF_FAST_POWER_OUT) || status=1; \
+	if $(MAKE) fast-reg-views; then \
+		signoff run signoff/pse-fast-reg.toml -j $(THREADS) --out $(SIGNOFF_FAST_REG_OUT) $(SIGNOFF_FAST_REG_FLAGS) || status=1; \
+		$(MAKE) fast-reg-own-checks fast-reg-count-wrap fast-reg-count-wrap-bad || status=1; \
 	else \
 		status=1; \
 	fi; \
@@ -428,10 +388,7 @@ signoff: gds views
 
 # the release: the same from a clean checkout, with the release bars
 release:
-	$(MAKE) signoff SIGNOFF_FLAGS=--release SIGNOFF_OUT=build/signoff/release SIGNOFF_STATUS_OUT=build/signoff/release-status \
-		SIGNOFF_SPARES_OUT=build/signoff/release-spares SIGNOFF_STALL_OUT=build/signoff/release-stall \
-		SIGNOFF_FAST_FLAGS=--release SIGNOFF_FAST_OUT=build/signoff/release-fast \
-		SIGNOFF_POWER_FLAGS=--release SIGNOFF_POWER_OUT=build/signoff/release-power \
-		SIGNOFF_FAST_POWER_FLAGS=--release SIGNOFF_FAST_POWER_OUT=build/signoff/release-fast-power
+	$(MAKE) signoff SIGNOFF_REG_FLAGS=--release SIGNOFF_REG_OUT=build/signoff/release-reg \
+		SIGNOFF_FAST_REG_FLAGS=--release SIGNOFF_FAST_REG_OUT=build/signoff/release-fast-reg
 
 .PHONY: readme-image test signoff release

@@ -136,10 +136,18 @@ FAST_LIBERTY = $(FAST_CHECKS)/liberty
 FAST_LIBERTY_BAD = $(FAST_CHECKS)/liberty-bad
 FAST_LIBERTY_BASE = 1.3
 
-# $(call fast_liberty_judge,REPORT)
+# $(call fast_liberty_judge,REPORT[,ADDED]): ADDED names a file of the arcs
+# that a release adds on purpose, one a line as the report lists them (pin,
+# related pin, timing type, table); every other arc added fails, and so does
+# a listed one that is missing
 fast_liberty_judge = { grep -E '^(pins|pin|arcs) ' $(1); \
-	test "$$(grep -cE '^(pins added|pins removed|arcs added|arcs removed): 0$$' $(1))" -eq 4 \
-		|| { echo "FAIL $(1): a pin or an arc was added or removed"; exit 1; }; \
+	test "$$(grep -cE '^(pins added|pins removed|arcs removed): 0$$' $(1))" -eq 3 \
+		|| { echo "FAIL $(1): a pin was added or removed, or an arc removed"; exit 1; }; \
+	grep -qE '^arcs added: [0-9]+$$' $(1) || { echo "FAIL $(1): no arcs added section"; exit 1; }; \
+	added=$$(awk '/^arcs added: / { listed = 1; next }; listed && !/^  / { exit }; listed { print $$1, $$2, $$3, $$4 }' $(1) | sort); \
+	expected=$$($(if $(2),grep -v '^#' $(2) | sort,true)); \
+	test "$$added" = "$$expected" \
+		|| { echo "FAIL $(1): the arcs added are not $(if $(2),those listed in $(2),none)"; exit 1; }; \
 	! grep -E '^  \S+ +direction ' $(1) || { echo "FAIL $(1): a pin changed direction"; exit 1; }; \
 	awk '/^arcs moved: / { moved = $$3; listed = 1; next }; \
 		listed && /^  / && $$1 != "pin" { if ($$NF == "-") { print "FAIL table in one view alone:" $$0; failed = 1; next }; \

@@ -242,6 +242,8 @@ fast-power-final-equivalence: $(FAST_POWER_PROOF) $(FAST_POWER_FLOW)/synth/pse.v
 FAST_POWER_LIBERTY = $(FAST_POWER_CHECKS)/liberty
 FAST_POWER_LIBERTY_BAD = $(FAST_POWER_CHECKS)/liberty-bad
 FAST_POWER_LIBERTY_BASE = 2.0
+# the arcs that the release adds on purpose, as fast_liberty_judge reads them
+FAST_POWER_LIBERTY_ADDED ?=
 
 fast-power-liberty-compare: scripts/compare_liberty.py
 	@for view in $(FAST_POWER_VIEWS)/pse_ss.lib $(FAST_POWER_VIEWS)/pse_ff.lib; do \
@@ -256,7 +258,7 @@ fast-power-liberty-compare: scripts/compare_liberty.py
 			|| { cat $$report.part; rm -f $$report.part; exit 1; }; \
 		mv $$report.part $$report; \
 		echo "$$report:"; \
-		$(call fast_liberty_judge,$$report) || exit 1; \
+		$(call fast_liberty_judge,$$report,$(FAST_POWER_LIBERTY_ADDED)) || exit 1; \
 	done
 
 # the SS view with dec_ready renamed, with its first hold arc made a falling
@@ -273,12 +275,21 @@ fast-power-liberty-compare-bad: scripts/compare_liberty.py
 	@for copy in renamed:'^pins (added|removed): 1$$' falling:'^arcs (added|removed): 1$$' truncated:'^FAIL .*unexpected end of file'; do \
 		name=$${copy%%:*}; expected=$${copy#*:}; report=$(FAST_POWER_LIBERTY_BAD)/$$name.txt; \
 		( $(LIBERTY_COMPARE) --slew $(LIBERTY_SLEW_ss) views/pse_ss_$(FAST_POWER_LIBERTY_BASE).lib $(FAST_POWER_LIBERTY_BAD)/$$name.lib \
-			> $$report.compare && $(call fast_liberty_judge,$$report.compare) ) > $$report 2>&1; \
+			> $$report.compare && $(call fast_liberty_judge,$$report.compare,$(FAST_POWER_LIBERTY_ADDED)) ) > $$report 2>&1; \
 		test $$? -ne 0 || { cat $$report; echo "bad case $$name passed"; exit 1; }; \
 		cat $$report.compare >> $$report; \
 		test "$$(grep -cE "$$expected" $$report)" -ge 1 || { cat $$report; echo "bad case $$name: no '$$expected'"; exit 1; }; \
 		echo "$$name.lib:"; grep -E "$$expected|^FAIL" $$report | sort -u; \
 	done
+ifneq ($(FAST_POWER_LIBERTY_ADDED),)
+	@test -f $(FAST_POWER_LIBERTY)/liberty_changes_ss_$(FAST_POWER_LIBERTY_BASE).txt || { echo "run make fast-power-liberty-compare first"; exit 1; }
+	head -n -1 $(FAST_POWER_LIBERTY_ADDED) > $(FAST_POWER_LIBERTY_BAD)/short_added.txt
+	@report=$(FAST_POWER_LIBERTY_BAD)/short_added.report; \
+	( $(call fast_liberty_judge,$(FAST_POWER_LIBERTY)/liberty_changes_ss_$(FAST_POWER_LIBERTY_BASE).txt,$(FAST_POWER_LIBERTY_BAD)/short_added.txt) ) > $$report 2>&1; \
+	test $$? -ne 0 || { cat $$report; echo "bad case short_added passed"; exit 1; }; \
+	grep -E '^FAIL .*the arcs added are not those listed' $$report || { cat $$report; echo "bad case short_added: no FAIL on the arcs added"; exit 1; }
+	@echo "bad case: the list of added arcs without its last line failed as expected"
+endif
 	@echo "bad cases: the renamed pin, the falling arc and the cut view failed as expected"
 
 # the released abstract, and a copy with the outline changed

@@ -29,7 +29,7 @@ POWER_CHECK_MAKE = $(POWER_MAKE) --no-print-directory -o $(POWER_FLOW)/6_2_final
 	LATENCY_BENCH=$(POWER_LATENCY_BENCH) CORE_CLOCK_POINTS=$(POWER_CORE_CLOCK_POINTS) \
 	RESET_X_BAD_FILES='$$(patsubst $(POWER_SRC)/rtl/pse_dec_out.sv,$$(RESET_X_BAD)/pse_dec_out.sv,$$(RESET_X_FILES))'
 
-power-layout-checks: power-src
+power-layout-checks: power-src $(POWER_CORE_CLOCK_POINTS)
 	@cmp rtl/pse_dec_out.sv $(POWER_SRC)/rtl/pse_dec_out.sv || { echo "$(POWER_RELEASE) changes pse_dec_out.sv, so the reset bad case would not be a copy of it"; exit 1; }
 	@set -- $$($(POWER_CHECK_MAKE) -s --eval='power-grade: ; @echo $$(call mode_sdc,func) $$(CORE_PERIOD_NS)' power-grade); \
 	test "$$1" = $(POWER_SDC_FUNC) && grep -qxF 'if {![info exists core_clk_period]} { set core_clk_period $(POWER_PERIOD_PS) }' $(POWER_SDC_FUNC) \
@@ -123,6 +123,8 @@ power-final-equivalence: $(POWER_PROOF) $(POWER_FLOW)/synth/pse.v power-spare-ce
 POWER_LIBERTY = $(POWER_CHECKS)/liberty
 POWER_LIBERTY_BAD = $(POWER_CHECKS)/liberty-bad
 POWER_LIBERTY_BASE = 1.3
+# the arcs that the release adds on purpose, as fast_liberty_judge reads them
+POWER_LIBERTY_ADDED ?=
 
 power-liberty-compare: scripts/compare_liberty.py
 	@for view in $(POWER_VIEWS)/pse_ss.lib $(POWER_VIEWS)/pse_ff.lib; do \
@@ -137,7 +139,7 @@ power-liberty-compare: scripts/compare_liberty.py
 			|| { cat $$report.part; rm -f $$report.part; exit 1; }; \
 		mv $$report.part $$report; \
 		echo "$$report:"; \
-		$(call fast_liberty_judge,$$report) || exit 1; \
+		$(call fast_liberty_judge,$$report,$(POWER_LIBERTY_ADDED)) || exit 1; \
 	done
 
 # the SS view with dec_ready renamed, with its first hold arc made a falling
@@ -154,12 +156,21 @@ power-liberty-compare-bad: scripts/compare_liberty.py
 	@for copy in renamed:'^pins (added|removed): 1$$' falling:'^arcs (added|removed): 1$$' truncated:'^FAIL .*unexpected end of file'; do \
 		name=$${copy%%:*}; expected=$${copy#*:}; report=$(POWER_LIBERTY_BAD)/$$name.txt; \
 		( $(LIBERTY_COMPARE) --slew $(LIBERTY_SLEW_ss) views/pse_ss_$(POWER_LIBERTY_BASE).lib $(POWER_LIBERTY_BAD)/$$name.lib \
-			> $$report.compare && $(call fast_liberty_judge,$$report.compare) ) > $$report 2>&1; \
+			> $$report.compare && $(call fast_liberty_judge,$$report.compare,$(POWER_LIBERTY_ADDED)) ) > $$report 2>&1; \
 		test $$? -ne 0 || { cat $$report; echo "bad case $$name passed"; exit 1; }; \
 		cat $$report.compare >> $$report; \
 		test "$$(grep -cE "$$expected" $$report)" -ge 1 || { cat $$report; echo "bad case $$name: no '$$expected'"; exit 1; }; \
 		echo "$$name.lib:"; grep -E "$$expected|^FAIL" $$report | sort -u; \
 	done
+ifneq ($(POWER_LIBERTY_ADDED),)
+	@test -f $(POWER_LIBERTY)/liberty_changes_ss_$(POWER_LIBERTY_BASE).txt || { echo "run make power-liberty-compare first"; exit 1; }
+	head -n -1 $(POWER_LIBERTY_ADDED) > $(POWER_LIBERTY_BAD)/short_added.txt
+	@report=$(POWER_LIBERTY_BAD)/short_added.report; \
+	( $(call fast_liberty_judge,$(POWER_LIBERTY)/liberty_changes_ss_$(POWER_LIBERTY_BASE).txt,$(POWER_LIBERTY_BAD)/short_added.txt) ) > $$report 2>&1; \
+	test $$? -ne 0 || { cat $$report; echo "bad case short_added passed"; exit 1; }; \
+	grep -E '^FAIL .*the arcs added are not those listed' $$report || { cat $$report; echo "bad case short_added: no FAIL on the arcs added"; exit 1; }
+	@echo "bad case: the list of added arcs without its last line failed as expected"
+endif
 	@echo "bad cases: the renamed pin, the falling arc and the cut view failed as expected"
 
 # the released abstract, and a copy with the outline changed

@@ -1,8 +1,8 @@
 #!/usr/bin/env bash
-# the project's test: model, bench and function sign-off of the releases, the
-# bad cases of the spare checks and the 1.3 view checks, the 2.0 count wrap,
-# the 1.4 design and gating checks on the RTL, and on 2.1 the function
-# sign-off, the clock pin points' bad case, the checked flow through global
+# the project's test: model and cases, and on the delivered releases 1.5 and
+# 2.2 the function sign-off, the core reset run's failure on the 1.4 RTL,
+# four-state reset, count wrap and gating checks,
+# the clock pin points' bad case, and on 2.2 the checked flow through global
 # placement, equivalence, early sign-off and the layout checks
 set -u
 
@@ -70,24 +70,18 @@ settings="CPUS=$CPUS THREADS=$THREADS TB_CPUS=$TB_CPUS TB_THREADS=$TB_THREADS"
 
 step cases 5 "make cases-check $settings"
 step model 5 "make model-test $settings"
-step reset-x 10 "make reset-x reset-x-bad $settings CHECK_CPUS=$CPUS CHECK_THREADS=$THREADS"
-step function 50 "signoff_partial signoff/pse.toml build/ci/signoff-function --only lock,design,bench,coverage,mutants"
-step eco-function 50 "make eco-src $settings && signoff_partial signoff/pse-status.toml build/ci/signoff-status-function --only lock,design,bench,coverage,mutants"
-step spares-design 20 "make eco-src spares-config-check $settings && signoff_partial signoff/pse-spares.toml build/ci/signoff-spares-design --only lock,design"
-step spare-checks 10 "make spare-cells-bad drop-spares-cases fold-clones-cases scan-chains-spare-bad eco-cells-bad spares-arc-targets-bad $settings"
-step stall-design 20 "make stall-src $settings && signoff_partial signoff/pse-stall.toml build/ci/signoff-stall-design --only lock,design"
-step stall-checks 10 "make stall-arc-targets-bad stall-masks-bad stall-spare-cells-bad stall-scan-cases $settings"
-step fast-function 50 "make fast-src $settings && signoff_partial signoff/pse-fast.toml build/ci/signoff-fast-function --only lock,design,bench,coverage,mutants"
-step count-wrap 10 "make fast-count-wrap fast-count-wrap-bad $settings"
-step power-design 20 "make power-src $settings && signoff_partial signoff/pse-power.toml build/ci/signoff-power-design --only lock,design"
-step gating 5 "make power-src gating-check-rtl gating-check-bad gating-check-mutant7 $settings CHECK_CPUS=$CPUS CHECK_THREADS=$THREADS"
-step fast-power-function 50 "make fast-power-src $settings && signoff_partial signoff/pse-fast-power.toml build/ci/signoff-fast-power-function --only lock,design,bench,coverage,mutants"
-step pin-points 5 "make fast-power-core-clock-points-bad $settings"
-step flow 25 "make fast-power-ci-flow $settings"
-step equivalence 25 "make fast-power-equivalence $settings"
-step early 15 "make fast-power-stitched $settings && signoff_partial signoff/pse-fast-power.toml build/ci/signoff-early --early build/fast-power/flow/pse_stitched.def"
-step floorplan 20 "make fast-power-check-floorplan $settings"
-step vt-mix 5 "make fast-power-vt-mix $settings"
+step reset-x 10 "make reg-reset-x $settings CHECK_CPUS=$CPUS CHECK_THREADS=$THREADS"
+step function 50 "make reg-src $settings && signoff_partial signoff/pse-reg.toml build/ci/signoff-reg-function --only lock,design,bench,coverage,mutants"
+step core-reset-before 15 "make reg-core-reset-before $settings"
+step fast-function 50 "make fast-reg-src $settings && signoff_partial signoff/pse-fast-reg.toml build/ci/signoff-fast-reg-function --only lock,design,bench,coverage,mutants"
+step count-wrap 10 "make reg-count-wrap reg-count-wrap-bad $settings"
+step gating 5 "make reg-gating-rtl $settings CHECK_CPUS=$CPUS CHECK_THREADS=$THREADS"
+step pin-points 5 "make fast-reg-core-clock-points-bad $settings"
+step flow 25 "make fast-reg-ci-flow $settings"
+step equivalence 25 "make fast-reg-equivalence $settings"
+step early 15 "make fast-reg-stitched $settings && signoff_partial signoff/pse-fast-reg.toml build/ci/signoff-early --early build/fast-reg/flow/pse_stitched.def"
+step floorplan 20 "make fast-reg-check-floorplan $settings"
+step vt-mix 5 "make fast-reg-vt-mix $settings"
 
 echo
 printf '%s\n' "${summary[@]}"
