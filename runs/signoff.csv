@@ -41,6 +41,20 @@ pse-fast-power,setup_slack_ns,0.024966
 pse-fast-power,synth_cells,44994
 pse-fast-power,timed_endpoints,37582
 pse-fast-power,wire_length_um,523126
+pse-fast-reg,bench_superblock_cycles,342
+pse-fast-reg,cell_area_um2,8437.04
+pse-fast-reg,core_area_um2,25666.8
+pse-fast-reg,die_area_um2,26366.6
+pse-fast-reg,excepted_endpoints,264
+pse-fast-reg,exceptions,10
+pse-fast-reg,hold_slack_ns,0.00794
+pse-fast-reg,max_delays_ns,10.842
+pse-fast-reg,period_ns,0.842
+pse-fast-reg,power_mw,63.6279
+pse-fast-reg,setup_slack_ns,0.040417
+pse-fast-reg,synth_cells,44956
+pse-fast-reg,timed_endpoints,37596
+pse-fast-reg,wire_length_um,524950
 pse-power,bench_superblock_cycles,342
 pse-power,cell_area_um2,8235.78
 pse-power,core_area_um2,25666.8
@@ -55,6 +69,20 @@ pse-power,setup_slack_ns,0.034771
 pse-power,synth_cells,44330
 pse-power,timed_endpoints,37582
 pse-power,wire_length_um,527896
+pse-reg,bench_superblock_cycles,342
+pse-reg,cell_area_um2,8278.28
+pse-reg,core_area_um2,25666.8
+pse-reg,die_area_um2,26366.6
+pse-reg,excepted_endpoints,264
+pse-reg,exceptions,10
+pse-reg,hold_slack_ns,0.006985
+pse-reg,max_delays_ns,10.941
+pse-reg,period_ns,0.941
+pse-reg,power_mw,57.2143
+pse-reg,setup_slack_ns,0.03489
+pse-reg,synth_cells,43834
+pse-reg,timed_endpoints,37596
+pse-reg,wire_length_um,522906
 pse-spares,bench_superblock_cycles,342
 pse-spares,cell_area_um2,8258.02
 pse-spares,core_area_um2,25666.8
