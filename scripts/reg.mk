@@ -109,3 +109,11 @@ reg-image: doc/img/reg.png
 fast-reg-image: doc/img/fast-reg.png
 
 .PHONY: reg-image fast-reg-image
+
+# DRC windows that the 1.5 and 2.2 draws read: the default draw of each
+# record sign-off and seeds 1 to 6, each run as
+# signoff run signoff/pse-reg.toml --only drc --seed N --out build/signoff/drc15-seedN
+# (drc22-seedN for pse-fast-reg)
+REG_DRC_SEEDS = 1 2 3 4 5 6
+REG_SETTINGS += DRC_POWER_RUNS='$(SIGNOFF_REG_OUT) $(foreach seed,$(REG_DRC_SEEDS),build/signoff/drc15-seed$(seed))' \
+	DRC_FAST_POWER_RUNS='$(SIGNOFF_FAST_REG_OUT) $(foreach seed,$(REG_DRC_SEEDS),build/signoff/drc22-seed$(seed))'
