@@ -8,7 +8,9 @@ and behaviour are specified in Interface (``interface.rst``), and its outline,
 pins and budgets are derived in Plan (``plan.rst``). The figures below come
 from release 1.0 (run 009, ``runs/009-release-1.0.rst``) unless another run is
 named. Release 1.1 keeps the outline and pins of 1.0, and what it changes for
-the integrator is given under Release 1.1.
+the integrator is given under Release 1.1. The releases delivered now are
+1.5 (941 ps) and 2.2 (842 ps), given under Release 1.5 and Release 2.2, each
+with the outline, pins and abstract of 1.0.
 
 Hand-off views
 --------------
@@ -1702,3 +1704,204 @@ Nothing at the pins: the outline, pins, layers, abstract, clocks, port
 budgets and register port are those of 2.0. The top takes the 2.1 Liberty
 views and delivered SDC, uses new scan patterns, and budgets the block's
 supply for 62.8 mW at the workload's activity in place of 113.8 mW.
+
+Release 1.5
+-----------
+
+Release 1.5 is the base grade with the register port mended for requests
+that meet a core reset: the function of release 1.4, with the cfg side of
+the register port seeing the core reset through a reset synchroniser of
+``core_rst_n`` on ``cfg_clk``. A request that is pending when
+``core_rst_n`` falls is now carried out again after the reset and only then
+acknowledged, as Interface (``interface.rst``), Resets, Requests across a
+reset states; no other register, port, latency or cycle changes. It is laid
+out again at 941 ps in the released outline and with the released pins, and
+drops into the place of 1.4 with nothing changed at its pins.
+``make reg-lef-check`` holds the 1.5 abstract to ``views/pse.lef`` byte for
+byte. ``make reg-views`` writes the views into ``build/reg/views/`` from
+``build/reg/flow/6_2_final.odb``, one corner a session, with the delivered
+SDC of each mode at 941 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Release 1.4
+     - Release 1.5
+   * - Liberty, SS
+     - ``views/pse_ss_1.4.lib``
+     - ``views/pse_ss_1.5.lib``
+   * - Liberty, FF
+     - ``views/pse_ff_1.4.lib``
+     - ``views/pse_ff_1.5.lib``
+   * - abstract
+     - ``views/pse.lef``
+     - ``views/pse.lef``
+
+The figures below come from the record sign-off of 1.5 and the project's
+checks on the same layout (run 025).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.4
+     - Release 1.5
+   * - power at TT with workload activity
+     - 56.5 mW
+     - 57.2 mW
+   * - static IR drop, ``VDD`` / ``VSS``
+     - 1.03% / 0.91%
+     - 0.94% / 0.93%
+   * - ``core_clk`` minimum period of the SS view
+     - 914.4 ps
+     - 918.2 ps
+   * - ``core_clk`` insertion of the SS view, min / max
+     - 167.8 / 209.1 ps
+     - 193.1 / 226.2 ps
+   * - ``core_clk`` insertion of the FF view, min / max
+     - 102.6 / 130.7 ps
+     - 116.0 / 139.0 ps
+   * - ``cfg_clk`` insertion of the SS view, max, rising edge
+     - 100.1 ps
+     - 102.0 ps
+   * - ``core_clk`` pin capacitance, SS
+     - 8.86 fF
+     - 10.36 fF
+   * - ``cfg_clk`` pin capacitance, SS
+     - 5.14 fF
+     - 7.46 fF
+   * - scan chains 0 to 13 / 14 / 15
+     - 554 / 550 / 60 flops
+     - 554 / 550 / 62 flops
+
+Liberty arcs
+~~~~~~~~~~~~
+
+``make reg-liberty-compare`` compares the 1.5 views with those of 1.4 and
+writes ``build/reg/checks/liberty/liberty_changes_CORNER_1.4.txt``. No pin is
+added or removed and no arc removed. Two arcs are added, at both corners:
+the recovery and removal of ``core_rst_n`` against ``cfg_clk`` (SS: setup
+98.6 ps, hold -49.4 ps), because ``core_rst_n`` now also clears a reset
+synchroniser on ``cfg_clk``. The reset stays asynchronous to both clocks:
+the delivered SDC bounds it into the synchronisers' clears by one
+``core_clk`` period, as before, and the top needs no new constraint. The
+comparison takes exactly these two from ``eco/reg/liberty_added.txt`` and
+fails on any other arc added. The layout is new, so most arcs move (2,990
+tables at SS by more than 1 ps), each within its port budget, which the
+sign-off run checks. The worst output transitions at SS are 22.0 ps on
+``cand_ready``, 79.3 ps on the decision port, 137.0 ps on the register port
+and 221.5 ps on ``scan_out``, within 1.3's worst of each group.
+
+Clock pins and hold
+~~~~~~~~~~~~~~~~~~~
+
+The 1.5 ``core_clk`` pin loads 10.36 fF at SS, within 1.3's 11.46 fF, and
+its ``cfg_clk`` pin 7.46 fF. The core clock check's points are made from the
+1.5 SS view, each leaf carrying the difference to 1.3's pins, and at 941 ps
+the sweep gives 42.9 to 105.4 ps at the ``core_clk`` pin at SS with every
+hold end positive, at least 8.40 ps at FF (flop to flop). The base grade's
+range of 40 to 110 ps holds.
+
+What the integrator changes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Nothing at the pins: the outline, pins, layers, abstract, clocks, port
+budgets and register port are those of the base grade. The top takes the
+1.5 Liberty views and delivered SDC and uses new scan patterns (chain 15 now
+holds 62 flops). A requester may now rely on the rule for requests across a
+core reset.
+
+Release 2.2
+-----------
+
+Release 2.2 is the 1.1875 GHz grade with the register port mended: the
+function of release 1.5, laid out at 842 ps by the 2.1 stages and settings
+in the released outline and with the released pins, in place of 2.1.
+``make fast-reg-lef-check`` holds the 2.2 abstract to ``views/pse.lef`` byte
+for byte. ``make fast-reg-views`` writes the views into
+``build/fast-reg/views/`` from ``build/fast-reg/flow/6_2_final.odb``, one
+corner a session, with the delivered SDC of each mode at 842 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Release 2.1
+     - Release 2.2
+   * - Liberty, SS
+     - ``views/pse_ss_2.1.lib``
+     - ``views/pse_ss_2.2.lib``
+   * - Liberty, FF
+     - ``views/pse_ff_2.1.lib``
+     - ``views/pse_ff_2.2.lib``
+   * - abstract
+     - ``views/pse.lef``
+     - ``views/pse.lef``
+
+The figures below come from the record sign-off of 2.2 and the project's
+checks on the same layout (run 025).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 2.1
+     - Release 2.2
+   * - power at TT with workload activity
+     - 62.8 mW
+     - 63.6 mW
+   * - static IR drop, ``VDD`` / ``VSS``
+     - 0.99% / 0.97%
+     - 1.05% / 0.94%
+   * - ``core_clk`` minimum period of the SS view
+     - 820.8 ps
+     - 805.2 ps
+   * - ``core_clk`` insertion of the SS view, min / max
+     - 185.5 / 216.3 ps
+     - 233.2 / 262.8 ps
+   * - ``core_clk`` insertion of the FF view, min / max
+     - 110.4 / 135.0 ps
+     - 132.0 / 162.2 ps
+   * - ``cfg_clk`` insertion of the SS view, max, rising edge
+     - 118.7 ps
+     - 114.7 ps
+   * - ``core_clk`` pin capacitance, SS
+     - 6.82 fF
+     - 2.74 fF
+   * - ``cfg_clk`` pin capacitance, SS
+     - 7.99 fF
+     - 7.35 fF
+   * - scan chains 0 to 13 / 14 / 15
+     - 554 / 550 / 60 flops
+     - 554 / 550 / 62 flops
+
+Liberty arcs
+~~~~~~~~~~~~
+
+``make fast-reg-liberty-compare`` compares the 2.2 views with those of 2.1.
+As in 1.5, no pin is added or removed and no arc removed, and the two arcs
+of ``core_rst_n`` against ``cfg_clk`` are added. Most arcs move (2,721
+tables at SS by more than 1 ps), each within its port budget. The largest
+move is ``scan_out[6]``'s clock-to-output, 395.7 to 564.3 ps at SS, inside
+the scan budget. Every switching output keeps its own port buffer, and the
+worst output transitions at SS are 22.5 ps on ``cand_ready``, 30.1 ps on the
+decision port, 25.1 ps on the register port and 25.8 ps on ``scan_out``.
+
+Clock pins and hold
+~~~~~~~~~~~~~~~~~~~
+
+The 2.2 ``core_clk`` pin loads 2.74 fF at SS against 6.82 fF in 2.1, so each
+leaf of the core clock points carries 8.72 fF more on ``core_clk`` (and
+2.73 fF less on ``cfg_clk``) to give the core's trees 1.3's pins. At 842 ps
+the sweep gives 42.3 to 105.2 ps at the ``core_clk`` pin at SS, and every
+hold end is positive, at least 8.70 ps at FF (flop to flop). The 40 to
+110 ps range holds.
+
+What the integrator changes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Nothing at the pins: the outline, pins, layers, abstract, clocks, port
+budgets and register port are those of 2.1. The top takes the 2.2 Liberty
+views and delivered SDC and uses new scan patterns (chain 15 now holds 62
+flops).

@@ -716,13 +716,353 @@ Open
 - Mutants 7, 8 and 107 survive sign-off's mutant check as on 1.4; the
   gating check and the count wrap test kill 7 and 8.
 
+Release 1.5
+-----------
+
+Release 1.5 is commit e04f9a8, and its release run is run 026
+(``runs/026-release-1.5-2.2.rst``). Run 026 built releases 1.5 and 2.2 from a
+clean checkout and ended in SIGNOFF PASS with the release bars on both.
+Releases 1.0 to 1.4, 2.0 and 2.1 were last rebuilt and signed off by release
+run 024 at commit 4df7ca6; ``make signoff`` and CI no longer run them.
+
+Release 1.5 is the base grade with the register port mended for requests
+that meet a core reset (run 025 gives the fault and its cause). The patch
+``eco/reg/rtl.patch``, applied after the 1.4 patch, gives the cfg side
+a reset synchroniser of ``core_rst_n`` on ``cfg_clk``. The cfg side takes
+no acknowledge while it sees the core in reset, and it keeps the request
+level high for a request that was acknowledged and still requested when the
+reset came, until the core side has carried it out again. The port now
+meets Interface (``interface.rst``), Resets, Requests across a reset. No
+other register, port, latency or cycle changes. The release is laid out
+again at 941 ps by the 1.4 stages with the released outline, pins and
+abstract, and it is signed off by ``signoff/pse-reg.toml`` with the 1.4
+limits.
+
+The bench gains a sweep in its ``core_reset`` run (``eco/reg/bench.patch``):
+MASK 1 reads and writes, each released at the acknowledge, 6 or 20 cycles
+into the reset or after it, and a STATUS read, with the fall of
+``core_rst_n`` moved from 0 to 40 ``core_clk`` cycles after the request, 369
+trials in all. Each trial is classed by what the bench saw at the fall, and
+the run checks that no ``reg_ack`` rises inside the reset, the data of the
+handshake and the register read back after the reset. On the 1.4 RTL the run
+fails at 941 and 842 ps (``make reg-core-reset-before``), and on 1.5 and 2.2
+every bench run passes.
+
+The record sign-off and checks of 1.5 and 2.2 are run 025
+(``runs/025-reg-signoff.rst``), from which their figures come.
+
+.. figure:: img/reg.png
+
+   Release 1.5. The 18 macro clock gates and their buffers are in red, with
+   the clock branch to the ten macros, and the 41 spare groups are in cyan.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.4
+     - 1.5
+   * - setup at SS, ``func`` / ``shift``
+     - +34.8 / +3,493.7 ps
+     - +34.9 / +3,490.3 ps
+   * - setup at TT / FF, ``func``
+     - +154.6 / +216.4 ps
+     - +153.8 / +219.1 ps
+   * - hold at SS / TT / FF, both modes
+     - +23.5 / +15.4 / +7.7 ps
+     - +26.0 / +15.1 / +7.0 ps
+   * - power at TT, workload activity
+     - 56.5 mW
+     - 57.2 mW
+   * - static IR drop, ``VDD`` / ``VSS``
+     - 1.03% / 0.91%
+     - 0.94% / 0.93%
+   * - cells, synthesised / placed
+     - 44,330 / 54,636
+     - 43,834 / 55,007
+   * - synthesised cell area, share of the outline's budget
+     - 48.15%
+     - 6,595.6 um2, 47.99%
+   * - SLVT share of cells
+     - 9.5%
+     - 13.0% (7,125 of 55,007)
+   * - ``core_clk`` skew at the flops, SS / FF (``make clock-skew``)
+     - 22.3 / 16.7 ps
+     - 20.3 / 16.3 ps
+   * - macro clock pins against the flops' mean, SS
+     - +3.6 to +16.3 ps
+     - -1.8 to +7.5 ps
+   * - ``core_clk`` pin load, SS
+     - 8.86 fF
+     - 10.36 fF
+   * - ``cfg_clk`` pin load, SS
+     - 5.14 fF
+     - 7.46 fF
+   * - spare cells
+     - 656, every site within 22.9 um
+     - 656, every site within 22.5 um
+   * - scan chains 0 to 13 / 14 / 15
+     - 554 / 550 / 60 flops
+     - 554 / 550 / 62 flops
+   * - mutants caught, all / control
+     - 28 of 30 / 19 of 20
+     - 28 of 30 / 19 of 20
+
+Hold by class
+~~~~~~~~~~~~~
+
+The worst hold slack by class was read by ``make hold-classes`` on run 025.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
+   * - port inputs
+     - 56.8
+     - 35.6
+     - 26.1
+   * - port outputs
+     - 78.0
+     - 51.1
+     - 34.9
+   * - register to register
+     - 26.0
+     - 15.1
+     - 8.6
+   * - clock gate enables
+     - 116.2
+     - 74.6
+     - 51.1
+   * - into macro pins
+     - 43.8
+     - 20.2
+     - 7.0
+   * - out of macro pins
+     - 221.7
+     - 
+     - 197.0
+   * - synchronisers
+     - 35.6
+     - 22.2
+     - 14.7
+
+Behind an encoder core's clock tree (``make core-clock`` at 941 ps, with
+points made from the 1.5 SS view, 42.9 to 105.4 ps at the ``core_clk`` pin
+at SS) the worst hold is +8.40 ps (FF, flop to flop).
+
+Closed
+~~~~~~
+
+Runs 025 and 026 close the following for 1.5:
+
+- the whole sign-off run of ``signoff/pse-reg.toml`` (SIGNOFF PASS, 29
+  checks, recorded in ``runs/signoff.csv``), with setup and hold met in both
+  modes at SS, TT and FF with extracted parasitics and 57.2 mW at TT against
+  the goal of 80 mW
+- the bench's sweep of requests that meet a core reset, which fails on the
+  1.4 RTL (``make reg-core-reset-before``)
+- every check and bad case of ``make reg-own-checks``: the LEF abstract
+  equal to the released one, the Liberty comparison against 1.4 with the
+  two added arcs that ``eco/reg/liberty_added.txt`` lists, output
+  transitions within 1.3's worst, the spare check, scan chains, the
+  equivalence proof of the routed netlist with every spare left out, the
+  latency, clock, Vt mix, floorplan, reset from X, delivered SDC and model
+  checks, the encoder-core clock range of 40 to 110 ps at 941 ps with points
+  made from the 1.5 SS view, hold by class, and the gating check with its
+  bad cases
+- the count wrap test and its mutant case
+- the release run of 1.5 and 2.2 from a clean checkout (run 026)
+
+No item of 1.5 stands in ``signoff/pending``.
+
+Open
+~~~~
+
+The following are listed because no check fails on them.
+
+- The views gain the recovery and removal arcs of ``core_rst_n`` against
+  ``cfg_clk`` (SS: setup 98.6 ps, hold -49.4 ps), since the reset now also
+  enters a synchroniser on ``cfg_clk``. The reset stays asynchronous, and
+  the delivered SDC bounds it as before.
+- The ``core_clk`` tree is longer than in 1.4: insertion in the SS view
+  193.1 / 226.2 ps (min / max) against 167.8 / 209.1 ps. No target covers
+  it.
+- In the trials whose acknowledge rises within one ``cfg_clk`` period of the
+  fall of ``core_rst_n`` (39 of 369 at 941 ps in run 025), the bench accepts the value from
+  before or from after the reset, and a write either stored or lost, since
+  the rule lets an acknowledge at the first edge after the fall carry the
+  state from before the reset. The design repeats such a write when
+  ``reg_req`` was still high before that edge, which the bench does not
+  require.
+- Seven DRC draws (the default draw and seeds 1 to 6), each clean, read
+  162 of the 270 windows. The 108 that none read, 38 of them with logic
+  cells, are listed in ``runs/025-drc-windows-1.5.txt``.
+- Mutants 7, 8 and 108 survive sign-off's mutant check, as 7, 8 and 107 did
+  on 1.4 (108 is at the same place as 1.4's 107); the gating check and the
+  count wrap test kill 7 and 8.
+- The macros' power follows their access duty over the workload run, as in
+  1.4.
+
+Release 2.2
+-----------
+
+Release 2.2 is commit e04f9a8, released with 1.5 in run 026.
+
+Release 2.2 is the 1.1875 GHz grade with the register port mended: the
+function of release 1.5 laid out at 842 ps by the 2.1 stages and settings
+(the area goal, ``MACRO_CLOCK_AIM=-8``, ``MACRO_CLOCK_VTS="SL R"`` and
+``BUFFER_EVERY_OUTPUT=1``) with the released outline, pins and abstract. It
+is signed off by ``signoff/pse-fast-reg.toml`` with the 2.1 limits.
+
+.. figure:: img/fast-reg.png
+
+   Release 2.2, drawn as release 2.1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 2.1
+     - 2.2
+   * - setup at SS, ``func`` / ``shift``
+     - +25.0 / +3,459.8 ps
+     - +40.4 / +3,486.3 ps
+   * - setup at TT / FF, ``func``
+     - +127.9 / +165.6 ps
+     - +128.8 / +174.9 ps
+   * - hold at SS / TT / FF, both modes
+     - +23.1 / +14.4 / +8.5 ps
+     - +26.3 / +15.9 / +7.9 ps
+   * - power at TT, workload activity
+     - 62.8 mW
+     - 63.6 mW
+   * - static IR drop, ``VDD`` / ``VSS``
+     - 0.99% / 0.97%
+     - 1.05% / 0.94%
+   * - cells, synthesised / placed
+     - 44,994 / 55,101
+     - 44,956 / 56,137
+   * - synthesised cell area, share of the outline's budget
+     - 6,687.4 um2, 48.66%
+     - 6,699.7 um2, 48.75%
+   * - SLVT share of cells
+     - 18.6%
+     - 19.4% (10,908 of 56,137)
+   * - ``core_clk`` skew at the flops, SS / FF (``make clock-skew``)
+     - 18.8 / 16.8 ps
+     - 16.1 / 10.8 ps
+   * - macro clock pins against the flops' mean, SS
+     - -2.0 to +7.1 ps
+     - -2.0 to +6.4 ps
+   * - ``core_clk`` pin load, SS
+     - 6.82 fF
+     - 2.74 fF
+   * - ``cfg_clk`` pin load, SS
+     - 7.99 fF
+     - 7.35 fF
+   * - spare cells
+     - 656, every site within 22.6 um
+     - 656, every site within 22.8 um
+   * - scan chains 0 to 13 / 14 / 15
+     - 554 / 550 / 60 flops
+     - 554 / 550 / 62 flops
+   * - mutants caught, all / control
+     - 28 of 30 / 19 of 20
+     - 28 of 30 / 19 of 20
+
+Hold by class
+~~~~~~~~~~~~~
+
+The worst hold slack by class was read by ``make hold-classes`` on run 025.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
+   * - port inputs
+     - 62.3
+     - 42.3
+     - 29.2
+   * - port outputs
+     - 89.8
+     - 60.1
+     - 43.0
+   * - register to register
+     - 26.3
+     - 15.9
+     - 7.9
+   * - clock gate enables
+     - 114.2
+     - 76.4
+     - 53.0
+   * - into macro pins
+     - 42.8
+     - 22.1
+     - 10.4
+   * - out of macro pins
+     - 206.0
+     - 
+     - 182.5
+   * - synchronisers
+     - 35.5
+     - 22.8
+     - 14.7
+
+Behind an encoder core's clock tree (``make core-clock`` at 842 ps, with
+points made from the 2.2 SS view, 42.3 to 105.2 ps at the ``core_clk`` pin
+at SS) the worst hold is +8.70 ps (FF, flop to flop).
+
+Closed
+~~~~~~
+
+Runs 025 and 026 close the following for 2.2:
+
+- the whole sign-off run of ``signoff/pse-fast-reg.toml`` (SIGNOFF PASS, 29
+  checks, recorded in ``runs/signoff.csv``), with setup and hold met in both
+  modes at SS, TT and FF and 63.6 mW at TT against the goal of 80 mW
+- the bench's sweep of requests that meet a core reset, which fails on the
+  1.4 RTL at 842 ps
+- every check and bad case of ``make fast-reg-own-checks``, as for 2.1: the
+  macro gate report with its rule and bad cases (on a copy of the 2.2 report
+  with bank 0's read pin moved to +16.3 ps, and on a negative enable
+  slack), the core clock points from the 2.2 SS view and their bad case on
+  2.0, the Liberty comparison against 2.1 with the two listed added arcs,
+  and the other checks listed for 1.5
+- the count wrap test and its mutant case
+- the release run of 1.5 and 2.2 from a clean checkout (run 026)
+
+No item of 2.2 stands in ``signoff/pending``.
+
+Open
+~~~~
+
+- The views gain the same two arcs of ``core_rst_n`` against ``cfg_clk`` as
+  in 1.5.
+- The ``core_clk`` pin loads 2.74 fF at SS against 6.82 fF in 2.1, so the
+  core clock points carry 8.72 fF on each ``core_clk`` leaf.
+- The bench's acceptance of either value in the trials within one
+  ``cfg_clk`` period of the fall, as for 1.5.
+- Seven DRC draws, each clean, read 161 of the 270 windows. The 109 that
+  none read, 39 of them with logic cells, are listed in
+  ``runs/025-drc-windows-2.2.txt``.
+- Mutants 7, 8 and 108 survive, as on 1.5.
+- The macro pins' aim of -8 ps under the placement estimate comes from the
+  2.1 trials, as in 2.1; the macro gate report holds the band.
+
 Targets and results
 -------------------
 
 The table gives the targets against the measured results of releases 1.0 to
-1.3, 2.0, 1.4 and 2.1. The figures of 1.0 to 1.3 come from release run 015, those of 2.0 from
-runs 017 and 018, those of 1.4 from runs 020 and 021, and those of 2.1 from
-runs 023 and 024.
+1.3, 2.0, 1.4 and 2.1. The figures of 1.0 to 1.3 come from release run 015,
+those of 2.0 from runs 017 and 018, those of 1.4 from runs 020 and 021, and
+those of 2.1 from runs 023 and 024. Releases 1.5 and 2.2 are given against
+1.4 and 2.1 in their own sections above, from runs 025 and 026.
 
 .. list-table::
    :header-rows: 1
@@ -955,7 +1295,11 @@ Files and targets
 -----------------
 
 ``build/`` holds every result and is never committed. The released LEF
-abstract and the Liberty views of the seven releases are kept in ``views/``.
+abstract and the Liberty views of the nine releases are kept in ``views/``.
+``make``, ``make signoff``, ``make release`` and CI build and judge releases
+1.5 and 2.2 only. The rules, stages, patches and ECO scripts of releases
+1.0 to 2.1 stay in the tree for reference and run at commit 4df7ca6, where
+``make release`` rebuilt and signed off all seven (run 024).
 
 .. list-table::
    :header-rows: 1
@@ -989,6 +1333,15 @@ abstract and the Liberty views of the seven releases are kept in ``views/``.
      - those of 1.0, with ``flow/pins_released.tcl`` for the pins and
        ``flow/macro_gates.tcl`` in the tree stage
      - ``scripts/fast_power*.mk``
+   * - 1.5
+     - patch, bench patch, design file and added Liberty arcs in ``eco/reg/``
+       (after the 1.4 patch)
+     - those of 1.4
+     - ``scripts/reg.mk``, which runs the 1.4 rules
+   * - 2.2
+     - design file in ``eco/fast-reg/`` (the 1.5 patches)
+     - those of 2.1
+     - ``scripts/reg.mk``, which runs the 2.1 rules
 
 The functional constraints of 2.0 are in ``constraints/pse_fast_func.sdc``,
 which reads those of the base grade. The gating check of 1.4 is in
@@ -1001,13 +1354,23 @@ which reads those of the base grade. The gating check of 1.4 is in
    * - Command
      - Does
    * - ``make signoff``
-     - every configuration built, with its whole sign-off run and the
-       project's own checks, and the checks that 1.0, 1.1 and 1.2 rebuild to
-       their released layouts
+     - releases 1.5 and 2.2 built, each with its whole sign-off run and the
+       project's own checks
    * - ``make release``
-     - the same with the release bars, into ``build/signoff/release``,
-       ``release-status``, ``release-spares``, ``release-stall``,
-       ``release-fast``, ``release-power`` and ``release-fast-power``
+     - the same with the release bars, into ``build/signoff/release-reg``
+       and ``release-fast-reg``
+   * - ``make reg-final reg-views``, ``make fast-reg-final fast-reg-views``
+     - releases 1.5 and 2.2: the 1.4 and 2.1 rules on the mended sources,
+       into ``build/reg`` and ``build/fast-reg``, with their views
+   * - ``make reg-own-checks``, ``make fast-reg-own-checks``, ``make
+       reg-count-wrap``, ``make fast-reg-count-wrap``
+     - every project check and bad case on the 1.5 and 2.2 layouts, and the
+       count wrap on their sources
+   * - ``make reg-core-reset-before``
+     - the bench's ``core_reset`` run on the 1.4 RTL at 941 and 842 ps, which
+       must fail
+   * - ``make reg-image``, ``make fast-reg-image``
+     - the pictures of the 1.5 and 2.2 layouts
    * - ``make gds views``
      - release 1.0 from RTL to GDS, and the hand-off views in
        ``build/views/``
@@ -1068,19 +1431,13 @@ which reads those of the base grade. The gating check of 1.4 is in
    * - ``make lanes``
      - trial synthesis at ``LANES`` = 1, 2 and 3
 
-At release 2.1, ``make test`` (as CI runs it through ``.ci/run``) covers the
-model and its cases, and the bench with coverage and mutants of 1.0, of the
-1.1 function, of the 2.0 grade (the 1.3 function) and of 2.1 (the 1.4
-function). It also runs the lock and design checks of 1.2, 1.3 and 1.4, the
-bad cases of the spare checks and of the 1.3 view, mask, spare and scan
-checks, reset from X, the count wrap, the 1.4 gating check on the RTL with
-its two bad cases, and the bad case of the 2.1 core clock points. On 2.1 it
-runs the flow through placement with its checks of the 842 ps constraints,
-and the equivalence, early sign-off, floorplan and Vt mix checks. All 20 of
-20 steps passed on a clean clone of 4df7ca6 in 883 s of step time (887 s
-with the package installation) on the default eight cores, and on a clean
-clone of c399c26, which differs from it in run records alone, in 1,107 s
-(1,115 s) on seven cores beside the release run, and on a clean clone of
-a4d8b71, which differs from those in documents and run records alone, in
-1,018 s (1,023 s) on eight cores, each with an empty HOME (``env -i`` with
-only ``PATH`` set, run 024).
+At releases 1.5 and 2.2, ``make test`` (as CI runs it through ``.ci/run``)
+covers the model and its cases, reset from X on the 1.5 RTL, the bench with
+coverage and mutants of 1.5 and of 2.2, the ``core_reset`` run on the 1.4
+RTL that must fail, the count wrap and its mutant case, the gating check on
+the 1.5 RTL with its bad cases, and the bad case of the core clock points.
+On 2.2 it runs the flow through placement with its checks of the 842 ps
+constraints, and the equivalence, early sign-off, floorplan and Vt mix
+checks. All 14 of 14 steps passed on a clean clone of e04f9a8 in 1,583 s of step
+time (1,595 s with the package installation) on seven cores, with an empty
+HOME (``env -i`` with only ``PATH`` set, run 026).
