@@ -1711,10 +1711,9 @@ Release 1.5
 Release 1.5 is the base grade with the register port mended for requests
 that meet a core reset: the function of release 1.4, with the cfg side of
 the register port seeing the core reset through a reset synchroniser of
-``core_rst_n`` on ``cfg_clk``. A request that is pending when
-``core_rst_n`` falls is now carried out again after the reset and only then
-acknowledged, as Interface (``interface.rst``), Resets, Requests across a
-reset states; no other register, port, latency or cycle changes. It is laid
+``core_rst_n`` on ``cfg_clk``. Requests that meet a core reset now follow
+Interface (``interface.rst``), Resets, Requests across a reset. No other
+register, port, latency or cycle changes. It is laid
 out again at 941 ps in the released outline and with the released pins, and
 drops into the place of 1.4 with nothing changed at its pins.
 ``make reg-lef-check`` holds the 1.5 abstract to ``views/pse.lef`` byte for
@@ -1809,8 +1808,8 @@ What the integrator changes
 Nothing at the pins: the outline, pins, layers, abstract, clocks, port
 budgets and register port are those of the base grade. The top takes the
 1.5 Liberty views and delivered SDC and uses new scan patterns (chain 15 now
-holds 62 flops). A requester may now rely on the rule for requests across a
-core reset.
+holds 62 flops). The requester follows Interface, Resets, Requests across a
+reset.
 
 Release 2.2
 -----------

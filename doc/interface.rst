@@ -531,9 +531,10 @@ while such a write is held or is being synchronised. A header transferred
 within twelve ``core_clk`` cycles after ``reg_req`` rises may still be
 admitted ahead of the write. A write therefore never takes effect within a
 superblock's merge. With the input streaming, the wait ends about 40 core
-cycles (about 170 at ``LANES`` = 1) after the last record beat of the
-superblock being received, whatever the decision port does. A table read
-returns the stored value even while lanes read the table.
+cycles (170 to 430 at ``LANES`` = 1, where merges queue in the one lane)
+after the last record beat of the superblock being received, whatever the
+decision port does. A table read returns the stored value even while lanes
+read the table.
 
 Resets
 ------
