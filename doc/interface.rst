@@ -602,6 +602,12 @@ Conflicts
    * - header offered in the first cycle after a core reset, with a
        register write pending across the reset
      - the write is done first, then the header is admitted
+   * - RATE or MASK write raised while an earlier request is still being
+       finished (a repeat after a core reset, or a request that a cfg reset
+       left in the core side)
+     - the write waits for that request, and a header transferred more than
+       twelve ``core_clk`` cycles after the write's ``reg_req`` rose waits
+       for the write
    * - header and record beat in the first cycles after a core reset
      - ``cand_ready`` is low until the reset is left; the header is then
        accepted as the first beat

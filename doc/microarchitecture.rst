@@ -185,6 +185,15 @@ level crosses back as well, and the cfg side starts no request while it is
 high. RATE and MASK writes wait in the core side while any slot is merging,
 and hold header admission meanwhile.
 
+A RATE or MASK write also holds header admission before the core side has
+it. The cfg side raises a second level while such a write is requested and
+its own request level is not yet up, which covers the time an earlier
+request takes to finish (a repeat after a core reset, or a request that a
+cfg reset left in the core side). This level crosses through its own
+synchroniser and holds headers there. It falls one ``cfg_clk`` edge after
+the write's request level has risen, so the core side sees the request level
+before the hold ends.
+
 The cfg side also sees the core reset, through a reset synchroniser of
 ``core_rst_n`` on ``cfg_clk`` with one plain flop after it, so that it knows
 of the reset from the second ``cfg_clk`` edge after the fall. Until the reset

@@ -89,8 +89,9 @@ There are two modes. In the functional mode (``func``) ``scan_mode`` and
      - 10% early and late
 
 The register handshake is the only crossing between the clocks. Request and
-acknowledge pass through two-flop synchronisers, and address, data and read
-data are stable while qualified. Each direction is therefore bounded by a
+acknowledge pass through two-flop synchronisers, as does the level that holds
+headers for a requested table or mask write, and address, data and read data
+are stable while qualified. Each direction is therefore bounded by a
 ``set_max_delay`` of one ``core_clk`` period without clock latency, and hold
 is not checked between the two clocks. The reset inputs are asynchronous and
 enter through their reset synchronisers. ``core_rst_n`` has a second one on

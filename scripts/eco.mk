@@ -84,3 +84,4 @@ include scripts/stall_checks.mk
 include scripts/stall_views.mk
 include scripts/path_groups.mk
 include scripts/reg.mk
+include scripts/admit.mk
