@@ -27,7 +27,7 @@ export NETLIST = $(FLOW)/synth/pse.v
 
 .PHONY: all synth floorplan place cts route final gds views image routed-image ci-flow check-floorplan stitched equivalence vt-mix lanes clean-flow FORCE
 
-all: reg-views fast-reg-views
+all: admit-views fast-admit-views
 
 # a stamp is rewritten only when the checksums of its inputs, or the
 # settings given as its argument, change, so a stage is redone for new
@@ -67,7 +67,7 @@ STAGE_SETTINGS = $(strip $(if $(PLACE_SPARES),spares $(PLACE_SPARES)) $(if $(PIN
 	$(if $(HOLD_PORT_BUFFERS),hold_port_buffers $(HOLD_PORT_BUFFERS)) $(if $(GATED_MACRO_CLOCKS),gated_macro_clocks $(GATED_MACRO_CLOCKS)))
 # settings of the tree stage alone count from that stage on
 TREE_SETTINGS = $(strip $(if $(MACRO_CLOCK_AIM),macro_clock_aim $(MACRO_CLOCK_AIM)) $(if $(MACRO_CLOCK_VTS),macro_clock_vts $(MACRO_CLOCK_VTS)) \
-	$(if $(BUFFER_EVERY_OUTPUT),buffer_every_output $(BUFFER_EVERY_OUTPUT)))
+	$(if $(BUFFER_EVERY_OUTPUT),buffer_every_output $(BUFFER_EVERY_OUTPUT)) $(if $(CLOCK_ROOT_REACH),clock_root_reach $(CLOCK_ROOT_REACH)))
 
 define stage
 $(FLOW)/$(1).sum: $(FLOW)/$(2) flow/$(3).tcl $(STAGE_INPUTS) FORCE
@@ -112,9 +112,11 @@ endif
 # keeps the repair off the port buffers, GATED_MACRO_CLOCKS=1 finds each
 # macro clock pin through its own clock gate, MACRO_CLOCK_AIM and
 # MACRO_CLOCK_VTS place the gated pins against the flops, and
-# BUFFER_EVERY_OUTPUT=1 gives every switching output a port buffer
+# BUFFER_EVERY_OUTPUT=1 gives every switching output a port buffer, and
+# CLOCK_ROOT_REACH (um) bounds the wire from the core_clk pin to the root
 HOLD_PORT_BUFFERS ?=
 BUFFER_EVERY_OUTPUT ?=
+CLOCK_ROOT_REACH ?=
 GATED_MACRO_CLOCKS ?=
 MACRO_CLOCK_AIM ?=
 MACRO_CLOCK_VTS ?=
@@ -130,6 +132,9 @@ $(FLOW)/4_1_cts.odb: export BUFFER_EVERY_OUTPUT := $(BUFFER_EVERY_OUTPUT)
 endif
 ifneq ($(MACRO_CLOCK_VTS),)
 $(FLOW)/4_1_cts.odb: export MACRO_CLOCK_VTS := $(MACRO_CLOCK_VTS)
+endif
+ifneq ($(CLOCK_ROOT_REACH),)
+$(FLOW)/4_1_cts.odb: export CLOCK_ROOT_REACH := $(CLOCK_ROOT_REACH)
 endif
 ifeq ($(GATED_MACRO_CLOCKS),1)
 $(FLOW)/4_1_cts.sum: flow/macro_gates.tcl
@@ -365,22 +370,22 @@ readme-image: doc/img/pse.png
 test:
 	bash scripts/test.sh
 
-# the delivered releases, 1.5 at 941 ps and 2.2 at 842 ps, each from a
+# the delivered releases, 1.6 at 941 ps and 2.3 at 842 ps, each from a
 # clean checkout to GDS and views, with its whole sign-off run and the
-# project's own checks, one sign-off run at a time. Releases 1.0 to 1.4, 2.0
-# and 2.1 and their ECOs are rebuilt and signed off by make release at
-# 4df7ca6, and no target here runs them.
+# project's own checks, one sign-off run at a time. Releases 1.5 and 2.2 are
+# rebuilt and signed off by make release at e04f9a8, and releases 1.0 to 1.4,
+# 2.0 and 2.1 and their ECOs at 4df7ca6; no target here runs them.
 signoff:
 	@status=0; \
-	if $(MAKE) reg-views; then \
-		signoff run signoff/pse-reg.toml -j $(THREADS) --out $(SIGNOFF_REG_OUT) $(SIGNOFF_REG_FLAGS) || status=1; \
-		$(MAKE) reg-own-checks reg-count-wrap reg-count-wrap-bad reg-core-reset-before || status=1; \
+	if $(MAKE) admit-views; then \
+		signoff run signoff/pse-admit.toml -j $(THREADS) --out $(SIGNOFF_ADMIT_OUT) $(SIGNOFF_ADMIT_FLAGS) || status=1; \
+		$(MAKE) admit-own-checks admit-count-wrap admit-count-wrap-bad admit-before || status=1; \
 	else \
 		status=1; \
 	fi; \
-	if $(MAKE) fast-reg-views; then \
-		signoff run signoff/pse-fast-reg.toml -j $(THREADS) --out $(SIGNOFF_FAST_REG_OUT) $(SIGNOFF_FAST_REG_FLAGS) || status=1; \
-		$(MAKE) fast-reg-own-checks fast-reg-count-wrap fast-reg-count-wrap-bad || status=1; \
+	if $(MAKE) fast-admit-views; then \
+		signoff run signoff/pse-fast-admit.toml -j $(THREADS) --out $(SIGNOFF_FAST_ADMIT_OUT) $(SIGNOFF_FAST_ADMIT_FLAGS) || status=1; \
+		$(MAKE) fast-admit-own-checks fast-admit-count-wrap fast-admit-count-wrap-bad || status=1; \
 	else \
 		status=1; \
 	fi; \
@@ -388,7 +393,7 @@ signoff:
 
 # the release: the same from a clean checkout, with the release bars
 release:
-	$(MAKE) signoff SIGNOFF_REG_FLAGS=--release SIGNOFF_REG_OUT=build/signoff/release-reg \
-		SIGNOFF_FAST_REG_FLAGS=--release SIGNOFF_FAST_REG_OUT=build/signoff/release-fast-reg
+	$(MAKE) signoff SIGNOFF_ADMIT_FLAGS=--release SIGNOFF_ADMIT_OUT=build/signoff/release-admit \
+		SIGNOFF_FAST_ADMIT_FLAGS=--release SIGNOFF_FAST_ADMIT_OUT=build/signoff/release-fast-admit
 
 .PHONY: readme-image test signoff release

@@ -79,6 +79,30 @@ estimate_parasitics -placement
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers {*}$clock_tree_options
 report_cts -out_file $flow_dir/reports/cts.txt
 
+# root buffer near the clock pin
+# the builder places the root toward the centre of its first level, and the
+# wire from the core_clk pin to it sets the pin's load; CLOCK_ROOT_REACH (um)
+# moves the root along that line to within the given distance of the pin
+if {[info exists ::env(CLOCK_ROOT_REACH)] && $::env(CLOCK_ROOT_REACH) ne ""} {
+    set roots [lmap iterm [$clock_net getITerms] { expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]} }]
+    if {[llength $roots] != 1} { error "$core_clock drives [llength $roots] cells after the tree, not one root buffer" }
+    set root [lindex $roots 0]
+    set units [$block getDbUnitsPerMicron]
+    set pin_box [[lindex [[$block findBTerm $core_clock] getBPins] 0] getBBox]
+    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    lassign [$root getLocation] root_x root_y
+    set distance [expr {abs($root_x - $pin_x) + abs($root_y - $pin_y)}]
+    set reach [expr {$::env(CLOCK_ROOT_REACH) * $units}]
+    if {$distance > $reach} {
+        set scale [expr {double($reach) / $distance}]
+        $root setLocation [expr {int($pin_x + ($root_x - $pin_x) * $scale)}] [expr {int($pin_y + ($root_y - $pin_y) * $scale)}]
+    }
+    lassign [$root getLocation] moved_x moved_y
+    puts [format "clock root %s: %.1f um from the pin, %.1f um after the move" [$root getName] \
+        [expr {double($distance) / $units}] [expr {double(abs($moved_x - $pin_x) + abs($moved_y - $pin_y)) / $units}]]
+}
+
 # each macro gets a clock buffer of its own beside its clock pins, so that
 # the macros' pin loads do not slow the edges of the flops on a leaf net.
 # The buffer's input (the nearest leaf net of flops, the net above it or the

@@ -9,9 +9,14 @@ SIGNOFF_ADMIT_FLAGS ?=
 SIGNOFF_FAST_ADMIT_OUT ?= build/signoff/pse-fast-admit
 SIGNOFF_FAST_ADMIT_FLAGS ?=
 
+# the placement's repair leaves two small inverters ahead of cand_ready, so
+# the tree stage would give that output no port buffer; every switching
+# output gets one, as in 2.1 and later. The 2.3 tree put its root buffer
+# 79 um from the core_clk pin, which loads the pin above 1.3's 11.46 fF, so
+# the root is kept within 60 um of the pin (about 10 fF)
 ADMIT_SETTINGS = POWER=$(ADMIT) POWER_DESIGN=eco/admit/design.json POWER_PATCHES='$(ADMIT_PATCHES)' POWER_RELEASE=1.6 POWER_LIBERTY_BASE=1.5 \
 	GATING=$(ADMIT)/gating SIGNOFF_POWER_OUT=$(SIGNOFF_ADMIT_OUT) SIGNOFF_POWER_FLAGS='$(SIGNOFF_ADMIT_FLAGS)' \
-	COUNT_WRAP_BENCH=$(REG_COUNT_WRAP_BENCH)
+	COUNT_WRAP_BENCH=$(REG_COUNT_WRAP_BENCH) BUFFER_EVERY_OUTPUT=1 CLOCK_ROOT_REACH=60
 FAST_ADMIT_SETTINGS = $(ADMIT_SETTINGS) FAST_POWER=$(FAST_ADMIT) FAST_POWER_DESIGN=eco/fast-admit/design.json FAST_POWER_RELEASE=2.3 FAST_POWER_LIBERTY_BASE=2.2 FAST_POWER_MACRO_BAD_MOVED=1 \
 	SIGNOFF_FAST_POWER_OUT=$(SIGNOFF_FAST_ADMIT_OUT) SIGNOFF_FAST_POWER_FLAGS='$(SIGNOFF_FAST_ADMIT_FLAGS)'
 
@@ -47,6 +52,25 @@ admit-gating-rtl: admit-src
 	@$(MAKE) --no-print-directory gating-check-rtl gating-check-bad gating-check-mutant7 $(ADMIT_SETTINGS)
 
 .PHONY: admit-reset-x admit-gating-rtl
+
+# pictures of the 1.6 and 2.3 layouts
+doc/img/admit.png: $(ADMIT)/flow/6_2_final.odb flow/image_power.tcl
+	@mkdir -p doc/img $(ADMIT)/logs
+	QT_QPA_PLATFORM=offscreen ROUTED_DEF=$(ADMIT)/flow/final.def IMAGE=$(abspath $@) \
+		taskset -c $(CPUS) $(OPENROAD) -threads $(THREADS) -gui -exit flow/image_power.tcl > $(ADMIT)/logs/image_admit.log 2>&1 \
+		|| { tail $(ADMIT)/logs/image_admit.log; exit 1; }
+
+doc/img/fast-admit.png: $(FAST_ADMIT)/flow/6_2_final.odb flow/image_power.tcl
+	@mkdir -p doc/img $(FAST_ADMIT)/logs
+	QT_QPA_PLATFORM=offscreen ROUTED_DEF=$(FAST_ADMIT)/flow/final.def IMAGE=$(abspath $@) IMAGE_WIDTH=560 \
+		taskset -c $(CPUS) $(OPENROAD) -threads $(THREADS) -gui -exit flow/image_power.tcl > $(FAST_ADMIT)/logs/image_fast_admit.log 2>&1 \
+		|| { tail $(FAST_ADMIT)/logs/image_fast_admit.log; exit 1; }
+
+admit-image: doc/img/admit.png
+
+fast-admit-image: doc/img/fast-admit.png
+
+.PHONY: admit-image fast-admit-image
 
 # the 1.6 bench on the RTL before each mend, at 941 and 842 ps: the trees
 # run, which ends with the write wait sweep, on the 1.5 RTL (build/reg/src)
@@ -90,3 +114,11 @@ admit-before: admit-src fast-admit-src reg-src power-src
 	@echo "the trees run failed on the 1.5 RTL and the core_reset run on the 1.4 RTL, at 941 and 842 ps, as expected"
 
 .PHONY: admit-before
+
+# DRC windows that the 1.6 and 2.3 draws read: the default draw of each
+# record sign-off and seeds 1 to 6, each run as
+# signoff run signoff/pse-admit.toml --only drc --seed N --out build/signoff/drc16-seedN
+# (drc23-seedN for pse-fast-admit)
+ADMIT_DRC_SEEDS = 1 2 3 4 5 6
+ADMIT_SETTINGS += DRC_POWER_RUNS='$(SIGNOFF_ADMIT_OUT) $(foreach seed,$(ADMIT_DRC_SEEDS),build/signoff/drc16-seed$(seed))' \
+	DRC_FAST_POWER_RUNS='$(SIGNOFF_FAST_ADMIT_OUT) $(foreach seed,$(ADMIT_DRC_SEEDS),build/signoff/drc23-seed$(seed))'

@@ -1,9 +1,9 @@
 #!/usr/bin/env bash
-# the project's test: model and cases, and on the delivered releases 1.5 and
-# 2.2 the function sign-off, the core reset run's failure on the 1.4 RTL,
-# four-state reset, count wrap and gating checks,
-# the clock pin points' bad case, and on 2.2 the checked flow through global
-# placement, equivalence, early sign-off and the layout checks
+# the project's test: model and cases, and on the delivered releases 1.6 and
+# 2.3 the function sign-off, the failures of the write wait and core reset
+# runs on the RTL before each mend, four-state reset, count wrap and gating
+# checks, the clock pin points' bad case, and on 2.3 the checked flow through
+# global placement, equivalence, early sign-off and the layout checks
 set -u
 
 cd "$(dirname "$0")/.."
@@ -70,18 +70,18 @@ settings="CPUS=$CPUS THREADS=$THREADS TB_CPUS=$TB_CPUS TB_THREADS=$TB_THREADS"
 
 step cases 5 "make cases-check $settings"
 step model 5 "make model-test $settings"
-step reset-x 10 "make reg-reset-x $settings CHECK_CPUS=$CPUS CHECK_THREADS=$THREADS"
-step function 50 "make reg-src $settings && signoff_partial signoff/pse-reg.toml build/ci/signoff-reg-function --only lock,design,bench,coverage,mutants"
-step core-reset-before 15 "make reg-core-reset-before $settings"
-step fast-function 50 "make fast-reg-src $settings && signoff_partial signoff/pse-fast-reg.toml build/ci/signoff-fast-reg-function --only lock,design,bench,coverage,mutants"
-step count-wrap 10 "make reg-count-wrap reg-count-wrap-bad $settings"
-step gating 5 "make reg-gating-rtl $settings CHECK_CPUS=$CPUS CHECK_THREADS=$THREADS"
-step pin-points 5 "make fast-reg-core-clock-points-bad $settings"
-step flow 25 "make fast-reg-ci-flow $settings"
-step equivalence 25 "make fast-reg-equivalence $settings"
-step early 15 "make fast-reg-stitched $settings && signoff_partial signoff/pse-fast-reg.toml build/ci/signoff-early --early build/fast-reg/flow/pse_stitched.def"
-step floorplan 20 "make fast-reg-check-floorplan $settings"
-step vt-mix 5 "make fast-reg-vt-mix $settings"
+step reset-x 10 "make admit-reset-x $settings CHECK_CPUS=$CPUS CHECK_THREADS=$THREADS"
+step function 50 "make admit-src $settings && signoff_partial signoff/pse-admit.toml build/ci/signoff-admit-function --only lock,design,bench,coverage,mutants"
+step before 20 "make admit-before $settings"
+step fast-function 50 "make fast-admit-src $settings && signoff_partial signoff/pse-fast-admit.toml build/ci/signoff-fast-admit-function --only lock,design,bench,coverage,mutants"
+step count-wrap 10 "make admit-count-wrap admit-count-wrap-bad $settings"
+step gating 5 "make admit-gating-rtl $settings CHECK_CPUS=$CPUS CHECK_THREADS=$THREADS"
+step pin-points 5 "make fast-admit-core-clock-points-bad $settings"
+step flow 25 "make fast-admit-ci-flow $settings"
+step equivalence 25 "make fast-admit-equivalence $settings"
+step early 15 "make fast-admit-stitched $settings && signoff_partial signoff/pse-fast-admit.toml build/ci/signoff-early --early build/fast-admit/flow/pse_stitched.def"
+step floorplan 20 "make fast-admit-check-floorplan $settings"
+step vt-mix 5 "make fast-admit-vt-mix $settings"
 
 echo
 printf '%s\n' "${summary[@]}"
