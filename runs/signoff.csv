@@ -13,6 +13,20 @@ pse,setup_slack_ns,0.031397
 pse,synth_cells,44252
 pse,timed_endpoints,37318
 pse,wire_length_um,546750
+pse-admit,bench_superblock_cycles,342
+pse-admit,cell_area_um2,8388.44
+pse-admit,core_area_um2,25666.8
+pse-admit,die_area_um2,26366.6
+pse-admit,excepted_endpoints,268
+pse-admit,exceptions,10
+pse-admit,hold_slack_ns,0.007991
+pse-admit,max_delays_ns,10.941
+pse-admit,period_ns,0.941
+pse-admit,power_mw,57.1609
+pse-admit,setup_slack_ns,0.037799
+pse-admit,synth_cells,44081
+pse-admit,timed_endpoints,37604
+pse-admit,wire_length_um,537358
 pse-fast,bench_superblock_cycles,342
 pse-fast,cell_area_um2,8286.08
 pse-fast,core_area_um2,25666.8
@@ -27,6 +41,20 @@ pse-fast,setup_slack_ns,0.028985
 pse-fast,synth_cells,45237
 pse-fast,timed_endpoints,37546
 pse-fast,wire_length_um,526932
+pse-fast-admit,bench_superblock_cycles,342
+pse-fast-admit,cell_area_um2,8377.74
+pse-fast-admit,core_area_um2,25666.8
+pse-fast-admit,die_area_um2,26366.6
+pse-fast-admit,excepted_endpoints,268
+pse-fast-admit,exceptions,10
+pse-fast-admit,hold_slack_ns,0.008003
+pse-fast-admit,max_delays_ns,10.842
+pse-fast-admit,period_ns,0.842
+pse-fast-admit,power_mw,63.4741
+pse-fast-admit,setup_slack_ns,0.021298
+pse-fast-admit,synth_cells,44486
+pse-fast-admit,timed_endpoints,37604
+pse-fast-admit,wire_length_um,535521
 pse-fast-power,bench_superblock_cycles,342
 pse-fast-power,cell_area_um2,8322.86
 pse-fast-power,core_area_um2,25666.8

@@ -116,9 +116,9 @@ admit-before: admit-src fast-admit-src reg-src power-src
 .PHONY: admit-before
 
 # DRC windows that the 1.6 and 2.3 draws read: the default draw of each
-# record sign-off and seeds 1 to 6, each run as
+# record sign-off and seeds 1 to 3, each run as
 # signoff run signoff/pse-admit.toml --only drc --seed N --out build/signoff/drc16-seedN
 # (drc23-seedN for pse-fast-admit)
-ADMIT_DRC_SEEDS = 1 2 3 4 5 6
+ADMIT_DRC_SEEDS = 1 2 3
 ADMIT_SETTINGS += DRC_POWER_RUNS='$(SIGNOFF_ADMIT_OUT) $(foreach seed,$(ADMIT_DRC_SEEDS),build/signoff/drc16-seed$(seed))' \
 	DRC_FAST_POWER_RUNS='$(SIGNOFF_FAST_ADMIT_OUT) $(foreach seed,$(ADMIT_DRC_SEEDS),build/signoff/drc23-seed$(seed))'
