@@ -9,7 +9,7 @@ pins and budgets are derived in Plan (``plan.rst``). The figures below come
 from release 1.0 (run 009, ``runs/009-release-1.0.rst``) unless another run is
 named. Release 1.1 keeps the outline and pins of 1.0, and what it changes for
 the integrator is given under Release 1.1. The releases delivered now are
-1.5 (941 ps) and 2.2 (842 ps), given under Release 1.5 and Release 2.2, each
+1.6 (941 ps) and 2.3 (842 ps), given under Release 1.6 and Release 2.3, each
 with the outline, pins and abstract of 1.0.
 
 Hand-off views
@@ -1904,3 +1904,158 @@ Nothing at the pins: the outline, pins, layers, abstract, clocks, port
 budgets and register port are those of 2.1. The top takes the 2.2 Liberty
 views and delivered SDC and uses new scan patterns (chain 15 now holds 62
 flops).
+
+Release 1.6
+-----------
+
+Release 1.6 is release 1.5 with header admission also held from the cfg
+side while a RATE or MASK write is requested and not yet passed to the core
+side, so that such a write raised while an earlier request is still being
+finished follows the held-write rule of Interface (``interface.rst``),
+Register map. No register, port, latency or cycle changes, and the timing
+of the register port's handshake is that of 1.5. It is laid out again at
+941 ps in the released outline and with the released pins, and drops into
+the place of 1.5 with nothing changed at its pins. ``make admit-lef-check``
+holds the 1.6 abstract to ``views/pse.lef`` byte for byte, and ``make
+admit-views`` writes the views into ``build/admit/views/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Release 1.5
+     - Release 1.6
+   * - Liberty, SS
+     - ``views/pse_ss_1.5.lib``
+     - ``views/pse_ss_1.6.lib``
+   * - Liberty, FF
+     - ``views/pse_ff_1.5.lib``
+     - ``views/pse_ff_1.6.lib``
+   * - abstract
+     - ``views/pse.lef``
+     - ``views/pse.lef``
+
+The figures below come from the record sign-off of 1.6 and the project's
+checks on the same layout (run 027).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.5
+     - Release 1.6
+   * - power at TT with workload activity
+     - 57.2 mW
+     - 57.2 mW
+   * - ``core_clk`` insertion of the SS view, min / max
+     - 193.1 / 226.2 ps
+     - 188.2 / 229.3 ps
+   * - ``core_clk`` insertion of the FF view, min / max
+     - 116.0 / 139.0 ps
+     - 112.9 / 142.1 ps
+   * - ``cfg_clk`` insertion of the SS view, max, rising edge
+     - 102.0 ps
+     - 115.2 ps
+   * - ``core_clk`` pin capacitance, SS
+     - 10.36 fF
+     - 10.29 fF
+   * - ``cfg_clk`` pin capacitance, SS
+     - 7.46 fF
+     - 4.94 fF
+   * - scan chains 0 to 13 / 14 / 15
+     - 554 / 550 / 62 flops
+     - 554 / 550 / 63 flops
+
+``make admit-liberty-compare`` compares the 1.6 views with those of 1.5. No
+pin or arc is added or removed. The layout is new, so most arcs move, each
+within its port budget, which the sign-off run checks. The setup of
+``reg_req``, ``reg_we`` and ``reg_addr`` against ``cfg_clk`` grows from at
+most 74 ps to at most 172 ps at SS, because these inputs now also reach the
+header hold level's flop through the address decode. The delivered SDC
+gives them 1,800 ps outside the block in the 4 ns period, so the top needs
+no new constraint. The recovery and removal of ``core_rst_n`` against
+``cfg_clk`` move (SS: -74.8 and +106.4 ps), and the reset stays
+asynchronous to that clock, bounded by the delivered SDC as before. Every
+switching
+output now has its own port buffer, and the worst output transitions at SS
+are 26.7 ps on ``cand_ready``, 28.5 ps on the decision port, 25.4 ps on the
+register port and 27.2 ps on ``scan_out``. The ``core_clk`` root buffer is
+kept within 60 um of the pin, and the core clock check, with points made
+from the 1.6 SS view, gives 42.9 to 105.4 ps at the ``core_clk`` pin at SS
+with every hold end positive, at least 6.05 ps at FF. The base grade's
+range of 40 to 110 ps holds.
+
+Nothing changes at the pins. The top takes the 1.6 Liberty views and
+delivered SDC and uses new scan patterns (chain 15 now holds 63 flops).
+
+Release 2.3
+-----------
+
+Release 2.3 is the 1.1875 GHz grade with the function of release 1.6, laid
+out at 842 ps by the 2.2 stages and settings with the ``core_clk`` root
+buffer kept within 60 um of the pin, in the released outline and with the
+released pins, in place of 2.2. ``make fast-admit-lef-check`` holds the 2.3
+abstract to ``views/pse.lef`` byte for byte, and ``make fast-admit-views``
+writes the views into ``build/fast-admit/views/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Release 2.2
+     - Release 2.3
+   * - Liberty, SS
+     - ``views/pse_ss_2.2.lib``
+     - ``views/pse_ss_2.3.lib``
+   * - Liberty, FF
+     - ``views/pse_ff_2.2.lib``
+     - ``views/pse_ff_2.3.lib``
+   * - abstract
+     - ``views/pse.lef``
+     - ``views/pse.lef``
+
+The figures below come from the record sign-off of 2.3 and the project's
+checks on the same layout (run 027).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 2.2
+     - Release 2.3
+   * - power at TT with workload activity
+     - 63.6 mW
+     - 63.5 mW
+   * - ``core_clk`` insertion of the SS view, min / max
+     - 233.2 / 262.8 ps
+     - 203.4 / 234.8 ps
+   * - ``core_clk`` insertion of the FF view, min / max
+     - 132.0 / 162.2 ps
+     - 116.9 / 145.7 ps
+   * - ``cfg_clk`` insertion of the SS view, max, rising edge
+     - 114.7 ps
+     - 115.9 ps
+   * - ``core_clk`` pin capacitance, SS
+     - 2.74 fF
+     - 9.94 fF
+   * - ``cfg_clk`` pin capacitance, SS
+     - 7.35 fF
+     - 4.48 fF
+   * - scan chains 0 to 13 / 14 / 15
+     - 554 / 550 / 62 flops
+     - 554 / 550 / 63 flops
+
+``make fast-admit-liberty-compare`` compares the 2.3 views with those of
+2.2. As in 1.6, no pin or arc is added or removed, and most arcs move, each
+within its port budget. The setup of ``reg_req``, ``reg_we`` and
+``reg_addr`` against ``cfg_clk`` grows to at most 193 ps at SS, for the
+reason given for 1.6. The worst output transitions at SS are 21.4 ps on
+``cand_ready``, 23.2 ps on the decision port, 24.8 ps on the register port
+and 25.3 ps on ``scan_out``. The ``core_clk`` pin loads 9.94 fF, so each
+leaf of the core clock points carries 1.52 fF more on ``core_clk``, and at
+842 ps the sweep gives 42.9 to 105.4 ps at the ``core_clk`` pin at SS with
+every hold end positive, at least 6.79 ps at FF (flop to flop). The 40 to
+110 ps range holds.
+
+Nothing changes at the pins. The top takes the 2.3 Liberty views and
+delivered SDC and uses new scan patterns (chain 15 now holds 63 flops).

@@ -905,6 +905,11 @@ The following are listed because no check fails on them.
   count wrap test kill 7 and 8.
 - The macros' power follows their access duty over the workload run, as in
   1.4.
+- A RATE or MASK write raised while an earlier request is still being
+  finished (the repeat of a request that met a core reset, or a request
+  that a cfg reset left in the core side) can be overtaken by a header,
+  which is then merged with the old table or mask. The second case goes
+  back to release 1.0. Release 1.6 mends it.
 
 Release 2.2
 -----------
@@ -1054,6 +1059,244 @@ Open
 - Mutants 7, 8 and 108 survive, as on 1.5.
 - The macro pins' aim of -8 ps under the placement estimate comes from the
   2.1 trials, as in 2.1; the macro gate report holds the band.
+- A waiting table or mask write can be overtaken by a header, as in 1.5.
+  Release 2.3 mends it.
+
+Release 1.6
+-----------
+
+Release 1.6 is the base grade with headers held for a waiting table or mask
+write: the function of release 1.5, in which a RATE or MASK write raised
+while an earlier request was still being finished (a repeat after a core
+reset, or a request that a cfg reset left in the core side) could be
+overtaken by a header and wait for that superblock's whole merge (run 027
+gives the fault and its cause). The patch ``eco/admit/rtl.patch``, applied
+after the 1.5 patch, gives the cfg side a level that is high while such a
+write is requested and not yet passed to the core side. The level crosses
+through its own synchroniser and holds header admission there. It is not
+reset, so a write raised while the cfg side is leaving a cfg reset holds
+headers too. The port now meets the held-write rule of Interface
+(``interface.rst``), Register map, in these cases. No register, port or
+latency changes. The release is laid out again at 941 ps by the 1.4 stages
+with the released outline, pins and abstract, with a port buffer on every
+switching output and the ``core_clk`` root buffer kept within 60 um of the
+pin. It is signed off by ``signoff/pse-admit.toml`` with the 1.4 limits.
+
+The bench's ``trees`` run ends with a write wait sweep
+(``eco/admit/bench.patch``): MASK 0 and RATE writes whose values change the
+decisions of one superblock, raised inside a core reset behind a repeated
+STATUS read, in the first ``cfg_clk`` cycle after that reset, and in the
+first ``cfg_clk`` cycle after a cfg reset that left a held write in the core
+side, with the header sent 13 to 100 ``core_clk`` cycles after the write's
+``reg_req`` rises, 264 trials in all. Each trial checks the decision items
+against those of the new value, the acknowledge and the read-back. On the
+1.5 RTL the run fails at 941 and 842 ps (``make admit-before``), and on 1.6
+and 2.3 every bench run passes.
+
+The record sign-off and checks of 1.6 and 2.3 are run 027
+(``runs/027-admit-signoff.rst``), from which their figures come.
+
+.. figure:: img/admit.png
+
+   Release 1.6, drawn as release 1.5.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.5
+     - 1.6
+   * - setup at SS, ``func`` / ``shift``
+     - +34.9 / +3,490.3 ps
+     - +37.8 / +3,630.9 ps
+   * - setup at TT / FF, ``func``
+     - +153.8 / +219.1 ps
+     - +165.9 / +224.3 ps
+   * - hold at SS / TT / FF, both modes
+     - +26.0 / +15.1 / +7.0 ps
+     - +18.8 / +13.5 / +8.0 ps
+   * - power at TT, workload activity
+     - 57.2 mW
+     - 57.2 mW
+   * - static IR drop, ``VDD`` / ``VSS``
+     - 0.94% / 0.93%
+     - 1.04% / 0.88%
+   * - cells, synthesised / placed
+     - 43,834 / 55,007
+     - 44,081 / 55,978
+   * - synthesised cell area, share of the outline's budget
+     - 6,595.6 um2, 47.99%
+     - 6,607.7 um2, 48.08%
+   * - SLVT share of cells
+     - 13.0%
+     - 12.2%
+   * - ``core_clk`` skew at the flops, SS / FF (``make clock-skew``)
+     - 20.3 / 16.3 ps
+     - 24.6 / 22.6 ps
+   * - macro clock pins against the flops' mean, SS
+     - -1.8 to +7.5 ps
+     - +6.3 to +18.4 ps
+   * - ``core_clk`` pin load, SS
+     - 10.36 fF
+     - 10.29 fF
+   * - ``core_clk`` insertion of the SS view, min / max
+     - 193.1 / 226.2 ps
+     - 188.2 / 229.3 ps
+   * - spare cells
+     - 656, every site within 22.5 um
+     - 656, every site within 22.6 um
+   * - scan chains 0 to 13 / 14 / 15
+     - 554 / 550 / 62 flops
+     - 554 / 550 / 63 flops
+   * - mutants caught, all / control
+     - 28 of 30 / 19 of 20
+     - 28 of 30 / 19 of 20
+
+Behind an encoder core's clock tree (``make core-clock`` at 941 ps, with
+points made from the 1.6 SS view, 42.9 to 105.4 ps at the ``core_clk`` pin
+at SS) the worst hold is +6.05 ps (FF, ``scan_in[2]`` into a flop of the
+symbol table). Hold by class is given in run 027.
+
+Closed
+~~~~~~
+
+Release 1.6 is commit 4411cfe. Run 027 closes the following for 1.6:
+
+- the whole sign-off run of ``signoff/pse-admit.toml`` (SIGNOFF PASS, 29
+  checks, recorded in ``runs/signoff.csv``), with setup and hold met in both modes at SS, TT
+  and FF and 57.2 mW at TT against the goal of 80 mW
+- the bench's write wait sweep, which fails on the 1.5 RTL, and the core
+  reset sweep, which fails on the 1.4 RTL (``make admit-before``)
+- every check and bad case of ``make admit-own-checks``, as listed for 1.5,
+  with the Liberty comparison made against 1.5 and no arc added
+- the count wrap test and its mutant case
+
+No item of 1.6 stands in ``signoff/pending``.
+
+Open
+~~~~
+
+The following are listed because no check fails on them.
+
+- The macro clock pins arrive 6.3 to 18.4 ps after the flops' mean at SS,
+  later than in 1.5 (-1.8 to +7.5 ps). The base grade's macro gate report
+  sets no band, as in 1.4.
+- The setup of ``reg_req``, ``reg_we`` and ``reg_addr`` against ``cfg_clk``
+  grows from at most 74 ps to at most 172 ps at SS, since these inputs now
+  also reach the header hold level, and ``cand_ready``'s clock-to-output
+  from 475.8 to 539.7 ps. Both stay within their port budgets.
+- A header transferred within twelve ``core_clk`` cycles after the write's
+  ``reg_req`` rises is left free by the rule, and the sweep does not check
+  it. The sweep uses one superblock and one value for each write kind, and
+  each kind covers every second header distance.
+- Four DRC draws (the default draw and seeds 1 to 3), each clean, read
+  133 of the 270 windows. The 137 that none read, 65 of them with logic
+  cells, are listed in ``runs/027-drc-windows-1.6.txt``.
+- The release run of 1.6 from a clean checkout has not been run.
+- Mutants 7, 8 and 109 survive sign-off's mutant check (109 is at the place
+  of 1.5's 108); the gating check and the count wrap test kill 7 and 8.
+- The macros' power follows their access duty over the workload run, as in
+  1.4.
+
+Release 2.3
+-----------
+
+Release 2.3 is the 1.1875 GHz grade with headers held for a waiting write:
+the function of release 1.6 laid out at 842 ps by the 2.1 stages and
+settings (the area goal, ``MACRO_CLOCK_AIM=-8``, ``MACRO_CLOCK_VTS="SL R"``
+and ``BUFFER_EVERY_OUTPUT=1``), with the ``core_clk`` root buffer kept
+within 60 um of the pin, in the released outline and with the released pins
+and abstract. It is signed off by ``signoff/pse-fast-admit.toml`` with the
+2.1 limits.
+
+.. figure:: img/fast-admit.png
+
+   Release 2.3, drawn as release 2.1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 2.2
+     - 2.3
+   * - setup at SS, ``func`` / ``shift``
+     - +40.4 / +3,486.3 ps
+     - +21.3 / +3,694.4 ps
+   * - setup at TT / FF, ``func``
+     - +128.8 / +174.9 ps
+     - +129.7 / +174.5 ps
+   * - hold at SS / TT / FF, both modes
+     - +26.3 / +15.9 / +7.9 ps
+     - +25.3 / +13.7 / +8.0 ps
+   * - power at TT, workload activity
+     - 63.6 mW
+     - 63.5 mW
+   * - static IR drop, ``VDD`` / ``VSS``
+     - 1.05% / 0.94%
+     - 0.99% / 0.94%
+   * - cells, synthesised / placed
+     - 44,956 / 56,137
+     - 44,486 / 55,530
+   * - synthesised cell area, share of the outline's budget
+     - 6,699.7 um2, 48.75%
+     - 6,672.3 um2, 48.55%
+   * - SLVT share of cells
+     - 19.4%
+     - 18.1%
+   * - ``core_clk`` skew at the flops, SS / FF (``make clock-skew``)
+     - 16.1 / 10.8 ps
+     - 17.4 / 16.9 ps
+   * - macro clock pins against the flops' mean, SS
+     - -2.0 to +6.4 ps
+     - -6.1 to +5.4 ps
+   * - ``core_clk`` pin load, SS
+     - 2.74 fF
+     - 9.94 fF
+   * - ``core_clk`` insertion of the SS view, min / max
+     - 233.2 / 262.8 ps
+     - 203.4 / 234.8 ps
+   * - spare cells
+     - 656, every site within 22.8 um
+     - 656, every site within 22.6 um
+   * - scan chains 0 to 13 / 14 / 15
+     - 554 / 550 / 62 flops
+     - 554 / 550 / 63 flops
+   * - mutants caught, all / control
+     - 28 of 30 / 19 of 20
+     - 28 of 30 / 19 of 20
+
+Behind an encoder core's clock tree (``make core-clock`` at 842 ps, with
+points made from the 2.3 SS view, 42.9 to 105.4 ps at the ``core_clk`` pin
+at SS) the worst hold is +6.79 ps (FF, flop to flop). Hold by class is given
+in run 027.
+
+Closed
+~~~~~~
+
+Release 2.3 is commit 4411cfe. Run 027 closes the following for 2.3:
+
+- the whole sign-off run of ``signoff/pse-fast-admit.toml`` (SIGNOFF PASS,
+  29 checks, recorded in ``runs/signoff.csv``), with setup and hold met in
+  both modes at SS, TT and FF and 63.5 mW at TT against the goal of 80 mW
+- the bench's write wait sweep, which fails on the 1.5 RTL at 842 ps
+- every check and bad case of ``make fast-admit-own-checks``, as for 2.2,
+  with the Liberty comparison made against 2.2 and no arc added, and the
+  core clock points made from the 2.3 SS view
+- the count wrap test and its mutant case
+
+No item of 2.3 stands in ``signoff/pending``.
+
+Open
+~~~~
+
+- The sweep's limits, as for 1.6.
+- Four DRC draws, each clean, read 131 of the 270 windows. The 139 that
+  none read, 70 of them with logic cells, are listed in
+  ``runs/027-drc-windows-2.3.txt``.
+- The release run of 2.3 from a clean checkout has not been run.
+- Mutants 7, 8 and 109 survive, as on 1.6.
+- The macro pins' aim of -8 ps under the placement estimate comes from the
+  2.1 trials, as in 2.1; the macro gate report holds the band.
 
 Targets and results
 -------------------
@@ -1062,7 +1305,8 @@ The table gives the targets against the measured results of releases 1.0 to
 1.3, 2.0, 1.4 and 2.1. The figures of 1.0 to 1.3 come from release run 015,
 those of 2.0 from runs 017 and 018, those of 1.4 from runs 020 and 021, and
 those of 2.1 from runs 023 and 024. Releases 1.5 and 2.2 are given against
-1.4 and 2.1 in their own sections above, from runs 025 and 026.
+1.4 and 2.1 in their own sections above, from runs 025 and 026, and releases
+1.6 and 2.3 against 1.5 and 2.2, from run 027.
 
 .. list-table::
    :header-rows: 1
