@@ -293,6 +293,17 @@ windows that none read with what lies in them
 ``runs/027-drc-windows-2.3.txt``: 139, 70 with logic cells). Three seeds were drawn, not six
 as for 1.5, to leave the cores to the record sign-offs.
 
+Clean checkout and CI
+---------------------
+
+A clean clone of 4411cfe, with an empty build folder, ran ``make CPUS=0-7
+THREADS=8`` and built both layouts and their views. Its final DEF, GDS and
+both Liberty views of 1.6 and 2.3 are byte for byte equal to those judged
+above, and its views equal those committed in ``views/``. CI
+(``env -i PATH=$PATH .ci/run``, empty HOME) on another clean clone of
+4411cfe, on cores 8 to 14 (``CPUS=8-14 THREADS=7``), passed 14 of 14 steps
+in 2,867 s, of which the runs on the RTL before each mend took 1,513 s.
+
 Not run
 -------
 
