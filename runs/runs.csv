@@ -37,6 +37,7 @@ run,netlist_cells,stage_reached,setup_wns_ss_ps,setup_tns_ss_ps,hold_wns_ff_ps,o
 024,44994,final,21.2,0,8.2,,0,8322.9,release 2.1: clean checkout of 4df7ca6 through make release; SIGNOFF PASS with the release bars on pse and pse-status and pse-spares and pse-stall and pse-fast and pse-power and pse-fast-power
 025-1.5,43834,final,22.9,0,8.4,,0,8278.3,release 1.5 layout: the 1.4 function with the register port mended across a core reset; record run of signoff/pse-reg.toml (sign-off setup +34.9 ps and hold +7.0 ps and 57.2 mW)
 025-2.2,44956,final,34.6,0,8.7,,0,8437.0,release 2.2 layout: the 1.5 function at 842 ps with the 2.1 settings; record run of signoff/pse-fast-reg.toml (sign-off setup +40.4 ps and hold +7.9 ps and 63.6 mW)
-026,43834,final,22.9,0,8.4,,0,8278.3,releases 1.5 and 2.2: clean checkout of e04f9a8 through make release; SIGNOFF PASS with the release bars on pse-reg and pse-fast-reg (2.2: 44956 cells, setup +34.6 ps, hold +8.7 ps, 8437.0 um2)
+026,43834,final,22.9,0,8.4,,0,8278.3,"releases 1.5 and 2.2: clean checkout of e04f9a8 through make release; SIGNOFF PASS with the release bars on pse-reg and pse-fast-reg (2.2: 44956 cells, setup +34.6 ps, hold +8.7 ps, 8437.0 um2)"
 027-1.6,44081,final,32.3,0,8.8,,0,8388.4,release 1.6 layout: the 1.5 function with headers held for a waiting table or mask write; record run of signoff/pse-admit.toml (sign-off setup +37.8 ps and hold +8.0 ps and 57.2 mW)
 027-2.3,44486,final,16.1,0,7.0,,0,8377.7,release 2.3 layout: the 1.6 function at 842 ps with the 2.2 settings and the clock root within 60 um of the pin; record run of signoff/pse-fast-admit.toml (sign-off setup +21.3 ps and hold +8.0 ps and 63.5 mW)
+028,44081,final,32.3,0,8.8,,0,8388.4,"releases 1.6 and 2.3: clean checkout of b230f56 (the build files of 4411cfe) through make release; SIGNOFF PASS with the release bars on pse-admit and pse-fast-admit (2.3: 44486 cells, setup +16.1 ps, hold +7.0 ps, 8377.7 um2)"

@@ -28,8 +28,8 @@ each laid out again.
 | 2.1 | the 1.4 function at 842 ps | `signoff/pse-fast-power.toml` | 4df7ca6 | `runs/024-release-2.1.rst` |
 | 1.5 | 1.4 with the register port mended across a core reset | `signoff/pse-reg.toml` | e04f9a8 | `runs/026-release-1.5-2.2.rst` |
 | 2.2 | the 1.5 function at 842 ps | `signoff/pse-fast-reg.toml` | e04f9a8 | `runs/026-release-1.5-2.2.rst` |
-| 1.6 | 1.5 with headers held for a waiting table or mask write | `signoff/pse-admit.toml` | 4411cfe | not run; record sign-off `runs/027-admit-signoff.rst` |
-| 2.3 | the 1.6 function at 842 ps | `signoff/pse-fast-admit.toml` | 4411cfe | not run; record sign-off `runs/027-admit-signoff.rst` |
+| 1.6 | 1.5 with headers held for a waiting table or mask write | `signoff/pse-admit.toml` | 4411cfe | `runs/028-release-1.6-2.3.rst` |
+| 2.3 | the 1.6 function at 842 ps | `signoff/pse-fast-admit.toml` | 4411cfe | `runs/028-release-1.6-2.3.rst` |
 
 ## Targets and results
 
@@ -60,19 +60,18 @@ each laid out again.
 The 1.0 to 1.3 column gives release 1.3 (commit 9bf06d1, run 015), 2.0 comes
 from runs 017 and 018 (f77c1eb), 1.4 from runs 020 and 021 (7e8bceb), 2.1
 from runs 023 and 024 (4df7ca6), 1.5 and 2.2 from runs 025 and 026
-(e04f9a8), and 1.6 and 2.3 from run 027 (4411cfe), and each release's full
+(e04f9a8), and 1.6 and 2.3 from runs 027 and 028 (4411cfe), and each release's full
 figures are given in [doc/releases.rst](doc/releases.rst).
 
 ## What is closed and what is open
 
-Releases 1.0 to 2.2 are signed off in their release runs (SIGNOFF PASS with
+Releases 1.0 to 2.3 are signed off in their release runs (SIGNOFF PASS with
 the release bars), with the project's own checks, each seen to fail on its
-bad case. Releases 1.6 and 2.3 ended their whole record sign-offs in
-SIGNOFF PASS and passed every own check in run 027 (commit 4411cfe); their
-release run from a clean checkout (`make release`) has not been run, so the
-release bars are not yet judged on them. A clean checkout of 4411cfe
-rebuilt both layouts and views byte for byte, and CI passed there. No check fails on the open items below, which are
-described under their release in [doc/releases.rst](doc/releases.rst).
+bad case. Releases 1.6 and 2.3 (commit 4411cfe) were signed off by
+`make release` from a clean checkout in run 028, which rebuilt both layouts
+and views byte for byte equal to those of their record run 027; CI passed
+at 4411cfe. No check fails on the open items below, which are described
+under their release in [doc/releases.rst](doc/releases.rst).
 
 - 1.2: six pins (`cand_ready`, `dec_ready`, `dec_valid`, `reg_rdata[0]`,
   `reg_rdata[8]`, `scan_in[2]`) miss the arc targets against 1.0
